@@ -496,6 +496,7 @@ whole frames.
      - register
      - register address in the node
 
+A header of kind 0 is reserved and passes every node unchanged.
 A node takes a write or read frame whose hops field is 0: it writes the
 data word into the register, or puts the register's value into the data
 word, and passes the frame on as a reply. Other write and read frames pass
@@ -580,18 +581,22 @@ with both clocks running.
      - Every ``clk_core``, ``clk_d2`` and ``clk_d4`` register returns to
        reset. Requests and responses in flight are lost, the lock table
        reads every entry as free, and the error counters clear. The ring
-       keeps running; the rw registers keep their values and are loaded
-       again into the core logic after the reset. ``linkN_rx_ready`` and
-       ``linkN_tx_valid`` are low while the reset is applied. The divided
-       clocks keep running through the reset.
+       keeps running, and the core logic's copies of the rw registers keep
+       following them through the reset, so a ring write during a core
+       reset is not lost. ``linkN_rx_ready`` and
+       ``linkN_tx_valid`` are low from the second ``clk_core`` edge after
+       ``rst_core_n`` falls until the reset ends. The divided
+       clocks run while the pin is low, stop for 5 to 9 ``clk_core`` cycles
+       after it rises while the vault reloads its phase counter, and
+       restart in phase.
    * - ``rst_ring_n``
      - Every ``clk_ring`` register returns to reset: frames in the ring are
        lost, ``ring_out_valid`` is low, and the rw registers take their
        reset values, which the core logic then uses. Link traffic and the
        counters carry on.
 
-A vault's core reset ends up to 24 ``clk_core`` cycles after the top's,
+A vault's core reset ends 17 or 18 ``clk_core`` cycles after the top's,
 which is why the top waits for the vault's initial credits. The first link
 transfer after the core reset is the first cycle in which
-``linkN_rx_ready`` is high. The ring takes a frame from the third
+``linkN_rx_ready`` is high. The ring takes a frame from the fifth
 ``clk_ring`` edge after ``rst_ring_n`` rises.

@@ -1,0 +1,80 @@
+Integration notes
+=================
+
+Honeybee-RMW is delivered as one hard macro, ``honeybee``, that contains
+eight placed copies of the hardened partition ``vault``. This page is for
+the team that places the macro on the logic die and connects it to the
+link controllers, the TSV PHYs, the register ring and the power bumps. The
+ports and their behaviour are specified in ``interface.rst``; the
+floorplan and clocking are derived in ``plan.rst``.
+
+Views
+-----
+
+``make handoff`` builds the views of both levels into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - content
+   * - ``honeybee.gds``, ``vault.gds``
+     - layout, with the vault merged into the top
+   * - ``honeybee.lef``, ``vault.lef``
+     - abstracts with pins on their layers and obstructions
+   * - ``honeybee_{ss,tt,ff}.lib``, ``vault_{ss,tt,ff}.lib``
+     - timing views, one corner a file, each written in its own session
+   * - ``honeybee.v``, ``vault.v``
+     - final netlists
+   * - ``honeybee_{ss,ff}.spef``, ``vault_{ss,ff}.spef``
+     - extracted parasitics
+   * - ``constraints/*.sdc``
+     - constraints of both levels in the ``func`` and ``shift`` modes
+
+The SRAM macros are ASAP7 ``fakeram7`` and ``fakeregfile`` abstracts with
+typical-only timing, so every figure that rests on them is an estimate.
+
+Placement and pins
+------------------
+
+The block is a rectangle of about 730 x 220 um. The link ports, the ring,
+the clock and reset pins and the test pins sit on the west edge. Each
+vault's TSV pins sit above its outer long edge: vaults 0 to 3 on the north
+edge from west to east, vaults 4 to 7 on the south edge. The TSV PHY of
+vault N must be placed opposite those pins.
+
+Clocks
+------
+
+``clk_core`` must come from the die's clock root at the middle of the west
+edge. The block's own tree adds up to 600 ps to its registers and up to
+715 ps to the divided-clock registers and to ``tsvN_clk_d2`` and
+``tsvN_clk_d4``. The TSV PHY must take its data with the forwarded clocks,
+not with a copy of ``clk_core``. ``clk_ring`` is asynchronous to all other
+clocks.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` may be asserted at any time and must be
+released while their clocks run. A vault leaves its core reset up to 24
+``clk_core`` cycles after the top, so link traffic may start as soon as
+``linkN_rx_ready`` is high. The DRAM sees a precharge-all command before
+the first activate after each core reset.
+
+Test
+----
+
+``test_mode`` is 1 for the whole of a scan test, and ``scan_en`` is 1 while
+the chains shift at 100 MHz on ``clk_core``. The block has eight chains
+from ``scan_in[7:0]`` to ``scan_out[7:0]``; the ring registers form
+chains of their own on ``clk_ring``.
+
+Power
+-----
+
+The block is fed from bumps on M9, with each rail on its own 50 um grid. It
+draws its own drop of up to 2.5% of the supply, and each vault up to 0.5%
+more. Its SRAM power is assumed at 4 mW per 64x256, 2 mW per 128x64 and
+1 mW per 64x28.
