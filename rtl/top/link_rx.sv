@@ -1,0 +1,194 @@
+// Link receive slice: port registers, packet decode and the link's request buffer.
+// Every accepted flit is decoded in the port register and written to the buffer the next cycle,
+// except a header with a reserved command, which is counted and dropped. The read side only
+// reaches flits of complete packets and keeps the next flit staged in the register file's output,
+// so the request crossbar sees the waiting header and takes one flit a cycle once it grants.
+module link_rx
+  import honeybee_pkg::*;
+#(
+  parameter logic [1:0] LINK = 2'd0
+) (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         link_enable,
+
+  input  logic         rx_valid,
+  output logic         rx_ready,
+  input  logic [127:0] rx_data,
+
+  output logic         head_valid,
+  output logic [2:0]   head_vault,
+  output logic [2:0]   head_length,
+  output logic [127:0] head_flit,
+  output logic         head_staged,
+  input  logic         take,
+
+  output logic [15:0]  discard_gray,
+  output logic         busy
+);
+
+  localparam int BUFFER_FLITS = 128;
+
+  function automatic logic [2:0] packet_length(input logic [3:0] command);
+    case (command)
+      CMD_READ:     packet_length = 3'd1;
+      CMD_WRITE:    packet_length = 3'd3;
+      CMD_MASKED:   packet_length = 3'd3;
+      CMD_BITWRITE: packet_length = 3'd5;
+      CMD_ADD:      packet_length = 3'd2;
+      default:      packet_length = 3'd0;
+    endcase
+  endfunction
+
+  // port registers
+  logic         port_valid;
+  logic [127:0] port_data;
+  logic         accept;
+
+  assign accept = rx_valid & rx_ready;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      port_data <= rx_data;
+    end
+  end
+
+  // packet decode
+  logic [2:0]   write_left;
+  logic         at_header;
+  logic [2:0]   port_length;
+  logic         discard;
+  logic         write;
+  logic         packet_end;
+  logic [127:0] write_data;
+
+  assign at_header = (write_left == 3'd0);
+  assign port_length = packet_length(port_data[3:0]);
+  assign discard = port_valid & at_header & (port_length == 3'd0);
+  assign write = port_valid & ~discard;
+  assign packet_end = write & (at_header ? (port_length == 3'd1) : (write_left == 3'd1));
+  assign write_data = at_header ? {port_data[127:HDR_LINK_LSB+2], LINK, port_data[HDR_LINK_LSB-1:0]} : port_data;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_left <= 3'd0;
+    end else if (write) begin
+      write_left <= at_header ? port_length - 3'd1 : write_left - 3'd1;
+    end
+  end
+
+  // discard counter
+  logic [15:0] discard_count;
+  logic [15:0] discard_count_next;
+
+  assign discard_count_next = discard_count + 16'd1;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      discard_count <= 16'd0;
+      discard_gray <= 16'd0;
+    end else if (discard) begin
+      discard_count <= discard_count_next;
+      discard_gray <= discard_count_next ^ (discard_count_next >> 1);
+    end
+  end
+
+  // buffer pointers
+  logic [7:0] write_pointer;
+  logic [7:0] complete_pointer;
+  logic [7:0] read_pointer;
+  logic       read;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_pointer <= 8'd0;
+      complete_pointer <= 8'd0;
+    end else begin
+      if (write) begin
+        write_pointer <= write_pointer + 8'd1;
+      end
+      if (packet_end) begin
+        complete_pointer <= write_pointer + 8'd1;
+      end
+    end
+  end
+
+  // request buffer
+  logic [127:0] buffer_data;
+
+  sram_1r1w_128x64 u_buffer_lo (
+    .clk     (clk),
+    .rd_en   (read),
+    .rd_addr (read_pointer[6:0]),
+    .rd_data (buffer_data[63:0]),
+    .wr_en   (write),
+    .wr_addr (write_pointer[6:0]),
+    .wr_data (write_data[63:0])
+  );
+
+  sram_1r1w_128x64 u_buffer_hi (
+    .clk     (clk),
+    .rd_en   (read),
+    .rd_addr (read_pointer[6:0]),
+    .rd_data (buffer_data[127:64]),
+    .wr_en   (write),
+    .wr_addr (write_pointer[6:0]),
+    .wr_data (write_data[127:64])
+  );
+
+  // staged flit at the buffer output
+  // The register file holds its read data until the next read, so its output is the staging
+  // register. A read is issued in the cycle the staged flit is taken, which puts the grant on
+  // the path to the read enable.
+  logic       staged_valid;
+  logic [2:0] read_left;
+
+  assign read = (~staged_valid | take) & (read_pointer != complete_pointer);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      staged_valid <= 1'b0;
+      read_pointer <= 8'd0;
+      read_left <= 3'd0;
+    end else begin
+      staged_valid <= read | (staged_valid & ~take);
+      if (read) begin
+        read_pointer <= read_pointer + 8'd1;
+      end
+      if (take) begin
+        read_left <= (read_left == 3'd0) ? head_length - 3'd1 : read_left - 3'd1;
+      end
+    end
+  end
+
+  assign head_valid = staged_valid & (read_left == 3'd0);
+  assign head_vault = buffer_data[HDR_ADDR_LSB+2:HDR_ADDR_LSB];
+  assign head_length = packet_length(buffer_data[3:0]);
+  assign head_flit = buffer_data;
+  assign head_staged = staged_valid;
+
+  // receive ready
+  // Room is counted for the flit in the port register and for one that may be taken at this
+  // edge, so the ready register never depends on the rx_valid pin.
+  logic [8:0] committed;
+  logic       ready_next;
+
+  assign committed = {1'b0, write_pointer - read_pointer} + {8'd0, port_valid} + {8'd0, rx_ready};
+  assign ready_next = ~core_reset & link_enable & (committed < 9'(BUFFER_FLITS));
+
+  always_ff @(posedge clk) begin
+    rx_ready <= ready_next;
+  end
+
+  // slice clock request
+  assign busy = accept | port_valid | staged_valid | (read_pointer != complete_pointer) | (ready_next != rx_ready);
+
+endmodule

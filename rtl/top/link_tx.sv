@@ -1,0 +1,90 @@
+// Link transmit slice: landing buffer for the response bus and the transmit port registers.
+// The response crossbar reserves a slot here for every flit before popping it, so flits still
+// on the bus when the link stops taking them always find room. A slot is released when its flit
+// moves into the port register.
+module link_tx #(
+  parameter int DEPTH = 6
+) (
+  input  logic         clk,
+  input  logic         core_reset,
+
+  input  logic         arrive,
+  input  logic [127:0] arrive_flit,
+  output logic         slot_release,
+
+  output logic         tx_valid,
+  input  logic         tx_ready,
+  output logic [127:0] tx_data,
+
+  output logic         busy
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  // landing buffer
+  logic [DEPTH-1:0][127:0] slots;
+  logic [INDEX_BITS-1:0]   write_index;
+  logic [INDEX_BITS-1:0]   read_index;
+  logic [INDEX_BITS:0]     count;
+  logic                    move;
+
+  assign move = (count != '0) & (~tx_valid | tx_ready);
+
+  always_ff @(posedge clk) begin
+    if (arrive) begin
+      slots[write_index] <= arrive_flit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (arrive) begin
+        write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + INDEX_BITS'(1);
+      end
+      if (move) begin
+        read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + INDEX_BITS'(1);
+      end
+      count <= count + (INDEX_BITS+1)'(arrive) - (INDEX_BITS+1)'(move);
+    end
+  end
+
+  // port registers
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      tx_valid <= 1'b0;
+    end else begin
+      tx_valid <= move | (tx_valid & ~tx_ready);
+    end
+  end
+
+  logic [127:0] oldest;
+
+  always_comb begin
+    oldest = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      oldest |= {128{read_index == INDEX_BITS'(slot)}} & slots[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      tx_data <= oldest;
+    end
+  end
+
+  assign slot_release = move;
+
+  // slice clock request
+  assign busy = move | (tx_valid & tx_ready);
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(arrive && count == (INDEX_BITS+1)'(DEPTH) && !move));
+    end
+  end
+
+endmodule
