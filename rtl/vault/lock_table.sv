@@ -1,0 +1,263 @@
+// Lock table: orders operations on one hashed address.
+// Each operation makes an acquire pass on arrival and a release pass on retire, one pass a cycle with
+// releases first. A pass registers its index at edge c, reads the register file at c+1, compares and
+// updates in cycle c+1, and writes the entry back at c+2, where a bypass register also takes it for a
+// pass one cycle behind. Waiting operations are linked through a next-slot array in flops.
+module lock_table (
+  input  logic        clk,
+  input  logic        core_reset,
+
+  // acquire from ingress, in arrival order
+  input  logic        acq_valid,
+  input  logic [5:0]  acq_slot,
+  input  logic [24:0] acq_addr,
+  output logic        acq_ready,
+
+  // release from egress
+  input  logic        rel_valid,
+  input  logic [5:0]  rel_slot,
+  input  logic [6:0]  rel_index,
+  output logic        rel_ready,
+
+  // grant to row_chain
+  output logic        grant_valid,
+  output logic [5:0]  grant_slot,
+
+  output logic        idle
+);
+
+  // entry layout in the register file
+  typedef struct packed {
+    logic [5:0] count;
+    logic [5:0] tail;
+    logic [5:0] head;
+    logic [5:0] owner;
+    logic       busy;
+  } entry_t;
+
+  localparam int ENTRY_BITS = $bits(entry_t);
+
+  // issue, releases first
+  logic       issue_valid;
+  logic       issue_release;
+  logic [5:0] issue_slot;
+  logic [6:0] issue_index;
+  logic [6:0] acq_index;
+
+  assign acq_index = acq_addr[6:0] ^ acq_addr[13:7] ^ acq_addr[20:14] ^ {3'b000, acq_addr[24:21]};
+  assign rel_ready = 1'b1;
+  assign acq_ready = !rel_valid;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= rel_valid || acq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rel_valid) begin
+      issue_release <= 1'b1;
+      issue_slot <= rel_slot;
+      issue_index <= rel_index;
+    end else begin
+      issue_release <= 1'b0;
+      issue_slot <= acq_slot;
+      issue_index <= acq_index;
+    end
+  end
+
+  // register file and entry-valid vector
+  logic       compare_valid;
+  logic       compare_release;
+  logic [5:0] compare_slot;
+  logic [6:0] compare_index;
+  logic       compare_entry_valid;
+  logic [63:0]  rd_data;
+  logic         wr_en;
+  logic [63:0]  wr_data;
+  logic [127:0] entry_valid;
+
+  sram_1r1w_128x64 u_table_sram (
+    .clk     (clk),
+    .rd_en   (issue_valid),
+    .rd_addr (issue_index),
+    .rd_data (rd_data),
+    .wr_en   (wr_en),
+    .wr_addr (compare_index),
+    .wr_data (wr_data)
+  );
+
+  // compare stage, cycle c+1
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_release <= issue_release;
+    compare_slot <= issue_slot;
+    compare_index <= issue_index;
+    compare_entry_valid <= entry_valid[issue_index];
+  end
+
+  // bypass of the entry written at the previous edge
+  logic       bypass_valid;
+  logic [6:0] bypass_index;
+  entry_t     bypass_entry;
+
+  entry_t current;
+  entry_t updated;
+  logic   link_write;
+  logic   grant_now;
+  logic [5:0] grant_now_slot;
+  logic [5:0] next_of_head;
+  logic [5:0] next_slot [64];
+
+  assign next_of_head = next_slot[current.head];
+
+  logic bypass_hit;
+
+  assign bypass_hit = bypass_valid && bypass_index == compare_index;
+
+  always_comb begin
+    if (bypass_hit) begin
+      current = bypass_entry;
+    end else if (compare_entry_valid) begin
+      current = entry_t'(rd_data[ENTRY_BITS-1:0]);
+    end else begin
+      current = '0;
+    end
+  end
+
+  // update
+  always_comb begin
+    updated = current;
+    link_write = 1'b0;
+    grant_now = 1'b0;
+    grant_now_slot = compare_slot;
+    if (!compare_release) begin
+      if (!current.busy) begin
+        updated = '0;
+        updated.busy = 1'b1;
+        updated.owner = compare_slot;
+        grant_now = 1'b1;
+      end else begin
+        if (current.count == 6'd0) begin
+          updated.head = compare_slot;
+        end else begin
+          link_write = 1'b1;
+        end
+        updated.tail = compare_slot;
+        updated.count = current.count + 6'd1;
+      end
+    end else begin
+      if (current.count == 6'd0) begin
+        updated = '0;
+      end else begin
+        updated.owner = current.head;
+        updated.head = next_of_head;
+        updated.count = current.count - 6'd1;
+        grant_now = 1'b1;
+        grant_now_slot = current.head;
+      end
+    end
+  end
+
+  // write back at c+2
+  assign wr_en = compare_valid;
+  assign wr_data = {{(64 - ENTRY_BITS){1'b0}}, updated};
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      entry_valid <= '0;
+    end else if (compare_valid) begin
+      entry_valid[compare_index] <= updated.busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      bypass_valid <= 1'b0;
+    end else begin
+      bypass_valid <= compare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bypass_index <= compare_index;
+    bypass_entry <= updated;
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_valid && link_write) begin
+      next_slot[current.tail] <= compare_slot;
+    end
+  end
+
+  // grant
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      grant_valid <= 1'b0;
+    end else begin
+      grant_valid <= compare_valid && grant_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_slot <= grant_now_slot;
+  end
+
+  // idle
+  logic any_entry_busy;
+
+  always_ff @(posedge clk) begin
+    any_entry_busy <= |entry_valid;
+  end
+
+  assign idle = !any_entry_busy && !issue_valid && !compare_valid && !grant_valid && !bypass_valid;
+
+  // invariants
+  // The shadow vectors are kept for the checks only and have no other load.
+  logic [127:0] shadow_owned;
+  logic [63:0]  shadow_holder;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      shadow_owned <= '0;
+      shadow_holder <= '0;
+    end else if (compare_valid) begin
+      if (!compare_release && grant_now) begin
+        shadow_owned[compare_index] <= 1'b1;
+        shadow_holder[compare_slot] <= 1'b1;
+      end
+      if (compare_release) begin
+        shadow_holder[compare_slot] <= 1'b0;
+        if (grant_now) begin
+          shadow_holder[grant_now_slot] <= 1'b1;
+        end else begin
+          shadow_owned[compare_index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset && compare_valid) begin
+      if (!compare_release) begin
+        assert (!grant_now || !shadow_owned[compare_index]);
+        assert (!shadow_holder[compare_slot]);
+      end else begin
+        assert (current.busy && current.owner == compare_slot);
+        assert (shadow_owned[compare_index] && shadow_holder[compare_slot]);
+      end
+      assert (bypass_hit || !compare_entry_valid || rd_data[63:ENTRY_BITS] == '0);
+    end
+  end
+
+endmodule

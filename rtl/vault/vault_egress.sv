@@ -1,0 +1,395 @@
+// Response egress and retirement.
+// The scheduler reserves a queue entry as it issues each operation, so results that arrive at their
+// fixed latency always have a place. Read data is written back into the operation's own operand SRAM
+// entry and read out again when a lane sends it. Each completed entry sends its lock release at once,
+// goes out on whichever response lane is free, and returns its slots when both have happened.
+module vault_egress (
+  input  logic          clk_free,
+  input  logic          clk_gated,
+  input  logic          core_reset,
+
+  // spine response lanes
+  output logic [1:0]    rsp_valid,
+  output logic [1:0]    rsp_sop,
+  output logic [3:0]    rsp_link,
+  output logic [255:0]  rsp_data,
+  input  logic [1:0]    rsp_credit,
+  output logic          credit_arrived,
+
+  // reservation at issue
+  output logic          rsp_room,
+  input  logic          issue_valid,
+  input  logic [5:0]    issue_slot,
+  input  logic [2:0]    issue_kind,
+  input  logic [6:0]    issue_index,
+
+  // results
+  input  logic          out_valid,
+  input  logic          out_half,
+  input  logic [2:0]    out_kind,
+  input  logic [5:0]    out_slot,
+  input  logic [127:0]  out_read,
+  input  logic [1:0]    out_corrected,
+  input  logic [1:0]    out_uncorrect,
+  input  logic          beat_done,
+  input  logic [5:0]    beat_slot,
+  input  logic [2:0]    beat_kind,
+  input  logic          beat_cancelled,
+  input  logic          beat_corrected,
+  input  logic          beat_uncorrect,
+
+  // operand SRAM
+  output logic          rsp_wr_en,
+  output logic [5:0]    rsp_wr_slot,
+  output logic [255:0]  rsp_wr_data,
+  output logic          egress_rd_req,
+  output logic [5:0]    egress_rd_slot,
+  input  logic          egress_rd_grant,
+  input  logic [255:0]  opr_rd_data,
+
+  // slot fields
+  output logic [5:0]    tag_lookup_slot,
+  input  logic [7:0]    tag,
+  input  logic [1:0]    link,
+
+  // lock release
+  output logic          rel_valid,
+  output logic [5:0]    rel_slot,
+  output logic [6:0]    rel_index,
+  input  logic          rel_ready,
+
+  // slot return
+  output logic          free_valid,
+  output logic [5:0]    free_slot,
+  output logic          free_pair,
+
+  output logic          idle
+);
+
+  import honeybee_pkg::*;
+
+  localparam int QUEUE_DEPTH = 16;
+
+  localparam logic [2:0] KIND_READ     = CMD_READ[2:0];
+  localparam logic [2:0] KIND_BITWRITE = CMD_BITWRITE[2:0];
+
+  // credit input register on the ungated clock
+  logic [1:0] credit_pulse;
+
+  always_ff @(posedge clk_free) begin
+    if (core_reset) begin
+      credit_pulse <= '0;
+    end else begin
+      credit_pulse <= rsp_credit;
+    end
+  end
+
+  assign credit_arrived = |credit_pulse;
+
+  // response queue, in issue order
+  logic [5:0] entry_slot [QUEUE_DEPTH];
+  logic [2:0] entry_kind [QUEUE_DEPTH];
+  logic [6:0] entry_index [QUEUE_DEPTH];
+  logic [1:0] entry_status [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_sent;
+
+  logic [3:0] alloc_ptr;
+  logic [3:0] done_ptr;
+  logic [3:0] release_ptr;
+  logic [3:0] send_ptr;
+  logic [3:0] free_ptr;
+  logic [4:0] queue_count;
+  logic [4:0] done_count;
+  logic [4:0] release_count;
+  logic [4:0] unsent_count;
+
+  // The count is checked in the scheduler's commit cycle and one entry at most is taken a pair.
+  always_ff @(posedge clk_gated) begin
+    if (core_reset) begin
+      rsp_room <= 1'b0;
+    end else begin
+      rsp_room <= queue_count + {4'd0, issue_valid} < 5'(QUEUE_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (issue_valid) begin
+      entry_slot[alloc_ptr] <= issue_slot;
+      entry_kind[alloc_ptr] <= issue_kind;
+      entry_index[alloc_ptr] <= issue_index;
+    end
+  end
+
+  // completion
+  // Reads complete with the second half out of rmw_pipe, in the cycle in which that half is written
+  // into the operand SRAM with the first; other kinds complete with the write beat report.
+  logic [127:0] read_low;
+  logic [1:0]   read_low_flags;
+  logic         read_done;
+  logic         write_done;
+  logic         complete;
+  logic [1:0]   complete_status;
+  logic         read_corrected;
+  logic         read_uncorrect;
+
+  always_ff @(posedge clk_gated) begin
+    if (out_valid && !out_half) begin
+      read_low <= out_read;
+      read_low_flags <= {|out_uncorrect, |out_corrected};
+    end
+  end
+
+  assign read_done = out_valid && out_half && out_kind == KIND_READ;
+  assign write_done = beat_done && beat_kind != KIND_READ;
+  assign complete = read_done || write_done;
+  assign read_corrected = read_low_flags[0] || (|out_corrected);
+  assign read_uncorrect = read_low_flags[1] || (|out_uncorrect);
+
+  always_comb begin
+    if (read_done) begin
+      complete_status = read_uncorrect ? STATUS_UNCORRECT : (read_corrected ? STATUS_CORRECTED : STATUS_OK);
+    end else begin
+      complete_status = beat_cancelled ? STATUS_UNCORRECT : (beat_corrected ? STATUS_CORRECTED : STATUS_OK);
+    end
+  end
+
+  assign rsp_wr_en = read_done;
+  assign rsp_wr_slot = out_slot;
+  assign rsp_wr_data = {out_read, read_low};
+
+  always_ff @(posedge clk_gated) begin
+    if (complete) begin
+      entry_status[done_ptr] <= complete_status;
+    end
+  end
+
+  // release
+  assign rel_valid = release_count != done_count;
+  assign rel_slot = entry_slot[release_ptr];
+  assign rel_index = entry_index[release_ptr];
+
+  // lanes
+  typedef enum logic [1:0] {
+    LANE_IDLE,
+    LANE_HEADER,
+    LANE_DATA_LOW,
+    LANE_DATA_HIGH
+  } lane_state_t;
+
+  lane_state_t       lane_state [2];
+  logic [1:0][3:0]   lane_entry;
+  logic [1:0][5:0]   lane_slot;
+  logic [1:0][7:0]   lane_tag;
+  logic [1:0][1:0]   lane_link;
+  logic [1:0][1:0]   lane_status;
+  logic [1:0]        lane_read;
+  logic [1:0]        lane_fetched;
+  logic [1:0][127:0] lane_high;
+  logic [1:0][2:0]   credits;
+  logic [1:0]        arriving;
+  logic [1:0]        send;
+  logic [1:0]        finish;
+  logic [1:0]        lane_free;
+  logic [1:0]        fetch_request;
+  logic              fetch_lane;
+  logic              fetch_pending;
+  logic              fetch_pending_lane;
+  logic              dispatch;
+  logic              dispatch_lane;
+  logic              dispatch_read;
+
+  // The operand entry is read only when the credits for the flits ahead of it are there, so the low half
+  // goes straight to the output register and only the high half is held.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      arriving[l] = fetch_pending && fetch_pending_lane == l[0];
+      case (lane_state[l])
+        LANE_HEADER:    send[l] = credits[l] != 3'd0;
+        LANE_DATA_LOW:  send[l] = arriving[l];
+        LANE_DATA_HIGH: send[l] = credits[l] != 3'd0;
+        default:        send[l] = 1'b0;
+      endcase
+      finish[l] = send[l] && (lane_state[l] == LANE_DATA_HIGH || (lane_state[l] == LANE_HEADER && !lane_read[l]));
+      lane_free[l] = lane_state[l] == LANE_IDLE || finish[l];
+      fetch_request[l] = lane_read[l] && !lane_fetched[l] &&
+                         ((lane_state[l] == LANE_HEADER && credits[l] >= 3'd2) ||
+                          (lane_state[l] == LANE_DATA_LOW && credits[l] != 3'd0));
+    end
+  end
+
+  // A lane takes the next response in the cycle in which it sends its last flit.
+  assign dispatch = unsent_count != 5'd0 && (|lane_free);
+  assign dispatch_lane = !lane_free[0];
+  assign dispatch_read = entry_kind[send_ptr] == KIND_READ;
+  assign tag_lookup_slot = entry_slot[send_ptr];
+
+  assign fetch_lane = !fetch_request[0];
+  assign egress_rd_req = |fetch_request;
+  assign egress_rd_slot = lane_slot[fetch_lane];
+
+  always_ff @(posedge clk_gated) begin
+    if (core_reset) begin
+      fetch_pending <= 1'b0;
+    end else begin
+      fetch_pending <= egress_rd_grant;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (egress_rd_grant) begin
+      fetch_pending_lane <= fetch_lane;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (core_reset) begin
+      for (int l = 0; l < 2; l++) begin
+        lane_state[l] <= LANE_IDLE;
+      end
+      lane_fetched <= '0;
+      credits <= {2{3'(RSP_LANE_DEPTH)}};
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        credits[l] <= credits[l] + 3'(credit_pulse[l]) - 3'(send[l]);
+        if (dispatch && dispatch_lane == l[0]) begin
+          lane_state[l] <= LANE_HEADER;
+          lane_fetched[l] <= 1'b0;
+        end else begin
+          if (egress_rd_grant && fetch_lane == l[0]) begin
+            lane_fetched[l] <= 1'b1;
+          end
+          if (send[l]) begin
+            case (lane_state[l])
+              LANE_HEADER:   lane_state[l] <= lane_read[l] ? LANE_DATA_LOW : LANE_IDLE;
+              LANE_DATA_LOW: lane_state[l] <= LANE_DATA_HIGH;
+              default:       lane_state[l] <= LANE_IDLE;
+            endcase
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    for (int l = 0; l < 2; l++) begin
+      if (dispatch && dispatch_lane == l[0]) begin
+        lane_entry[l] <= send_ptr;
+        lane_slot[l] <= entry_slot[send_ptr];
+        lane_tag[l] <= tag;
+        lane_link[l] <= link;
+        lane_status[l] <= entry_status[send_ptr];
+        lane_read[l] <= dispatch_read;
+      end
+      if (arriving[l]) begin
+        lane_high[l] <= opr_rd_data[255:128];
+      end
+    end
+  end
+
+  // output registers
+  logic [1:0][127:0] header_flit;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      header_flit[l] = '0;
+      header_flit[l][3:0] = lane_read[l] ? RSP_READ_DATA : RSP_COMPLETION;
+      header_flit[l][HDR_TAG_LSB +: 8] = lane_tag[l];
+      header_flit[l][HDR_LINK_LSB +: 2] = lane_link[l];
+      header_flit[l][RSP_STATUS_LSB +: 2] = lane_status[l];
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (core_reset) begin
+      rsp_valid <= '0;
+      rsp_sop <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        rsp_valid[l] <= send[l];
+        rsp_sop[l] <= send[l] && lane_state[l] == LANE_HEADER;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    for (int l = 0; l < 2; l++) begin
+      if (send[l]) begin
+        rsp_link[2*l +: 2] <= lane_link[l];
+        case (lane_state[l])
+          LANE_HEADER:   rsp_data[128*l +: 128] <= header_flit[l];
+          LANE_DATA_LOW: rsp_data[128*l +: 128] <= opr_rd_data[127:0];
+          default:       rsp_data[128*l +: 128] <= lane_high[l];
+        endcase
+      end
+    end
+  end
+
+  // queue pointers
+  logic free_go;
+
+  assign free_go = release_count != 5'd0 && entry_sent[free_ptr];
+
+  always_ff @(posedge clk_gated) begin
+    if (core_reset) begin
+      alloc_ptr <= '0;
+      done_ptr <= '0;
+      release_ptr <= '0;
+      send_ptr <= '0;
+      free_ptr <= '0;
+      queue_count <= '0;
+      done_count <= '0;
+      release_count <= '0;
+      unsent_count <= '0;
+      entry_sent <= '0;
+    end else begin
+      if (issue_valid) begin
+        alloc_ptr <= alloc_ptr + 4'd1;
+        entry_sent[alloc_ptr] <= 1'b0;
+      end
+      if (complete) begin
+        done_ptr <= done_ptr + 4'd1;
+      end
+      if (rel_valid && rel_ready) begin
+        release_ptr <= release_ptr + 4'd1;
+      end
+      if (dispatch) begin
+        send_ptr <= send_ptr + 4'd1;
+      end
+      for (int l = 0; l < 2; l++) begin
+        if (finish[l]) begin
+          entry_sent[lane_entry[l]] <= 1'b1;
+        end
+      end
+      if (free_go) begin
+        free_ptr <= free_ptr + 4'd1;
+      end
+      queue_count <= queue_count + 5'(issue_valid) - 5'(free_go);
+      done_count <= done_count + 5'(complete) - 5'(free_go);
+      release_count <= release_count + 5'(rel_valid && rel_ready) - 5'(free_go);
+      unsent_count <= unsent_count + 5'(complete) - 5'(dispatch);
+    end
+  end
+
+  assign free_valid = free_go;
+  assign free_slot = entry_slot[free_ptr];
+  assign free_pair = entry_kind[free_ptr] == KIND_BITWRITE;
+
+  assign idle = queue_count == 5'd0 && lane_state[0] == LANE_IDLE && lane_state[1] == LANE_IDLE &&
+                credits[0] == 3'(RSP_LANE_DEPTH) && credits[1] == 3'(RSP_LANE_DEPTH);
+
+  // checks
+  always_ff @(posedge clk_gated) begin
+    if (!core_reset) begin
+      assert (!complete || done_count != queue_count);
+      assert (!read_done || out_slot == entry_slot[done_ptr]);
+      assert (!write_done || beat_slot == entry_slot[done_ptr]);
+      assert (!(read_done && write_done));
+      assert (!write_done || beat_cancelled == beat_uncorrect);
+      assert (!issue_valid || queue_count != 5'(QUEUE_DEPTH));
+      for (int l = 0; l < 2; l++) begin
+        assert (credits[l] <= 3'(RSP_LANE_DEPTH));
+      end
+    end
+  end
+
+endmodule
