@@ -1,0 +1,250 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Every finding below has a failing case. Every fix is in the
+plan or the interface specification, and R25 to R27 are still open. Rows
+R1 to R14 come from the review of the architecture, R15 to R19 from the
+review of its clocking, reset and ordering rules, and R20 to R27 from the
+lock-table models, the review of the clock, reset and spine structure, and
+the first synthesis and placement of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 31 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - One-flit vault ports hold reads and full writes to 333 operations
+       per 1,000 cycles, and a masked write's data and byte mask fit
+       neither an operand entry nor the header, giving 250.
+     - serious
+     - Two flit lanes each way. Byte masks in flops beside ingress. The
+       bit-write limit of one per four cycles is stated.
+     - Sustained workload at 500 for reads, writes, masked writes and
+       adds. Bit-writes measured against 250.
+   * - R2
+     - Reads streaming to a link that holds ``linkN_tx_ready`` low: read
+       beats keep landing at their fixed latency with nowhere to go.
+     - serious
+     - A read issues only once egress has reserved room for its response.
+     - Reads streaming with transmit ready held low for long stretches:
+       no flit lost, every write slot kept.
+   * - R3
+     - A flit reaching a gated vault lands in registers behind the gate
+       before the clock restarts, and a credit returning during idle entry
+       is lost. The vault hangs.
+     - serious
+     - Lane and credit registers and a skid buffer on the ungated clock.
+       The gate closes only when nothing is buffered, in flight or owed.
+     - Requests at an idle vault in each phase-counter position, credits
+       returning during idle entry, credit-count assertion.
+   * - R4
+     - One link per vault cannot build a backlog, so the workload measures
+       the links.
+     - minor
+     - Two links per measured vault, vaults measured two at a time through
+       all eight, slowest reported.
+     - The sustained workload.
+   * - R5
+     - Acquires one cycle apart on one entry read at the edge where the
+       earlier pass writes. Two adds run at once and one sum is lost.
+     - minor
+     - Pass edges fixed (issue c, read c+1, write c+2) with a bypass
+       register for the pass one cycle behind.
+     - Pipeline model. Adds to one address and to two colliding addresses
+       one, two and three cycles apart.
+   * - R6
+     - Dividers held by reset leave ``clk_d2`` and ``clk_d4`` registers
+       unreset, and a mid-phase reset sends a runt exported clock.
+     - serious
+     - Dividers follow the phase counter through reset. Core reset held
+       for eight gated edges and released at phase zero.
+     - Four-state simulation with no TSV output unknown after reset.
+       Resets at minimum length in each phase.
+   * - R7
+     - Busy flags in an unreset register file stall the first add after
+       reset. The DRAM keeps rows open that the scheduler thinks closed.
+     - serious
+     - Entry-valid vector in flops. Precharge all before the first
+       activate. Read data ignored until the first read.
+     - Access in the first cycle after each reset. Core reset alone with
+       busy entries, then traffic to the same addresses.
+   * - R8
+     - A masked write over a double-bit error in a byte it does not cover
+       writes wrong data into a clean codeword.
+     - serious
+     - The four original codewords are written back and the completion
+       carries status 2.
+     - Double-bit errors under masked writes, bit-writes and adds, then a
+       read that must report them.
+   * - R9
+     - Counters on ``clk_ring`` fed by a handshake read about a tenth of
+       the true count under a stuck data lane.
+     - serious
+     - Gray counters on ``clk_core``, one per lane, each bit synchronized
+       into ``clk_ring``.
+     - Stuck-lane injection at the peak rate, counts read over the ring.
+   * - R10
+     - An outline sized at 52% from the synthesized area ends at 55 to 62%
+       once routed.
+     - serious
+     - Core sized from the routed cell area, 154 x 77 um.
+     - Utilization of the first routed vault.
+   * - R11
+     - A central crossbar puts about 2,100 wires through the spine's
+       busiest cut, 96% of the M4 and M6 tracks.
+     - serious
+     - Buses along the spine with column taps, about 1,100 wires.
+     - Global routing of the top without overflow on the spine.
+   * - R12
+     - A register at every column makes the response credit loop to
+       vault 3 about 12 cycles. Three credits then sustain 250.
+     - serious
+     - One register at each end of each spine bus. Credits sized from the
+       measured round trip.
+     - Placed timing of the spine buses. The workload on vaults 3 and 7.
+   * - R13
+     - One feed point per bump on a shared 50 um grid gives about 2.9%
+       drop at the top, over a 2% share.
+     - serious (estimate)
+     - 2.5% top and 0.5% vault. Each rail on its own bump grid. Several
+       feed points a bump.
+     - Sign-off IR drop at the top at workload power.
+   * - R14
+     - The ``clk_d4`` command registers have the converters' hold
+       exposure, but the skew aim named only the converters.
+     - minor
+     - The 40 ps aim and the skew measurement cover them.
+     - Skew script at every crossing register.
+   * - R15
+     - An idle gated vault stops refreshing, and the DRAM loses its rows
+       after 4,096 cycles.
+     - serious
+     - Refresh timer on the ungated clock wakes the vault. A busy vault
+       drains, precharges all and refreshes.
+     - A vault left idle for over 4,096 cycles and one under the
+       sustained workload, with the DRAM model checking each refresh
+       interval. Interval under 64 acting as 64.
+   * - R16
+     - A link's write on one lane, then its read of the same block on the
+       other lane: the read completes first and overtakes the write.
+     - serious
+     - Packets taken in header-arrival order across both lanes. A link's
+       packets are sent whole and in order.
+     - Protocol model. Write with gaps between its flits on lane 0 and a
+       read on lane 1 completing first, read returns the new data.
+   * - R17
+     - A configuration toggle that flips twice while a vault is gated, or
+       during a core reset, is missed and the write is lost.
+     - serious
+     - Receiver on the ungated clock. ``clk_core`` copies reloaded
+       unconditionally after either reset.
+     - 20 pairs of back-to-back writes to a stopped vault. A write during
+       a core reset. Ring reset with a frame in flight.
+   * - R18
+     - The small ingress gate stops credit registers, so a credit
+       returning while it is closed is lost.
+     - serious
+     - Valid and credit bits of both directions on the ungated clock. Only
+       the flit data and lane buffers behind the small gate.
+     - Credits returned with the small gate closed, credit-count
+       assertion.
+   * - R19
+     - An asynchronous reset edge reaches synchronously reset registers
+       mid-cycle and corrupts a DRAM command.
+     - serious
+     - Each reset synchronizer followed by ordinary flops, so the reset
+       asserts and releases on an edge. The extra edges are counted in
+       the minimum lengths.
+     - Four-state simulation after reset. Resets asserted at random
+       offsets with the DRAM model checking every command.
+   * - R20
+     - A bypass taken without comparing its index gives a release pass
+       the entry of another index, whose owner is another slot.
+     - serious
+     - The bypass is taken only when its index matches the compared
+       pass.
+     - Pipeline model. An acquire to another index issued in the cycle
+       before a release pass.
+   * - R21
+     - A core reset that leaves the valid vector or the bypass register
+       set makes the first operation after reset wait for ever behind a
+       lost owner.
+     - serious
+     - The core reset clears the valid vector and the bypass valid bit.
+     - Pipeline model. Core reset with an owned entry and a waiter, then
+       adds to that index from the first cycle after reset.
+   * - R22
+     - ``linkN_rx_ready`` can still be high at the first edge after
+       ``rst_core_n`` falls, because the reset passes a synchronizer and a
+       flop.
+     - minor
+     - The interface states that the port is closed from the second edge
+       after the fall.
+     - Link transfers offered at each edge around the fall of the reset.
+   * - R23
+     - A ring frame sent at the third ``clk_ring`` edge after
+       ``rst_ring_n`` rises reaches a node still in reset. The dropped
+       header turns the data word into a header.
+     - serious
+     - The interface states that the ring takes a frame from the fifth
+       edge.
+     - Ring reset of minimum length at random offsets, then a frame at the
+       fifth edge.
+   * - R24
+     - Reads at the peak rate from two links into vault 3, with each
+       response put on whichever lane is free: both lanes often begin with
+       the same link, and the head's smoke test measured 1,348 response
+       flits per 1,000 cycles, 449 reads against 500.
+     - serious
+     - Egress steers responses so that the two lanes begin with different
+       links whenever two links have responses waiting, and spends a
+       response credit in the cycle after it registers it.
+     - Sustained read workload on vaults 3 and 7 from links 0 and 1, and
+       from links 0 and 2.
+
+   * - R25
+     - The top synthesizes to 60,069 cells and 14,096 registers, against
+       a plan of 16,000 and a limit of 32,000. The response lane buffers
+       at the columns (16 lanes of 4 flits, 8,192 bits) are half the plan,
+       and gating their rows only brings the count to about 32,000.
+     - serious
+     - No fix yet, because every option changes the architecture and goes
+       through the same review. Options are to keep response flits in the
+       vault's egress until the head pops them, which removes the column
+       buffers, or to hold the buffers in register files.
+     - Cell count of the top against its limit at synthesis.
+   * - R26
+     - The vault synthesizes to 57,201 cells and 14,176 registers, over
+       its limit of 48,000, with about 8,360 um\ :sup:`2` of cells after
+       scan against the 3,300 that the 154 x 77 um outline was sized from.
+       Global placement in that outline fails for lack of rows.
+     - serious
+     - No fix yet. Either the storage in flops is cut (the 3,072 bits of
+       lane buffers and the per-slot fields into register files, or
+       shallower lanes) or the outline is derived again, about
+       222 x 111 um, which widens the block to about 1,000 x 290 um. The
+       outline is not frozen until then.
+     - Cell count of the vault at synthesis, then utilization of the
+       first routed vault.
+   * - R27
+     - Top placement: a column's lane-buffer read, the merge of four lanes,
+       the column ORs and about 600 um of wire into the landing buffer of
+       link 3 take one cycle and miss it by 523 ps.
+     - serious
+     - No fix yet. A register nearer the head lengthens the response
+       credit loop to six cycles, which holds plain reads to 400 (see
+       R24) unless each lane gets a fifth credit. Less logic behind the
+       column register keeps the loop.
+     - Placed timing of the top at the slow corner, and the sustained
+       read workload on vaults 3 and 7.
+
+The plan was found sound on pin counts of every edge, the port budgets at
+the slow corner, the lock-table loop and the ECC stages, the 10 ns from
+read beat to write beat, converter setup, the refresh drain against the
+4,096-cycle limit, and the latency targets, which are tight but reachable.

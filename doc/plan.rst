@@ -1,0 +1,1291 @@
+Honeybee-RMW plan
+=================
+
+Honeybee-RMW sits on the logic die of a memory cube and runs bit-writes,
+masked writes, dual 64-bit adds and plain reads and writes on the DRAM of
+eight vaults. Each operation covers one 32-byte block, which is one 288-bit
+TSV beat of four (72,64) codewords. Instead of shipping a block to a host
+and back, the host sends one request packet, and the vault that owns the
+block reads it, corrects it, merges or adds the operands, re-encodes it and
+writes it back. The ports and packets are specified in the interface
+specification. This page explains how the block is built, why it has the
+sizes it has, and how it is clocked and laid out.
+
+The block is laid out in ASAP7 at 1.0 GHz as a top level, ``honeybee``,
+and one hardened partition, ``vault``, placed eight times (``u_vault0`` to
+``u_vault7``). The top was planned at about 16,000 cells and eight SRAMs
+(see Size of the top), a vault at about 24,000 cells and three SRAMs.
+
+Data flow
+---------
+
+A request enters on one of four link ports on the west edge as 128-bit
+flits on ``clk_core``. The top decodes the header, stores the packet in the
+link's request buffer and steers it over the spine to the vault that owns
+the address (block address bits ``[2:0]``, so consecutive blocks go to
+consecutive vaults). A vault has two flit lanes in each direction, so two
+links can feed it at once.
+
+Inside the vault an operation goes through these steps:
+
+#. Ingress assembles the packet, writes the operands into the 64x256
+   operand SRAM and the header into the 64x28 header SRAM, and gives the
+   operation a slot (one of 64, the entries of the operand SRAM).
+#. The lock table takes an acquire pass for the operation's address. If
+   the entry is idle the operation is granted at once. Otherwise it waits
+   in the entry's queue.
+#. The granted operation joins a row chain, so that operations to an open
+   row issue without a new activate.
+#. The scheduler issues the DRAM read once egress has reserved room for the
+   response, and reserves the write slot that belongs to it.
+#. The read beat comes back on ``clk_d2``, is split into two 144-bit
+   halves on ``clk_core``, and runs through ``rmw_pipe``: syndrome and
+   correction, merge or add, and encoding, one half a cycle.
+#. The write beat leaves on ``clk_d2`` in the reserved slot.
+#. Egress sends the response, and the release pass frees the lock entry or
+   hands it to the next waiting operation.
+
+Plain reads skip the merge and the write-back. Full writes skip the read
+and only go through the encoder. The response travels back over the spine
+to the link that sent the request.
+
+Units
+-----
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``link_rx`` (x4)
+     - port registers, packet decode, request buffer of 128 flits in two
+       1R1W 128x64 SRAMs, discard counter
+   * - ``req_xbar``
+     - per-vault round-robin over the links, a free lane with credits for
+       the whole packet, up to two links into one vault at once
+   * - ``rsp_xbar``
+     - per-link round-robin over the vault lanes, whole packets, started
+       once the link's transmit buffer has room for the packet
+   * - ``link_tx`` (x4)
+     - port registers, valid/ready
+   * - ``spine_stage``
+     - head registers of every spine bus, and the four column taps
+   * - ``ring_top``
+     - the top's ring node: ``LINK_ENABLE`` and the discard counters
+   * - ``top_clock_reset``
+     - core reset synchronizer, clock gates of the link slices
+
+.. list-table:: Vault units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``vault_ingress``
+     - ungated lane and credit registers, lane buffers behind a small gate,
+       packet assembly in header-arrival order, operand and header writes,
+       byte masks in flops, slot free list, credit return
+   * - ``lock_table``
+     - 128 hashed entries in a 1R1W 128x64 SRAM, a 128-bit entry-valid
+       vector and a 64-entry next-slot array in flops
+   * - ``row_chain``
+     - ``CHAIN_ENTRIES`` open-row chains (planned 16, accepted 8 to 32)
+   * - ``cmd_sched``
+     - bank state, command slots, the reserved write slot, refresh, the
+       operand feed to ``rmw_pipe``
+   * - ``rd_convert``
+     - one 288-bit ``clk_d2`` beat to two 144-bit ``clk_core`` halves
+   * - ``rmw_pipe``
+     - SEC-DED (72,64) on two codewords a cycle, merge, add, encode, Gray
+       error counters
+   * - ``wr_convert``
+     - two halves to one 288-bit ``clk_d2`` beat, cancel on an
+       uncorrectable error
+   * - ``vault_egress``
+     - response queue reserved at issue, read data and completions on two
+       lanes, lock release, response credits
+   * - ``vault_ring``
+     - ring node, ``VAULT_CONTROL`` and ``REFRESH_INTERVAL``, counter reads
+   * - ``vault_clocks``
+     - entry clock gate, phase counter, dividers, scan bypass mux, reset
+       sequence, idle and wake, refresh timer
+
+Operation timing
+----------------
+
+The DRAM side sets the rhythm. A command word of four 32-bit slots leaves
+every ``clk_d4`` cycle, and a slot pair (slots 0 and 1, or 2 and 3) falls in
+each ``clk_d2`` cycle. A pair carries at most one read and one write.
+
+Let E be the ``clk_core`` edge at which the vault samples a read beat (a
+``clk_d2`` edge). The beat then moves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edge
+     - event
+   * - E
+     - ``clk_d2`` port registers sample ``tsv_rd_valid`` and the beat
+   * - E+1
+     - ``clk_core`` registers take the whole beat
+   * - E+1 to E+3
+     - half 0 enters ``rmw_pipe`` in the cycle after E+1, half 1 in the
+       cycle after E+2
+   * - E+5, E+6
+     - the halves leave ``rmw_pipe`` (fixed latency of four cycles)
+   * - E+7
+     - ``wr_convert`` has both halves, decides merge or cancel, and reports
+       the beat to egress
+   * - E+8
+     - ``clk_d2`` port registers launch the write beat
+   * - E+10
+     - the DRAM samples the write beat
+
+The write is sampled five ``clk_d2`` cycles (10 ns) after the read, inside
+the 12 ns that the architecture allows, so the scheduler can reserve it
+when it issues the read. In command slots this means that a read in slots
+0 or 1 of word n pairs with a write in slots 2 or 3 of word n+3, and a read
+in slots 2 or 3 with a write in slots 0 or 1 of word n+4, both seven slot
+pairs later. Because the slot is reserved, ``rmw_pipe`` never stalls.
+
+An uncorrectable error in a codeword that the operation does not wholly
+overwrite cancels the write. ``wr_convert`` then sends the four codewords
+as read in the same slot, so the error stays visible to the next read, and
+the completion carries status 2. A correctable error is corrected before
+the merge and written back corrected.
+
+Full writes use the same timing from a virtual read edge at which no beat
+arrives, with nothing to decode. A lock entry is released no earlier than
+the launch of its write beat at E+8, so the next owner's read cannot reach
+the DRAM before the write.
+
+Throughput
+----------
+
+At its peak a vault retires one operation every two ``clk_core`` cycles,
+500 per 1,000 cycles. Every resource on the operation's path is sized to
+that rate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - resource
+     - capacity
+     - need at one operation per two cycles
+   * - TSV read and write data
+     - one beat each per ``clk_d2`` cycle
+     - one read and one write beat
+   * - command slots
+     - one read and one write per slot pair, one pair per ``clk_d2``
+       cycle
+     - one read and one write (row hits need no activate)
+   * - spine lanes
+     - two flits a cycle in each direction
+     - three flits in (write, masked write) or three out (read)
+   * - lock table
+     - one pass a cycle
+     - two passes (acquire and release)
+   * - operand SRAM (single port)
+     - one access a cycle
+     - one write of the operands and one read for the merge
+   * - header SRAM (single port)
+     - one access a cycle
+     - one write and one read
+   * - ``rmw_pipe``
+     - one half a cycle
+     - two halves
+
+The lock table and both single-port SRAMs are therefore fully used at the
+peak rate. A bit-write needs two operand entries (data and bit mask), so it
+takes two writes and two reads of the operand SRAM, four accesses of its
+single port. Bit-writes are therefore held to one every four cycles, 250 per
+1,000 cycles. A masked write needs only a 32-bit byte mask, which does not
+fit the 28-bit header entry, so the byte masks of masked writes are kept in
+flops beside ingress (32 slots of 32 bits), and masked writes reach the full
+rate. The operand SRAM is a single-port macro, so the bit-write limit is a
+property of the design, and the interface states it.
+
+The four links together bring at most four flits a cycle, so no workload
+drives all eight vaults at their peak at once. The sustained workload of
+the testbench therefore drives each measured vault from two links, measures
+the vaults two at a time through all eight, and reports the slowest vault
+as ``FIGURE vault_ops_per_kcycle`` against the target of 500.
+
+Vault control
+-------------
+
+Operation slots
+~~~~~~~~~~~~~~~
+
+A slot indexes both the operand and the header SRAM, so a vault has 64. A
+slot is taken when a header leaves its lane buffer and returned when the
+response has left and the lock has been released. The header entry holds
+the command and the vault-local address, and the tag, link and dual-add half
+of each slot are kept in flops. Masked writes and bit-writes need a slot
+below 32, where the 32-bit byte masks are kept, so at most 32 of them are in
+flight. A bit-write also takes a slot from the upper half for its bit mask,
+and its low slot records that partner. Other kinds take an upper slot
+first. The lowest free slot of each half is offered from a register, which
+keeps the priority encoders out of the header path.
+
+Row chains and commands
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Grants queue in a grant list, linked like the lock queues through a
+next-slot array. The list is popped only while free chain entries remain
+for every grant already looked up, so placement never waits. A popped slot
+reads its header, then joins the chain of its bank and row or takes a free
+chain entry. With row chaining off in ``VAULT_CONTROL`` every operation gets
+a chain of its own, and a bank is precharged as soon as its chain is empty
+and its writes have been issued.
+
+The scheduler works one slot pair at a time. In the phase 1 and phase 3
+cycles it picks an operation (round-robin over the open chains), an
+activate (the lowest chain whose bank is closed) and a precharge (the lowest
+open bank with no open chain holding work, no write outstanding and a chain
+waiting for another row). In the following phase 0 and phase 2 cycles it
+commits the pair into slots 0 and 1 or 2 and 3 of the command word, which
+the ``clk_d4`` port register takes at the end of phase 3. A commit at edge
+t is due at the DRAM at t+7, so its read beat is sampled at E = t+15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - slot of a pair
+     - command
+   * - first (0 or 2)
+     - the write reserved for the operation issued seven pairs earlier,
+       else a bank command
+   * - second (1 or 3)
+     - the operation's read, else a bank command if the first slot holds a
+       write
+
+A read is always in the second slot of its pair and its activate was
+committed in an earlier pair, so the two-slot gap after an activate holds.
+No activate follows a precharge in the next pair, and a bank is not
+precharged while a write to it is still reserved.
+
+Operand SRAM port
+~~~~~~~~~~~~~~~~~
+
+The single port serves, in this order, the scheduler's reads, the write of
+a plain read's data, egress reads of that data, and the ingress operand
+writes. The scheduler reads an operation's entry at edge E and a
+bit-write's mask entry at E-1, and the halves reach ``rmw_pipe`` from
+registers at E+1 and E+2. A plain read's corrected data is written back
+into its own entry at E+7, which is E-1 of the pair four later, so a
+bit-write is not issued four pairs after a plain read, nor in the pair
+after another bit-write.
+
+Responses
+~~~~~~~~~
+
+An entry of the 16-entry response queue (slot, kind, lock index) is
+reserved when the operation is issued, and the scheduler issues nothing
+while all are taken. From issue to dispatch takes about 25 cycles, so about
+13 entries are busy at the peak rate. Entries complete in issue order, a
+read when its second half leaves ``rmw_pipe`` (E+7), other kinds with the
+write-beat report (E+8). The lock release is sent when the entry completes,
+which is after the write beat has been launched. A free lane takes the
+oldest completed entry, sends the header once it has a credit, and reads
+the block from the operand SRAM once it holds the credits for the flits
+ahead.
+
+A stream of plain reads reaches 500 operations per 1,000 cycles only when a
+response credit comes back within about five cycles of its flit, the loop
+of the spine's response path. With a six-cycle loop reads reach 400, while
+writes, masked writes and adds still reach 500.
+
+Size of the vault
+~~~~~~~~~~~~~~~~~
+
+The vault was planned at about 24,000 cells. Its first synthesis, with RVT
+cells and clock gates inferred for register enables, gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25
+
+   * - ``CHAIN_ENTRIES``
+     - cells
+     - registers
+   * - 8
+     - 34,300
+     - 13,400
+   * - 16
+     - 37,100 to 37,500
+     - 13,800
+   * - 32
+     - 42,200
+     - 14,400
+
+All three meet the 1.0 ns clock in the synthesis tool's layout estimate,
+with a few picoseconds to spare. Each chain entry costs about 320 to 350
+cells.
+
+The flow's own synthesis of the whole vault, with scan flops, counts more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - cells
+     - 57,201, over the vault's limit of 48,000
+   * - registers
+     - 14,176
+   * - standard-cell area after scan
+     - about 8,360 um\ :sup:`2`, against 3,300 planned
+   * - placement in the 154 x 77 um outline
+     - fails, the cells need 9,305 um\ :sup:`2` of rows and 9,233 are free
+
+.. list-table:: Largest register groups
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - storage
+   * - 3,072
+     - ingress lane buffers (12 flits of 128 bits on two lanes)
+   * - 1,024
+     - byte masks of slots 0 to 31
+   * - 512
+     - slot tags, and the egress lane buffers
+   * - 384
+     - next-slot arrays of the lock table and of the row chains (each)
+   * - 1,152
+     - TSV beat registers of the two converters
+
+By unit the registers are about 5,600 in ingress, 1,750 in ``rmw_pipe``,
+1,550 in egress, 1,500 in the scheduler and 1,450 in the row chains. The
+size is an open finding of the design review, taken up under Vault
+outline.
+
+Spine and crossbars
+-------------------
+
+All arbitration sits in the head region at the west end of the spine. The
+spine itself carries flits, pops, flit notices and credits, and its only
+logic is in the column taps and merges. Column c holds vault c (north row)
+and vault c + 4 (south row). Lanes are numbered 2 x vault + lane in both
+directions. Every spine bus has a register at each end and none between, so
+a crossing costs one ``clk_core`` cycle whichever column it reaches.
+
+Request path
+~~~~~~~~~~~~
+
+A link slice decodes each flit in its port register, writes the link number
+into header bits ``[13:12]``, and stores the flit in its request buffer the
+next cycle. A header with a reserved command is dropped and counted. The
+read side of the buffer only reaches complete packets, and keeps the next
+flit in the register file's output register, so the arbiters see the
+waiting header without another stage. ``linkN_rx_ready`` is a register that
+never depends on ``linkN_rx_valid``.
+
+Each vault's arbiter grants one packet a cycle, round-robin over the links
+whose waiting header names it. The packet gets lane 0 if that lane is free
+and holds credits for the whole packet, else lane 1, so two links can feed
+one vault at once. The link then sends one flit a cycle onto its request
+bus with the vault and lane number. Each column taps the four buses into
+the lanes of its two vaults, and the vault's own lane input register is the
+east end of the bus.
+
+Credits are charged for the whole packet at its grant and come back one per
+flit. With V the vault's cycles from its lane input register to its
+``req_credit`` register, a credit returns 4 + V cycles after the grant
+cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - event
+   * - t
+     - grant, credits charged, first flit into the bus head register
+   * - t + 1
+     - flit in the vault's lane input register
+   * - t + 1 + V
+     - ``req_credit`` high at the vault
+   * - t + 2 + V
+     - credit in the head's capture register
+   * - t + 3 + V
+     - counter updated, usable by a grant in that cycle
+
+A lane carries one flit a cycle with packets of L flits when its credits
+cover 3 + V + L. The 12 credits of a lane (``REQ_LANE_DEPTH``) therefore
+sustain bit-writes (L = 5) up to V = 4, writes and masked writes up to
+V = 6 and dual adds up to V = 7. A vault needs less than that, since at
+its peak it takes 1.5 flits a cycle over both lanes (three-flit writes every
+two cycles) and bit-writes only 1.25. The far columns need no more credits
+than the near ones, because the wire takes only about 300 ps of the cycle.
+
+Response path
+~~~~~~~~~~~~~
+
+The vault's response registers feed the lane buffer at its column (4 flits
+a lane, ``RSP_LANE_DEPTH``), where the top writes the vault number into
+header bits ``[22:20]``, and at the same time a flit notice (valid, start of
+packet, link, length) that runs to the head. The head counts the waiting
+flits of each lane and queues the link and length of each header. A link's
+arbiter picks, round-robin, a lane whose oldest packet is for it, once the
+link's landing buffer has room for the whole packet, and then pops that
+lane one flit a cycle. A pop is registered at the head and captured at the
+column, which puts the lane's oldest flit on the link's response bus and
+decodes ``rsp_credit``. The columns OR their flits onto the bus on its way
+west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - event
+   * - e
+     - flit in the vault's response registers
+   * - e + 1
+     - flit in the column's lane buffer, pop decided in this cycle
+   * - e + 2
+     - pop in the head register
+   * - e + 3
+     - pop captured at the column, flit on the response bus,
+       ``rsp_credit`` high
+   * - e + 4
+     - credit in the vault's input register
+   * - e + 5
+     - earliest next flit on that lane
+
+With 4 credits and a loop of 5 cycles a lane carries 0.8 flits a cycle, and
+a vault's two lanes 1.6. Reads at the peak rate need 1.5 (three flits every
+two cycles), so the margin is thin. It holds only if the vault spends a
+credit in the cycle after it registers it, and if the two lanes' oldest
+packets are for different links, so that neither lane waits behind the
+other's link. The egress therefore steers responses so that the two lanes
+begin with different links whenever two links have responses waiting.
+
+Each link's landing buffer holds 6 flits. A slot is reserved at the pop
+decision and freed four cycles later when its flit moves into the port
+register, and a three-flit packet needs three free slots, so 6 let a link
+take a flit every cycle. A link that holds ``linkN_tx_ready`` low stops new
+pops for itself, and every flit already popped has its slot.
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The top was planned at about 16,000 cells. Its first synthesis, without the
+eight request-buffer SRAMs and the vaults, gives about 52,600 cells and
+13,980 registers, and most of the registers are storage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - storage
+     - bits
+   * - response lane buffers, 16 lanes of 4 flits
+     - 8,192
+   * - landing buffers, 4 links of 6 flits
+     - 3,072
+   * - link port registers
+     - 1,032
+   * - request bus head registers
+     - 536
+   * - control, counters and queues
+     - about 1,150
+
+In that run 9,408 buffer bits were built with a multiplexer each instead of
+a clock gate, because their enables came from vault outputs that were not
+yet constrained. With the vault's output budget in the constraints those
+rows get gates, and the count is expected to fall to about 32,000, twice
+the plan and at the limit of the top's cell count. The flow's synthesis of
+the top counts 60,069 cells, 14,096 registers and 35,865 um\ :sup:`2`,
+with 9,056 of the registers in the spine. The response lane buffers alone,
+set by ``RSP_LANE_DEPTH`` on 16 lanes, are half the planned size. This is an
+open finding of the design review.
+
+Link slices
+~~~~~~~~~~~
+
+Each link slice has a clock gate of its own, enabled without a register so
+that it opens in the cycle a request appears. Its enable covers a flit at
+the port, the port register, a waiting flit or a complete packet in the
+buffer, a coming change of ``linkN_rx_ready`` (which covers a
+``LINK_ENABLE`` write to a stopped slice), a flit moving to or out of the
+transmit port, and a response flit landing at the next edge. The crossbar
+control and the spine stay on ``clk_core`` with load enables on every wide
+register, which synthesis turns into gates.
+
+Ordering and the lock table
+---------------------------
+
+Ordering rule
+~~~~~~~~~~~~~
+
+A vault takes complete packets from its two lanes in the order in which
+their headers arrived, whichever lane they used, and the acquire passes
+follow that order. A link sends its packets one after another and whole, so
+one link's operations to one address keep the link's order, even when the
+top puts a link's second packet on the vault's other lane. A short packet
+on one lane must not overtake the longer packet whose header arrived first
+on the other lane, even when the short one is complete earlier.
+
+Ingress therefore stamps each header with a 5-bit arrival number as it is
+written into a lane buffer, in reserved bits ``[84:80]`` of the buffered
+flit, lane 0 first for headers that arrive on the same edge. At most 24
+headers are buffered and two packets assembled, so the stamp never wraps
+between its writing and its use. Headers leave the buffers in stamp order,
+one a cycle, while the data flits of both lanes are taken in parallel.
+
+Operations that meet on one lock entry, because they have the same address
+or because two addresses hash to the same index, run one at a time in the
+order of their acquires. The outcome of each case is listed in the
+interface specification, section Operation and ordering.
+
+Entry and passes
+~~~~~~~~~~~~~~~~
+
+The table has 128 entries, indexed by a hash of the 25-bit vault-local
+address ``a``: ``a[6:0] ^ a[13:7] ^ a[20:14] ^ {3'b0, a[24:21]}``. For
+example, local addresses 0x000 and 0x081 share index 0. An entry holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - field
+     - bits
+     - meaning
+   * - ``busy``
+     - 1
+     - an operation owns the entry
+   * - ``owner``
+     - 6
+     - slot of the owning operation
+   * - ``head``, ``tail``
+     - 6, 6
+     - first and last waiting slot
+   * - ``count``
+     - 6
+     - number of waiting operations
+
+An entry takes 25 of the register file's 64 bits. It records the owner's
+slot rather than its address tag, because at a hand-over the new owner's
+tag is not at hand in the update cycle and no decision depends on it.
+Waiting operations are linked through a next-slot array of 64 entries in
+flops, indexed by slot. The entry-valid vector (128 flops) is set when an
+entry is written busy and cleared when it is freed or by the core reset, so
+an entry reads as idle unless it was written busy since the last reset. No
+reset reaches the register file itself.
+
+Every operation makes two passes, an acquire on arrival and a release when
+its write beat has been launched. One pass is issued a cycle, and a waiting
+release always goes before a waiting acquire.
+
+* Acquire, idle entry: the entry becomes busy with the operation as owner,
+  and the operation is granted.
+* Acquire, busy entry (a conflict or a hash collision): the operation is
+  appended at the tail and waits.
+* Release, empty queue: the entry is freed.
+* Release, non-empty queue: the head becomes the owner and is granted, and
+  the head moves to its next slot.
+
+A pass runs over three edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - edge or cycle
+     - what happens
+   * - edge c
+     - the pass is issued: its slot, kind and index are registered
+   * - edge c+1
+     - the register file reads the entry, and the valid bit of the index is
+       sampled with it
+   * - cycle c+1
+     - the current entry is taken from the bypass register if it holds
+       the index written at edge c+1, else from the read data if the valid
+       bit is set, else it is idle. It is compared and updated.
+   * - edge c+2
+     - the register file, the valid vector and the next-slot array are
+       written, the bypass register takes the new entry and its index, and
+       a grant leaves the table
+
+A pass issued at c+1 to the same index reads at edge c+2, the edge at which
+the pass from c writes. A same-edge read and write of one address in the
+register file returns undefined data, so that pass takes the bypass
+register instead. A pass issued at c+2 reads at c+3 and finds the written
+value in the register file. These two spacings are the only ones that
+touch a pending write, so no stall is needed. The next-slot array is in
+flops written at c+2 and read combinationally in the compare cycle, so a
+release that follows an append in the next cycle already sees the new link.
+
+The model checks
+~~~~~~~~~~~~~~~~
+
+Two Murphi models check the protocol and its pipeline. ``make model``
+translates them with rumur, compiles the C output with ``-O2 -mcx16`` and
+runs the checkers on four threads. Both finish in under ten seconds on the
+sizes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 30 12
+
+   * - model
+     - what it contains
+     - size
+     - states
+   * - ``lock_protocol.m``
+     - the messages arrival, acquire, wait, grant, release and retire
+       between links, two lanes, ingress, one lock entry and the
+       operations. Every receiver rejects a message that its state does
+       not expect.
+     - 3 operations, 2 links, 2 addresses sharing one entry, every
+       assignment of links and addresses
+     - 308,224
+   * - ``lock_pipeline.m``
+     - the pass pipeline edge by edge: issue and compare registers, the
+       register file with a same-edge read returning any entry value, the
+       valid vector, the bypass register, the next-slot array, the acquire
+       and release queues, and one core reset at any edge
+     - 3 operations, 3 addresses on 2 entries (two sharing one), entries
+       left busy at power-up
+     - 148,133
+
+Both models check four properties:
+
+* ownership: at most one operation owns an entry (and so an address), and
+  only the owner can release it.
+* data: every operation is an add of one, and the block never changes
+  between an owner's read and its write, so no add is lost.
+* order: an entry is granted in the order of its acquires, and one link's
+  operations to one address run in the link's order.
+* progress: from every reachable state, every operation that has arrived
+  can still retire (a liveness property), and the protocol model has no
+  state without a next step.
+
+Fields that hold no value, such as those of an idle entry, an empty queue
+place or a register-file output that was not read, are left undefined in
+the models, which keeps the state count down. The checker stops on any
+read of an undefined value, so the models also show that the design never
+uses the stale fields of an idle entry.
+
+Both models pass. To make sure that the checks can fail, the models were
+also run with the hazards that the plan guards against put back in. Each
+such run failed with a short trace, and each trace is a testbench case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - change to the model
+     - failure
+     - testbench case
+   * - ingress takes whole packets from either lane as they complete
+     - a link's second operation to an address is granted before its
+       first
+     - one link sends a write and then a read of the same block, the write
+       on lane 0 with gaps between its flits and the read on lane 1
+       complete first. The read returns the written data.
+   * - the bypass register is not used
+     - two owners of one entry after acquires one cycle apart
+     - dual adds to one address, and to two addresses with one index
+       (0x000 and 0x081), one, two and three cycles apart. The sums are
+       exact.
+   * - the bypass is taken without comparing its index
+     - a release pass finds another slot as owner
+     - an add to index i granted, an acquire to index j issued in the
+       cycle before i's release pass. Both complete with correct results.
+   * - the core reset leaves the valid vector set
+     - an operation after the reset waits for ever
+     - core reset while an entry is owned and another operation waits,
+       then adds to that address and to one with the same index from the
+       first cycle after the reset
+   * - the bypass register keeps its last entry and is not reset
+     - as above, through the bypass
+     - as above, with the reset starting in the cycle after a pass to that
+       index
+
+Decisions that the models settled:
+
+* The bypass needs the index compare, and it needs its valid bit cleared
+  by the core reset unless it is qualified by a write at the previous
+  edge. A bypass register that simply keeps the last written entry is also
+  correct in normal operation, because no later write to that index can
+  have happened, but the reset then has to clear it.
+* Freeing an entry clears its valid bit. The valid vector then doubles as
+  the table's busy summary for the idle detect.
+* A grant is delivered at the write edge c+2, and the granted operation
+  reads its block only after that edge.
+* Release passes have priority. Acquires cannot starve, because each
+  operation makes exactly one release.
+* A retire (the response to the link) and the release are sent together
+  once the write beat has been launched. The response may reach the link
+  before the next owner is granted.
+
+The models leave out the DRAM timing (an owner writes at any time after its
+grant), plain reads (they hold the entry like an add and write nothing),
+slot reuse, flit credits and the response path. The protocol model has one
+entry and the pipeline model one core reset. With four operations the
+pipeline model takes about eight and a half minutes, over the limit for
+``make model``, so both stay at three.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - clock
+     - source
+     - period
+     - what it drives
+   * - ``clk_core``
+     - pin, middle of the west edge
+     - 1.0 ns
+     - all core logic of the top and the vaults
+   * - ``clk_d2``
+     - divide-by-2 in each vault
+     - 2.0 ns
+     - TSV data port registers, exported as ``tsvN_clk_d2``
+   * - ``clk_d4``
+     - divide-by-4 in each vault
+     - 4.0 ns
+     - TSV command registers, exported as ``tsvN_clk_d4``
+   * - ``clk_ring``
+     - pin, asynchronous
+     - 10.0 ns
+     - ring nodes of the top and the vaults
+
+The ratios follow the DRAM die's TSV rates. The divided clocks are
+synchronous to ``clk_core``, and paths between the three are timed, never
+synchronized. At the top the divided clocks of vault N are ``clk_d2_vN``
+and ``clk_d4_vN``. Every crossing to or from ``clk_ring`` goes through a
+synchronizer: configuration goes to ``clk_core`` as held data with a
+synchronized toggle, and error and discard counts go to ``clk_ring`` as
+Gray code, one ``sync_2ff`` a bit.
+
+There are two modes. In ``func`` all clocks run as above. In ``shift``
+(``test_mode = 1``, ``scan_en = 1``) the chains shift at 10 ns on the
+``clk_core`` pin, a clock mux in each vault replaces both divided clocks by
+the gated ``clk_core``, every clock gate is held open, and the ring
+registers shift on ``clk_ring``.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk_core`` runs from the west pin on a designed trunk to the middle of the
+spine and from there on a balanced H-tree to each vault's clock pin and to
+the top's own leaf clusters, so that no vault is favoured.
+
+In each vault the pin feeds two branches:
+
+* The ungated branch (``clk_free``) clocks the phase counter, the entry
+  gate's enable register, the reset synchronizer and sequence, the refresh
+  timer, the ring configuration receiver, and the lane valid and credit
+  registers of both directions.
+* The entry clock gate gives ``clk_gated``, which clocks all other
+  ``clk_core`` logic and the two divider registers.
+
+The phase counter is a free-running 2-bit counter. The divider registers
+follow it, so that in a cycle with phase p ``clk_d2`` is ``~p[0]`` and
+``clk_d4`` is ``~p[1]``. Both divided clocks rise at the edge where the
+phase wraps from 3 to 0, and ``clk_d2`` alone rises at the edge from 1 to
+2. A ``clk_core`` register that feeds a ``clk_d4`` register must hold its
+value over the edge that ends a phase-3 cycle.
+
+The enable register changes only at the wrap edge. A stop therefore lasts a
+whole number of ``clk_d4`` cycles, the divided clocks resume in phase, and
+no pulse is shorter than nominal (only a high level is stretched). The
+divided clocks leave the dividers through the scan bypass mux (one
+``AO22x2``, kept with dont_touch, because the kit has no clock mux cell),
+drive their own trees, and reach the exported clock ports through one
+``BUFx4`` each, matched to the tree.
+
+The wide lane data and the lane buffers sit behind a small gate of their
+own on ``clk_free``, opened by a valid flit or a non-empty buffer. The
+valid and credit bits stay on the always-running ``clk_free``, so a small
+gate that is closed never stops a credit.
+
+Idle and wake
+~~~~~~~~~~~~~
+
+The gate request is ``core_reset | wake | busy | refresh_due``, sampled
+into the enable register in a phase-3 cycle. ``wake`` comes from the
+ungated port registers (a valid flit, a non-empty buffer, a returning
+response credit, a request credit still to send). ``busy`` is the OR of the
+units' idle flags (any slot in use, the lock table not empty, egress not
+empty, response credits not all home, the scheduler not idle, initial
+credits not all sent). A vault closes its gate only when all of these are
+low, so no flit or credit can reach a stopped register.
+
+A flit captured at edge e raises ``wake`` in the next cycle, the enable
+rises at the first wrap edge between e+1 and e+4, and the first gated edge
+follows a cycle later. Counting the port and buffer registers, up to seven
+flits of a lane can arrive before the first one is taken, and the other
+five of the lane's 12 credits cover the spine's credit loop.
+
+Refresh
+~~~~~~~
+
+The DRAM needs a refresh at least every 4,096 ``clk_core`` cycles. A 16-bit
+timer on ``clk_free`` expires every ``REFRESH_INTERVAL`` cycles (3,900 after
+reset, at least 64) and raises ``refresh_due``, which also opens the gate,
+so an idle vault wakes itself to refresh. The scheduler then stops issuing
+new operations and activates, waits until every reserved write has been
+issued, sends precharge all, waits one slot pair, sends the refresh, and
+keeps activates back for four pairs (eight slots). The
+timer reloads at every expiry, so the cadence stays fixed when a refresh is
+served late. The drain takes at most the 10 ns read-to-write distance plus
+the command pipeline, a few tens of cycles, well inside the 196 cycles
+between the default interval and the DRAM's limit.
+
+Resets
+------
+
+Both reset pins assert asynchronously and release through ``reset_sync`` on
+an ungated clock in every level. Each synchronizer is followed by ordinary
+flops, so the reset that reaches the functional registers (``core_reset``
+in each level) asserts and releases on a clock edge. No asynchronous edge
+reaches a synchronously reset register, and no DRAM command can be
+corrupted by a reset that lands mid-cycle. Every other register has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+reset synchronizers are not scanned.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - ``rst_core_n``
+     - Every ``clk_core``, ``clk_d2`` and ``clk_d4`` register takes its
+       reset value, and requests and responses in flight are lost. The lock
+       table reads every entry as idle through its valid vector, the
+       scheduler sends precharge all before its first activate, and read
+       beats are ignored until the first read has been issued. The divided
+       clocks keep running. The ring, its rw registers and their
+       ``clk_core`` copies are untouched, and the copies keep following
+       ring writes through the reset, so a write is never lost.
+   * - ``rst_ring_n``
+     - Every ring register returns to reset and frames in the ring are
+       lost. The ``clk_core`` copies take the reset values directly. Link
+       traffic, the vault clocks and the counters carry on.
+
+Vault reset sequence
+~~~~~~~~~~~~~~~~~~~~
+
+The dividers are never held by reset, because a held divider would leave
+the ``clk_d2`` and ``clk_d4`` registers unreset. While the pin reset is
+applied the gate is held open. After the pin reset ends, a step counter on
+``clk_free`` closes the gate for 5 to 9 cycles, loads the phase counter
+with 0 while it is closed (so a four-state simulation reaches a known
+phase), opens the gate again, and holds ``core_reset`` for eight gated
+edges, two of them ``clk_d4`` edges. ``core_reset`` falls at a wrap edge,
+so the first cycle out of reset has phase 0.
+
+A vault's ``core_reset`` ends 17 ``clk_core`` cycles after the top's (18
+when the two synchronizers resolve the pin's rise on different edges),
+within the 24 that the interface allows. The top's credit counters start at
+zero and wait for the vault's initial credits, so the top never sends to a
+vault still in reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The flop after each synchronizer adds an edge to both the assertion and the
+release, and these edges are counted below. The vault stretches its own
+reset, so the pin length is set by transfers
+between the vaults and the top that are in flight when the reset starts. A
+vault's ``core_reset`` rises on the second edge after the pin falls, so a
+vault can still launch a credit or a response flit at that edge, and with a
+register at each end of the spine it reaches the top by the fifth edge. The
+top's ``core_reset`` covers L + 2 edges for a pin held low for L cycles.
+L + 2 must reach 5 plus one edge of synchronizer uncertainty, so L = 4, and
+the interface's minimum of 8 ``clk_core`` cycles doubles it.
+
+The ring's nodes all enter reset on the second ``clk_ring`` edge after the
+pin falls, so one cycle clears every frame, and the ``clk_core`` side needs
+the synchronized ring reset for two ``clk_core`` cycles. Two ``clk_ring``
+cycles would do, and the interface's 4 leave margin. A node takes words
+again from the fifth ``clk_ring`` edge after the pin rises.
+
+Configuration across both resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring write flips the node's toggle. The toggle is synchronized into
+``clk_free``, and the ``clk_core`` copies are loaded whenever it changes,
+by the fourth ``clk_core`` edge after the write. Frames reach a node at
+least 20 ns apart, so each toggle level lasts about 20 receiver cycles and
+two writes in a row are both seen. Because the receiver runs on the ungated
+clock, a write to a stopped vault is never missed, and because the copies
+are reloaded unconditionally after either reset, a toggle that flipped
+twice during a reset still leaves the current value in the core logic.
+
+Floorplan
+---------
+
+Vault outline
+~~~~~~~~~~~~~
+
+A vault holds about 3,300 um\ :sup:`2` of standard cells after scan
+insertion with 16 chain entries, and three SRAMs. ``CHAIN_ENTRIES`` moves
+the size most (it sets the row-hit rate, not the peak rate), so it is set
+after the first synthesis to bring the vault nearest 24,000 cells, within
+8 to 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - macro
+     - size (um)
+     - area (um\ :sup:`2`)
+     - use
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,556
+     - operands and masks
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 281
+     - lock table
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 88
+     - headers
+   * - total
+     -
+     - 1,925
+     -
+
+On this kit timing repair, hold buffers and the clock tree add 10 to 25% to
+the synthesized area, and well taps come on top. We size the core from the
+routed cell area, about 4,300 um\ :sup:`2` (3,300 plus 25%, plus taps).
+Utilization counts cells, taps and macros over the core area on the routed
+layout, so at 52%:
+
+   (4,300 + 1,925) / 0.52 = 11,970 um\ :sup:`2`
+
+A 2:1 rectangle of that area is 154.7 x 77.4 um. We take 154 x 77 um
+(11,858 um\ :sup:`2`, 52.5%), with the long side east-west. An outline
+sized at 52% from the synthesized area would end at 55 to 62% once
+routed. This is the planned figure. The first routed vault confirms it,
+and the outline is frozen at RTL freeze.
+
+The first synthesis of the vault RTL does not fit this figure (see Size of
+the vault). Its standard cells take about 8,360 um\ :sup:`2` after scan,
+2.5 times the planned 3,300, and global placement in the 154 x 77 um
+outline fails for lack of rows. A scan flop of the kit (``SDFHx1``) takes
+0.36 um\ :sup:`2`, so the 14,176 registers alone need about
+5,170 um\ :sup:`2`. Grown by the same 30% for repair, the tree and taps,
+the synthesized vault needs
+
+   (1.3 x 8,360 + 1,925) / 0.52 = 24,600 um\ :sup:`2`
+
+or about 222 x 111 um, and the block would grow to about 1,000 x 290 um. A
+trial placement in a 240 x 120 um outline reached 41% utilization with
+23 ps of setup slack before the clock tree. Until the storage in flops is
+cut or the outline is derived again, the 154 x 77 um outline is not frozen.
+
+Inside the vault the data flows from the spine edge to the TSV edge. The
+ingress logic, the lock-table SRAM and the header SRAM sit near the spine
+edge, the operand SRAM in the middle beside ``rmw_pipe``, and the
+converters and the ``clk_d2`` and ``clk_d4`` port registers along the TSV
+edge. The entry clock gate and the dividers sit at the middle of the spine
+edge, where the clock pin enters.
+
+Vault pins
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - edge
+     - pins
+     - content
+   * - inner (spine), 154 um
+     - about 600
+     - request and response lanes with their credits (528), ring,
+       clocks, resets, test and scan
+   * - outer (TSV), 154 um
+     - 708
+     - read and write beats with valid (578), command (128), exported
+       clocks (2)
+
+A 154 um edge has 3,200 tracks of M5 at 48 nm, so even the outer edge's
+708 pins fit on every fourth track.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a spine running west to east with a row of four vaults on each
+side. North-row vaults are placed R0 and south-row vaults MX, so each
+vault's outer edge faces its own DRAM vault and carries its TSV pins, and
+its inner edge faces the spine.
+
+The spine's height is set by its wires. At the head's east edge it
+carries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - bus
+     - count
+     - width
+     - wires
+   * - request buses (flit, valid, sop, vault, lane)
+     - 4
+     - 134
+     - 536
+   * - response buses (flit only, the head knows its pops)
+     - 4
+     - 128
+     - 512
+   * - response flit notices (valid, sop, link, length)
+     - 16
+     - 5
+     - 80
+   * - pops (valid, lane)
+     - 4
+     - 5
+     - 20
+   * - request credits
+     - 16
+     - 1
+     - 16
+   * - total
+     -
+     -
+     - 1,164
+
+East of each column the count falls by that column's notices and credits.
+The spine's horizontal layers in 60 um hold 1,250 tracks of M4 (48 nm) and
+937 of M6 (64 nm), 2,187 in all. Less the supply straps and the taps'
+crossing stubs, about 15%, the buses fill about 63% of what is left, which
+is about the most we plan for a long, congested bus. A central crossbar
+would need about 2,100 wires in the same cut.
+
+About 600 um of buffered M6 takes roughly 300 ps at the slow corner, which
+leaves room in the cycle for the tap logic and the clock skew, so one
+register at each end of a bus is enough for the request buses. The first
+placement of the top shows that it is not enough on the response side. The
+path from a column's lane-buffer read through the merge of four lanes, the
+column ORs and about 600 um of wire into the landing buffer of link 3
+misses the cycle by 523 ps. This is an open finding of the design review.
+
+At the west end a head region spans the full height. It holds the link port
+registers, the eight request-buffer SRAMs with their pins toward the logic,
+the decoders, the arbiters and the ring node, so that the link pins spread
+over the whole west edge.
+
+The outline adds up as follows:
+
+* width: four vaults of 154 um and three channels of 10 um make 646 um, and
+  with the head region of about 80 um the block is about 730 um wide.
+* height: two vaults of 77 um and the 60 um spine make 214 um, and the
+  edge margins bring it to about 220 um.
+
+The channels between the vaults of a row carry no signals, since every
+vault signal leaves through its inner or outer edge. Their width covers the
+placement halo on both sides and the top's straps, 10 um against a limit
+of 12 um.
+
+The west edge of 220 um carries about 1,100 pins (four links of 260,
+the ring, clocks, resets and test), on M4 and M6.
+
+Timing budgets
+--------------
+
+Setup and hold are met at SS (0.63 V, 100 C) and FF with OCV. The setup
+uncertainty is 30 ps on ``clk_core``, 60 ps on ``clk_d2``, 120 ps on
+``clk_d4`` and 300 ps on ``clk_ring``, and the hold uncertainty 8 ps.
+
+Clock latency and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - target at the slow corner
+     - limit
+     - where it is spent
+   * - ``clk_core`` latency from the block pin
+     - 600 ps
+     - about 350 ps of trunk and H-tree to a vault pin, 150 to 250 ps
+       inside the vault
+   * - divided clock latency, to registers and exported clocks
+     - 715 ps
+     - the same top share, then the gate, the divider register and the
+       bypass mux (about 80 ps) and the divided trees
+   * - skew within each domain, whole block
+     - 100 ps
+     -
+   * - skew between ``clk_core`` and the divided clocks at each vault's
+       crossing registers
+     - 100 ps, aimed at 40 ps
+     - the converters and the ``clk_d4`` command registers
+
+The PHY captures the TSV data with the exported clocks, so the latency
+limits keep it inside its window. The top balances its own registers
+against the 150 to 250 ps that a hardened vault adds after its pin.
+
+The crossing registers set the skew aim. About 700 paths in each vault go
+from ``clk_core`` registers to ``clk_d2`` or ``clk_d4`` registers (the 288
+bits of the write beat, the 128-bit command word) or back (the read beat).
+Their hold check sees the whole skew between the trees, so at 100 ps most of
+them would need hold buffers. At 40 ps few do. The project's scripts
+measure latency and skew flat across both levels at every crossing
+register.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers.
+
+.. list-table:: Block ports
+   :header-rows: 1
+   :widths: 30 18 16 36
+
+   * - ports
+     - clock
+     - delay
+     - left inside the block
+   * - link receive and transmit
+     - ``clk_core``
+     - 500 ps in, 500 ps out
+     - 470 ps after uncertainty, for the pin buffer and the port register
+   * - ``tsvN_rd_*``
+     - ``clk_d2_vN``
+     - 0.8 ns in
+     - 1.14 ns
+   * - ``tsvN_wr_*``
+     - ``clk_d2_vN``
+     - 0.9 ns out
+     - 1.04 ns
+   * - ``tsvN_cmd``
+     - ``clk_d4_vN``
+     - 1.6 ns out
+     - 2.28 ns
+   * - ring
+     - ``clk_ring``
+     - 5 ns in, 5 ns out
+     - 4.7 ns
+
+The vault's budgets follow from these. Its outer edge lies on the block's
+edge, so the top adds only a few micrometres of wire to a TSV port, and the
+vault takes the block's budget with 20 ps kept for that wire. The spine
+ports are registered at both ends, and the cycle is split so that the top
+gets the long bus.
+
+.. list-table:: Vault ports
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - ports
+     - clock
+     - delay
+     - reason
+   * - ``tsv_rd_*``
+     - ``clk_d2``
+     - 0.82 ns in
+     - block's 0.8 ns and the top's wire
+   * - ``tsv_wr_*``
+     - ``clk_d2``
+     - 0.92 ns out
+     - block's 0.9 ns and the top's wire
+   * - ``tsv_cmd``
+     - ``clk_d4``
+     - 1.62 ns out
+     - block's 1.6 ns and the top's wire
+   * - ``req_*``, ``rsp_credit``
+     - ``clk_core``
+     - 0.70 ns in
+     - head register, 300 ps of bus and the tap, about 0.55 ns
+   * - ``rsp_*``, ``req_credit``
+     - ``clk_core``
+     - 0.70 ns out
+     - 300 ps of bus to the head's counters, about 0.55 ns
+   * - ``ring_*``
+     - ``clk_ring``
+     - 5 ns in, 5 ns out
+     - the block's budget, since the wires between nodes are short
+
+The top's paths need about 0.55 ns, so the 0.70 ns leave it 150 ps for
+skew, and the vault has 270 ps on each spine port for its pin buffer and
+port register after the uncertainty. The generated clocks at the vault boundary
+are ``clk_d2`` and ``clk_d4`` (the exported ``tsv_clk_d2`` and
+``tsv_clk_d4``), so each TSV port gets its own clock or its phase there.
+
+Power and layers
+----------------
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add. The top takes 2.5% and a vault 0.5%. At the
+workload's power density, about 1.7 W/mm\ :sup:`2`, the top's mesh across
+730 um carries the whole block from the bumps, whereas a vault only spreads
+its own current over 77 um from M7 straps directly above it, so the vault's
+share can be small. The top is fed from bumps on M9, each rail on its own
+50 um grid offset from the other's, and each bump is given as several feed
+points across its pad. With one feed point per bump on a shared grid the
+drop would be about 2.9%. The SRAM power assumed for the analysis is 4 mW
+per 64x256, 2 mW per 128x64 and 1 mW per 64x28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - layers
+     - use
+   * - M1 to M6
+     - vault signals, vault supply straps on M5 and M6 with M6 supply pins
+   * - M7
+     - top signals, and straps joining the top's mesh down to the vaults
+   * - M8, M9
+     - the top's supply mesh, bumps on M9
+
+SLVT cells are at most 25% of the cells at each level. Flops and clock
+buffers are RVT, and SLVT goes only where a path needs it, such as the
+lock table's compare loop and the ECC stages.
+
+Scan
+----
+
+Every register but the reset synchronizers is a scan flop. A vault has
+eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``. The top strings
+its own segment of chain K and the eight vaults' chain K into top chain K,
+with a lockup latch wherever a chain leaves one clock tree for another
+(top to vault, vault to vault, and between a vault's ``clk_core`` and
+divided-clock segments). The ring registers form chains of their own,
+shifted on ``clk_ring``. Chains are stitched by location after the first
+global placement, and ``scan_en`` gets a buffer tree.
+
+With the register counts of the first synthesis (about 13,800 in a vault
+and 14,000 at the top, reset synchronizers aside), a vault chain holds
+about 1,700 flops and a top chain about 15,500, which shift in about
+155 us at 100 MHz.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL, and the lock
+table's protocol and pipeline are model-checked as described above. The
+self-checking top-level testbench is written from the interface by someone
+other than the RTL's author. It runs directed cases (among them the cases
+from the models), random traffic with conflicts, each reset alone and both
+together in mid-traffic at their minimum lengths, an access in the first
+cycle after each reset, and the sustained workload for throughput and
+power. A vault testbench with a DRAM model covers the ECC, merge and add
+corners. The review's findings and the test or run that covers each are in
+the design review table.
