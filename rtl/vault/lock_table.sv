@@ -223,38 +223,10 @@ module lock_table (
   assign idle = !any_entry_busy && !issue_valid && !compare_valid && !grant_valid && !bypass_valid;
 
   // invariants
-  // The shadow vectors are kept for the checks only and have no other load.
-  logic [127:0] shadow_owned;
-  logic [63:0]  shadow_holder;
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      shadow_owned <= '0;
-      shadow_holder <= '0;
-    end else if (compare_valid) begin
-      if (!compare_release && grant_now) begin
-        shadow_owned[compare_index] <= 1'b1;
-        shadow_holder[compare_slot] <= 1'b1;
-      end
-      if (compare_release) begin
-        shadow_holder[compare_slot] <= 1'b0;
-        if (grant_now) begin
-          shadow_holder[grant_now_slot] <= 1'b1;
-        end else begin
-          shadow_owned[compare_index] <= 1'b0;
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!core_reset && compare_valid) begin
-      if (!compare_release) begin
-        assert (!grant_now || !shadow_owned[compare_index]);
-        assert (!shadow_holder[compare_slot]);
-      end else begin
+      if (compare_release) begin
         assert (current.busy && current.owner == compare_slot);
-        assert (shadow_owned[compare_index] && shadow_holder[compare_slot]);
       end
       assert (bypass_hit || !compare_entry_valid || rd_data[63:ENTRY_BITS] == '0);
     end

@@ -46,12 +46,12 @@ module row_chain #(
   localparam int INDEX_BITS = $clog2(CHAIN_ENTRIES);
   localparam int COUNT_BITS = $clog2(CHAIN_ENTRIES + 1);
 
-  // per-slot arrays
-  // The kind and column of each chain's head are also held per chain, so the scheduler reads them
-  // without a lookup by slot in its commit path.
+  // per-slot links
+  // A chain link also carries the kind and column of the operation it points to, so a pop finds the
+  // new head's fields in the same lookup as its slot. The scheduler reads the head's fields per chain.
   logic [5:0] next_slot [64];
-  logic [2:0] slot_cmd [64];
-  logic [3:0] slot_col [64];
+  logic [2:0] next_kind [64];
+  logic [3:0] next_col [64];
 
   // grant list
   logic [5:0] list_head;
@@ -117,6 +117,9 @@ module row_chain #(
 
   // placement
   // A chain that is popped empty on this edge is not joined, so a join never races the entry's release.
+  // Whether a chain holds one operation is kept in a register rather than compared from head and tail,
+  // which keeps the compare out of the join decision.
+  logic [CHAIN_ENTRIES-1:0] chain_single;
   logic [CHAIN_ENTRIES-1:0] chain_tail_last;
   logic [CHAIN_ENTRIES-1:0] join_match;
   logic                     join_found;
@@ -131,7 +134,7 @@ module row_chain #(
 
   always_comb begin
     for (int c = 0; c < CHAIN_ENTRIES; c++) begin
-      chain_tail_last[c] = pop_valid && pop_chain == INDEX_BITS'(c) && chain_head[c] == chain_tail[c];
+      chain_tail_last[c] = pop_valid && pop_chain == INDEX_BITS'(c) && chain_single[c];
       join_match[c] = chain_valid[c] && !chain_tail_last[c] && chain_bank[c] == place_bank &&
                       chain_row[c] == place_row;
     end
@@ -176,16 +179,18 @@ module row_chain #(
   end
 
   always_ff @(posedge clk) begin
-    if (place_valid) begin
-      slot_cmd[place_slot] <= place_cmd;
-      slot_col[place_slot] <= place_col;
+    for (int s = 0; s < 64; s++) begin
+      if (place_join && join_tail == 6'(s)) begin
+        next_kind[s] <= place_cmd;
+        next_col[s] <= place_col;
+      end
     end
   end
 
   // chain entries
   logic chain_freed;
 
-  assign chain_freed = pop_valid && chain_head[pop_chain] == chain_tail[pop_chain];
+  assign chain_freed = pop_valid && chain_single[pop_chain];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -226,12 +231,24 @@ module row_chain #(
       end else begin
         if (pop_valid && pop_chain == INDEX_BITS'(c)) begin
           chain_head[c] <= popped_next;
-          chain_head_kind[c] <= slot_cmd[popped_next];
-          chain_head_col[c] <= slot_col[popped_next];
+          chain_head_kind[c] <= next_kind[pop_slot];
+          chain_head_col[c] <= next_col[pop_slot];
         end
         if (place_join && join_index == INDEX_BITS'(c)) begin
           chain_tail[c] <= place_slot;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHAIN_ENTRIES; c++) begin
+      if (place_new && free_index == INDEX_BITS'(c)) begin
+        chain_single[c] <= 1'b1;
+      end else if (place_join && join_index == INDEX_BITS'(c)) begin
+        chain_single[c] <= 1'b0;
+      end else if (pop_valid && pop_chain == INDEX_BITS'(c)) begin
+        chain_single[c] <= popped_next == chain_tail[c];
       end
     end
   end
@@ -252,6 +269,9 @@ module row_chain #(
       assert (!place_new || !chain_valid[free_index]);
       assert (!pop_valid || (chain_valid[pop_chain] && chain_head[pop_chain] == pop_slot));
       assert (!act_valid || (chain_valid[act_chain] && !chain_open[act_chain]));
+      for (int c = 0; c < CHAIN_ENTRIES; c++) begin
+        assert (!chain_valid[c] || chain_single[c] == (chain_head[c] == chain_tail[c]));
+      end
     end
   end
 

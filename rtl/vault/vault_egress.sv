@@ -2,7 +2,8 @@
 // The scheduler reserves a queue entry as it issues each operation, so results that arrive at their
 // fixed latency always have a place. Read data is written back into the operation's own operand SRAM
 // entry and read out again when a lane sends it. Each completed entry sends its lock release at once,
-// goes out on whichever response lane is free, and returns its slots when both have happened.
+// goes out on the lane that holds its link (or on an empty lane), and returns its slots when both
+// have happened.
 module vault_egress (
   input  logic          clk_free,
   input  logic          clk_gated,
@@ -184,44 +185,95 @@ module vault_egress (
   logic [1:0][1:0]   lane_status;
   logic [1:0]        lane_read;
   logic [1:0]        lane_fetched;
+  logic [1:0]        lane_staged;
   logic [1:0][127:0] lane_high;
   logic [1:0][2:0]   credits;
+  logic [1:0][2:0]   usable;
   logic [1:0]        arriving;
   logic [1:0]        send;
   logic [1:0]        finish;
   logic [1:0]        lane_free;
+  logic [1:0]        lane_holds;
   logic [1:0]        fetch_request;
   logic              fetch_lane;
   logic              fetch_pending;
   logic              fetch_pending_lane;
-  logic              dispatch;
-  logic              dispatch_lane;
-  logic              dispatch_read;
 
-  // The operand entry is read only when the credits for the flits ahead of it are there, so the low half
-  // goes straight to the output register and only the high half is held.
+  // A credit is spent in the cycle after its pulse is registered, ahead of the counter update.
+  // The block is read as soon as the header goes, and a low half that finds no credit waits in the
+  // output register with valid low, so a returning credit is never held up by the SRAM read.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
+      usable[l] = credits[l] + 3'(credit_pulse[l]);
       arriving[l] = fetch_pending && fetch_pending_lane == l[0];
       case (lane_state[l])
-        LANE_HEADER:    send[l] = credits[l] != 3'd0;
-        LANE_DATA_LOW:  send[l] = arriving[l];
-        LANE_DATA_HIGH: send[l] = credits[l] != 3'd0;
+        LANE_HEADER:    send[l] = usable[l] != 3'd0;
+        LANE_DATA_LOW:  send[l] = (arriving[l] || lane_staged[l]) && usable[l] != 3'd0;
+        LANE_DATA_HIGH: send[l] = usable[l] != 3'd0;
         default:        send[l] = 1'b0;
       endcase
       finish[l] = send[l] && (lane_state[l] == LANE_DATA_HIGH || (lane_state[l] == LANE_HEADER && !lane_read[l]));
       lane_free[l] = lane_state[l] == LANE_IDLE || finish[l];
+      lane_holds[l] = lane_state[l] != LANE_IDLE || credits[l] != 3'(RSP_LANE_DEPTH);
       fetch_request[l] = lane_read[l] && !lane_fetched[l] &&
-                         ((lane_state[l] == LANE_HEADER && credits[l] >= 3'd2) ||
-                          (lane_state[l] == LANE_DATA_LOW && credits[l] != 3'd0));
+                         ((lane_state[l] == LANE_HEADER && usable[l] != 3'd0) || lane_state[l] == LANE_DATA_LOW);
     end
   end
 
-  // A lane takes the next response in the cycle in which it sends its last flit.
-  assign dispatch = unsent_count != 5'd0 && (|lane_free);
-  assign dispatch_lane = !lane_free[0];
-  assign dispatch_read = entry_kind[send_ptr] == KIND_READ;
+  // dispatch stage
+  // The oldest completed entry is staged with its tag and link one cycle before it is steered, so the
+  // slot field lookup stays out of the lane enables.
+  logic       stage_valid;
+  logic [3:0] stage_entry;
+  logic [5:0] stage_slot;
+  logic [7:0] stage_tag;
+  logic [1:0] stage_link;
+  logic [1:0] stage_status;
+  logic       stage_read;
+  logic       stage_load;
+  logic [1:0] link_match;
+  logic       dispatch;
+  logic       dispatch_lane;
+
+  // A lane keeps the link it holds until its last credit is home. A response goes to the lane that
+  // holds its link, else to a lane that holds nothing, so one link never takes both lanes while
+  // another waits behind it.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      link_match[l] = lane_holds[l] && lane_link[l] == stage_link;
+    end
+    if (|link_match) begin
+      dispatch_lane = !link_match[0];
+      dispatch = stage_valid && lane_free[dispatch_lane];
+    end else begin
+      dispatch_lane = lane_holds[0];
+      dispatch = stage_valid && !(lane_holds[0] && lane_holds[1]);
+    end
+  end
+
+  assign stage_load = unsent_count != 5'd0 && (!stage_valid || dispatch);
   assign tag_lookup_slot = entry_slot[send_ptr];
+
+  always_ff @(posedge clk_gated) begin
+    if (core_reset) begin
+      stage_valid <= 1'b0;
+    end else if (stage_load) begin
+      stage_valid <= 1'b1;
+    end else if (dispatch) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (stage_load) begin
+      stage_entry <= send_ptr;
+      stage_slot <= entry_slot[send_ptr];
+      stage_tag <= tag;
+      stage_link <= link;
+      stage_status <= entry_status[send_ptr];
+      stage_read <= entry_kind[send_ptr] == KIND_READ;
+    end
+  end
 
   assign fetch_lane = !fetch_request[0];
   assign egress_rd_req = |fetch_request;
@@ -247,14 +299,21 @@ module vault_egress (
         lane_state[l] <= LANE_IDLE;
       end
       lane_fetched <= '0;
+      lane_staged <= '0;
       credits <= {2{3'(RSP_LANE_DEPTH)}};
     end else begin
       for (int l = 0; l < 2; l++) begin
-        credits[l] <= credits[l] + 3'(credit_pulse[l]) - 3'(send[l]);
+        credits[l] <= usable[l] - 3'(send[l]);
         if (dispatch && dispatch_lane == l[0]) begin
           lane_state[l] <= LANE_HEADER;
           lane_fetched[l] <= 1'b0;
+          lane_staged[l] <= 1'b0;
         end else begin
+          if (arriving[l] && !send[l]) begin
+            lane_staged[l] <= 1'b1;
+          end else if (send[l]) begin
+            lane_staged[l] <= 1'b0;
+          end
           if (egress_rd_grant && fetch_lane == l[0]) begin
             lane_fetched[l] <= 1'b1;
           end
@@ -273,12 +332,12 @@ module vault_egress (
   always_ff @(posedge clk_gated) begin
     for (int l = 0; l < 2; l++) begin
       if (dispatch && dispatch_lane == l[0]) begin
-        lane_entry[l] <= send_ptr;
-        lane_slot[l] <= entry_slot[send_ptr];
-        lane_tag[l] <= tag;
-        lane_link[l] <= link;
-        lane_status[l] <= entry_status[send_ptr];
-        lane_read[l] <= dispatch_read;
+        lane_entry[l] <= stage_entry;
+        lane_slot[l] <= stage_slot;
+        lane_tag[l] <= stage_tag;
+        lane_link[l] <= stage_link;
+        lane_status[l] <= stage_status;
+        lane_read[l] <= stage_read;
       end
       if (arriving[l]) begin
         lane_high[l] <= opr_rd_data[255:128];
@@ -315,11 +374,13 @@ module vault_egress (
     for (int l = 0; l < 2; l++) begin
       if (send[l]) begin
         rsp_link[2*l +: 2] <= lane_link[l];
-        case (lane_state[l])
-          LANE_HEADER:   rsp_data[128*l +: 128] <= header_flit[l];
-          LANE_DATA_LOW: rsp_data[128*l +: 128] <= opr_rd_data[127:0];
-          default:       rsp_data[128*l +: 128] <= lane_high[l];
-        endcase
+      end
+      if (arriving[l]) begin
+        rsp_data[128*l +: 128] <= opr_rd_data[127:0];
+      end else if (send[l] && lane_state[l] == LANE_HEADER) begin
+        rsp_data[128*l +: 128] <= header_flit[l];
+      end else if (send[l] && lane_state[l] == LANE_DATA_HIGH) begin
+        rsp_data[128*l +: 128] <= lane_high[l];
       end
     end
   end
@@ -352,7 +413,7 @@ module vault_egress (
       if (rel_valid && rel_ready) begin
         release_ptr <= release_ptr + 4'd1;
       end
-      if (dispatch) begin
+      if (stage_load) begin
         send_ptr <= send_ptr + 4'd1;
       end
       for (int l = 0; l < 2; l++) begin
@@ -366,7 +427,7 @@ module vault_egress (
       queue_count <= queue_count + 5'(issue_valid) - 5'(free_go);
       done_count <= done_count + 5'(complete) - 5'(free_go);
       release_count <= release_count + 5'(rel_valid && rel_ready) - 5'(free_go);
-      unsent_count <= unsent_count + 5'(complete) - 5'(dispatch);
+      unsent_count <= unsent_count + 5'(complete) - 5'(stage_load);
     end
   end
 
@@ -388,6 +449,7 @@ module vault_egress (
       assert (!issue_valid || queue_count != 5'(QUEUE_DEPTH));
       for (int l = 0; l < 2; l++) begin
         assert (credits[l] <= 3'(RSP_LANE_DEPTH));
+        assert (!arriving[l] || (lane_state[l] == LANE_DATA_LOW && !lane_staged[l]));
       end
     end
   end

@@ -128,8 +128,17 @@ module vault_ingress (
   logic [1:0][3:0] read_index;
   logic [1:0]      read_wrap;
   logic [1:0]      lane_nonempty;
+  logic [1:0][4:0] lane_count;
   logic [1:0][127:0] flit_in;
-  logic [1:0][127:0] head;
+
+  function automatic logic [3:0] step_index(input logic [3:0] index, input logic [1:0] steps);
+    logic [4:0] sum;
+    sum = {1'b0, index} + {3'd0, steps};
+    if (sum >= 5'(DEPTH)) begin
+      sum = sum - 5'(DEPTH);
+    end
+    return sum[3:0];
+  endfunction
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -138,7 +147,11 @@ module vault_ingress (
         flit_in[l][84:80] = lane_stamp[l];
       end
       lane_nonempty[l] = {write_wrap[l], write_index[l]} != {read_wrap[l], read_index[l]};
-      head[l] = buffer[l][read_index[l]];
+      if (write_wrap[l] == read_wrap[l]) begin
+        lane_count[l] = 5'(write_index[l]) - 5'(read_index[l]);
+      end else begin
+        lane_count[l] = 5'(write_index[l]) + 5'(DEPTH) - 5'(read_index[l]);
+      end
     end
   end
 
@@ -166,6 +179,49 @@ module vault_ingress (
             write_index[l] <= write_index[l] + 4'd1;
           end
         end
+      end
+    end
+  end
+
+  // head register
+  // The flit at the read index is copied into a register a cycle ahead of use, so the 12-way read
+  // of the buffer does not sit in front of the operand SRAM data or the header decode. The copy is
+  // taken from a registered index and loaded only on a pop or into an empty head.
+  logic [1:0][127:0] head;
+  logic [1:0]        head_valid;
+  logic [1:0][3:0]   load_index;
+  logic [1:0]        lane_pop;
+  logic [1:0]        head_load;
+  logic [1:0]        head_valid_next;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      if (head_valid[l]) begin
+        head_load[l] = lane_pop[l] && lane_count[l] >= 5'd2;
+        head_valid_next[l] = !lane_pop[l] || lane_count[l] >= 5'd2;
+      end else begin
+        head_load[l] = lane_count[l] != 5'd0;
+        head_valid_next[l] = lane_count[l] != 5'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (core_reset) begin
+      head_valid <= '0;
+      load_index <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        head_valid[l] <= head_valid_next[l];
+        load_index[l] <= step_index(read_index[l], {1'b0, lane_pop[l]} + {1'b0, head_valid_next[l]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    for (int l = 0; l < 2; l++) begin
+      if (head_load[l]) begin
+        head[l] <= buffer[l][load_index[l]];
       end
     end
   end
@@ -309,7 +365,7 @@ module vault_ingress (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      header_ready[l] = lane_nonempty[l] && !lane_busy[l] && head[l][84:80] == pop_stamp;
+      header_ready[l] = head_valid[l] && !lane_busy[l] && head[l][84:80] == pop_stamp;
     end
   end
 
@@ -397,7 +453,7 @@ module vault_ingress (
     for (int l = 0; l < 2; l++) begin
       flit_last[l] = lane_flit[l] == lane_last[l];
       flit_writes[l] = lane_kind[l] == KIND_ADD || !lane_flit[l][0];
-      port_request[l] = lane_busy[l] && lane_nonempty[l] && flit_writes[l] &&
+      port_request[l] = lane_busy[l] && head_valid[l] && flit_writes[l] &&
                         (!flit_last[l] || ready_free[l]);
     end
   end
@@ -418,7 +474,7 @@ module vault_ingress (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      data_go[l] = lane_busy[l] && lane_nonempty[l] &&
+      data_go[l] = lane_busy[l] && head_valid[l] &&
                    (flit_writes[l] ? port_grant[l] : (!flit_last[l] || ready_free[l]));
     end
   end
@@ -490,6 +546,12 @@ module vault_ingress (
   );
 
   // lane state
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_pop[l] = (header_go && header_lane == l[0]) || data_go[l];
+    end
+  end
+
   always_ff @(posedge clk_gated) begin
     if (core_reset) begin
       lane_busy <= '0;
@@ -502,7 +564,7 @@ module vault_ingress (
         end else if (data_go[l] && flit_last[l]) begin
           lane_busy[l] <= 1'b0;
         end
-        if ((header_go && header_lane == l[0]) || data_go[l]) begin
+        if (lane_pop[l]) begin
           if (read_index[l] == 4'(DEPTH - 1)) begin
             read_index[l] <= '0;
             read_wrap[l] <= !read_wrap[l];
