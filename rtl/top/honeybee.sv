@@ -94,7 +94,9 @@ module honeybee (
   output logic [15:0]  ring_out_data
 );
 
-  localparam int TX_DEPTH = 6;
+  // A landing slot is held for four cycles from the pop to the flit's move into the port
+  // register, so a link needs 7 slots to take reads (3-flit packets) at one flit a cycle.
+  localparam int TX_DEPTH = 7;
 
   // clocks and resets
   logic       core_reset;

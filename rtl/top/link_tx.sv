@@ -22,17 +22,22 @@ module link_tx #(
   localparam int INDEX_BITS = $clog2(DEPTH);
 
   // landing buffer
-  logic [DEPTH-1:0][127:0] slots;
-  logic [INDEX_BITS-1:0]   write_index;
-  logic [INDEX_BITS-1:0]   read_index;
-  logic [INDEX_BITS:0]     count;
-  logic                    move;
+  logic [127:0]          slots [DEPTH];
+  logic [DEPTH-1:0]      write_enable;
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS:0]   count;
+  logic                  move;
 
   assign move = (count != '0) & (~tx_valid | tx_ready);
 
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      slots[write_index] <= arrive_flit;
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    assign write_enable[slot] = arrive && write_index == INDEX_BITS'(slot);
+
+    always_ff @(posedge clk) begin
+      if (write_enable[slot]) begin
+        slots[slot] <= arrive_flit;
+      end
     end
   end
 

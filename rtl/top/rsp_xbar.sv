@@ -1,6 +1,6 @@
 // Response crossbar control at the head of the spine.
 // The head counts the flits waiting in each column's lane buffer and queues the link and length
-// of each response header, both straight from the vaults' flit notices. Each link has a
+// of each response header, both from the flit notices captured at the head. Each link has a
 // round-robin arbiter over the lanes whose oldest packet is for it, and starts a packet once its
 // header is waiting and the link's transmit buffer has room for all of it. It then pops that
 // lane, one flit a cycle as the flits arrive, until the packet is out.
@@ -28,8 +28,8 @@ module rsp_xbar
   localparam int SLOT_BITS = $clog2(TX_DEPTH + 1);
 
   // flits waiting per lane
-  // The notice comes off the spine and the pop out of the arbiters, both late, so they only
-  // select one of the counts formed from the register.
+  // The pop comes out of the arbiters late, so it only selects one of the counts formed from
+  // the register.
   logic [15:0][QUEUE_BITS:0]      waiting;
   logic [15:0]                    lane_pop;
   logic [15:0][3:0][QUEUE_BITS:0] waiting_after;

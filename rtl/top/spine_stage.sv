@@ -1,9 +1,10 @@
 // Spine datapath: the head-end registers of every spine bus and the logic of the four columns.
 // Request buses leave head registers and run east past every column, whose taps feed the
-// vaults' own lane registers. Response flits wait at their column in a buffer per vault lane
-// while a notice of each flit runs west from the vault's output registers to the head. The
-// head's pops travel east, and each column ORs the popped lane onto the link's response bus
-// running west, which lands in the link's transmit buffer.
+// vaults' own lane registers. Response flits wait at their column in a buffer per vault lane,
+// and a notice of each flit runs west from the vault's output registers to a capture register at
+// the head. The head's pops travel east to a capture register at each column, the popped flit
+// goes into the column's output register for its link, and the columns OR these registers onto
+// the link's response bus, which lands in the link's transmit buffer.
 // Column c holds vault c (north row) and vault c + 4 (south row); lane numbers are 2 * vault + lane.
 module spine_stage
   import honeybee_pkg::*;
@@ -83,17 +84,42 @@ module spine_stage
     end
   end
 
+  // flit notice capture at the head
+  logic [15:0]      notice_valid;
+  logic [15:0]      notice_sop;
+  logic [15:0][1:0] notice_link;
+  logic [15:0]      notice_long;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      notify_valid <= '0;
+    end else begin
+      notify_valid <= notice_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    notify_sop <= notice_sop;
+    notify_link <= notice_link;
+    notify_long <= notice_long;
+  end
+
   // pop head registers
+  // arrive follows a pop through the column capture and the column output register, so it is
+  // high in the cycle the flit is on the response bus at the head.
   logic [3:0]      pop_bus_valid;
   logic [3:0][3:0] pop_bus_lane;
+  logic [3:0]      pop_column;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       pop_bus_valid <= '0;
+      pop_column <= '0;
       arrive <= '0;
     end else begin
       pop_bus_valid <= pop_valid;
-      arrive <= pop_bus_valid;
+      pop_column <= pop_bus_valid;
+      arrive <= pop_column;
     end
   end
 
@@ -155,11 +181,7 @@ module spine_stage
     end
 
     // response lane buffers
-    logic [3:0][RSP_LANE_DEPTH-1:0][127:0] buffer;
-    logic [3:0][BUFFER_BITS-1:0]           buffer_write;
-    logic [3:0][BUFFER_BITS-1:0]           buffer_read;
-    logic [3:0]                            lane_popped;
-    logic [3:0][127:0]                     lane_head;
+    logic [3:0][127:0] lane_head;
 
     for (genvar local_lane = 0; local_lane < 4; local_lane++) begin : g_lane
       localparam int ROW = local_lane / 2;
@@ -167,20 +189,24 @@ module spine_stage
       localparam logic [2:0] VAULT = 3'(column + 4 * ROW);
       localparam int GLOBAL = 2 * (column + 4 * ROW) + LANE;
 
-      logic         in_valid;
-      logic         in_sop;
-      logic [127:0] in_flit;
+      logic                   in_valid;
+      logic                   in_sop;
+      logic [127:0]           in_flit;
+      logic [BUFFER_BITS:0]   write_pointer;
+      logic [BUFFER_BITS:0]   read_pointer;
+      logic                   full;
+      logic                   popped;
 
       assign in_valid = vault_rsp_valid[VAULT][LANE];
       assign in_sop = vault_rsp_sop[VAULT][LANE];
 
       // flit notice to the head
-      // These run from the vault's output registers straight to the head's lane state, so the
-      // response credit loop has one spine crossing each way.
-      assign notify_valid[GLOBAL] = in_valid;
-      assign notify_sop[GLOBAL] = in_sop;
-      assign notify_link[GLOBAL] = vault_rsp_link[VAULT][2*LANE +: 2];
-      assign notify_long[GLOBAL] = (vault_rsp_data[VAULT][128*LANE +: 4] == RSP_READ_DATA);
+      // Response kinds are 8 and 9 only, so bit 0 of the kind tells a read header without a
+      // compare on the vault side of the spine.
+      assign notice_valid[GLOBAL] = in_valid;
+      assign notice_sop[GLOBAL] = in_sop;
+      assign notice_link[GLOBAL] = vault_rsp_link[VAULT][2*LANE +: 2];
+      assign notice_long[GLOBAL] = ~vault_rsp_data[VAULT][128*LANE];
 
       // vault number into the response header
       always_comb begin
@@ -190,42 +216,67 @@ module spine_stage
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (in_valid) begin
-          buffer[local_lane][buffer_write[local_lane]] <= in_flit;
+      // buffer entries, one write enable each
+      // The entry under the write pointer takes the vault's flit in every cycle in which the lane
+      // is not full, and the pointer moves on when the flit is valid. This keeps the write enables
+      // on local registers, because synthesis gives no clock gate to an enable that comes from the
+      // vault's pins. A full lane has no free entry to load, and its vault holds no credit.
+      logic [RSP_LANE_DEPTH-1:0] write_enable;
+      logic [127:0]              entries [RSP_LANE_DEPTH];
+
+      assign full = (write_pointer ^ read_pointer) == {1'b1, BUFFER_BITS'(0)};
+
+      for (genvar entry = 0; entry < RSP_LANE_DEPTH; entry++) begin : g_entry
+        assign write_enable[entry] = !full && write_pointer[BUFFER_BITS-1:0] == BUFFER_BITS'(entry);
+
+        always_ff @(posedge clk) begin
+          if (write_enable[entry]) begin
+            entries[entry] <= in_flit;
+          end
         end
       end
 
       // pops and credits
       always_comb begin
-        lane_popped[local_lane] = 1'b0;
+        popped = 1'b0;
         for (int link = 0; link < 4; link++) begin
           if (column_pop[link] && column_pop_local[link] == 2'(local_lane)) begin
-            lane_popped[local_lane] = 1'b1;
+            popped = 1'b1;
           end
         end
       end
 
-      assign lane_head[local_lane] = buffer[local_lane][buffer_read[local_lane]];
-      assign vault_rsp_credit[VAULT][LANE] = lane_popped[local_lane];
+      assign lane_head[local_lane] = entries[read_pointer[BUFFER_BITS-1:0]];
+      assign vault_rsp_credit[VAULT][LANE] = popped;
 
       always_ff @(posedge clk) begin
         if (core_reset) begin
-          buffer_write[local_lane] <= '0;
-          buffer_read[local_lane] <= '0;
+          write_pointer <= '0;
+          read_pointer <= '0;
         end else begin
           if (in_valid) begin
-            buffer_write[local_lane] <= buffer_write[local_lane] + BUFFER_BITS'(1);
+            write_pointer <= write_pointer + (BUFFER_BITS+1)'(1);
           end
-          if (lane_popped[local_lane]) begin
-            buffer_read[local_lane] <= buffer_read[local_lane] + BUFFER_BITS'(1);
+          if (popped) begin
+            read_pointer <= read_pointer + (BUFFER_BITS+1)'(1);
           end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!core_reset) begin
+          assert (!(in_valid && full));
         end
       end
     end
 
-    // response bus merge
+    // column output registers
+    // A register loads the popped flit, then zero in the next cycle, so an idle register holds
+    // zero and the bus needs no valid at the merge. The reset loads zero as well, because the
+    // bus ORs every column's register.
     logic [3:0][127:0] column_flit;
+    logic [127:0]      column_out [4];
+    logic [3:0]        column_sent;
 
     always_comb begin
       for (int link = 0; link < 4; link++) begin
@@ -236,7 +287,26 @@ module spine_stage
       end
     end
 
-    assign merged[column] = merged[column + 1] | column_flit;
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        column_sent <= '0;
+      end else begin
+        column_sent <= column_pop;
+      end
+    end
+
+    for (genvar link = 0; link < 4; link++) begin : g_out
+      always_ff @(posedge clk) begin
+        if (core_reset || column_pop[link] || column_sent[link]) begin
+          column_out[link] <= column_flit[link];
+        end
+      end
+    end
+
+    // response bus merge
+    for (genvar link = 0; link < 4; link++) begin : g_merge
+      assign merged[column][link] = merged[column + 1][link] | column_out[link];
+    end
   end
 
   assign arrive_flit = merged[0];
