@@ -1,0 +1,178 @@
+# Top-level constraints for both modes (times in ps, loads in fF)
+#
+# The mode files set sdc_mode to func or shift before this file and add the
+# scan enable; the flow reads this file alone with sdc_mode func. With
+# sdc_views set, ports get no driving cell.
+
+if {![info exists sdc_mode]} {
+  set sdc_mode func
+}
+if {![info exists sdc_views]} {
+  set sdc_views 0
+}
+set vaults {0 1 2 3 4 5 6 7}
+
+# clk_core
+if {$sdc_mode eq "func"} {
+  create_clock -name clk_core -period 1000 [get_ports clk_core]
+} else {
+  create_clock -name clk_core -period 10000 [get_ports clk_core]
+}
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# clk_ring
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 300 [get_clocks clk_ring]
+set_clock_uncertainty -hold 8 [get_clocks clk_ring]
+
+# Scan bypass of the vaults' dividers and opening of the clock gates.
+# test_mode is static: 0 in use, 1 in scan.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Divided clocks of each vault
+# Each vault makes clk_d2 and clk_d4 behind its entry gate and exports them
+# on its tsv_clk_d2 and tsv_clk_d4 pins, which run straight to the top's
+# ports. The clocks start on those pins, and the ports carry forwarded copies.
+if {$sdc_mode eq "func"} {
+  foreach n $vaults {
+    set d2_root [get_pins u_vault$n/tsv_clk_d2]
+    set d4_root [get_pins u_vault$n/tsv_clk_d4]
+
+    create_generated_clock -name clk_d2_v$n -source [get_ports clk_core] -divide_by 2 $d2_root
+    set_clock_uncertainty -setup 60 [get_clocks clk_d2_v$n]
+    set_clock_uncertainty -hold 8 [get_clocks clk_d2_v$n]
+
+    create_generated_clock -name clk_d4_v$n -source [get_ports clk_core] -divide_by 4 $d4_root
+    set_clock_uncertainty -setup 120 [get_clocks clk_d4_v$n]
+    set_clock_uncertainty -hold 8 [get_clocks clk_d4_v$n]
+
+    create_generated_clock -name clk_d2_v${n}_tsv -source $d2_root -divide_by 1 [get_ports tsv${n}_clk_d2]
+    set_clock_uncertainty -setup 60 [get_clocks clk_d2_v${n}_tsv]
+    set_clock_uncertainty -hold 8 [get_clocks clk_d2_v${n}_tsv]
+
+    create_generated_clock -name clk_d4_v${n}_tsv -source $d4_root -divide_by 1 [get_ports tsv${n}_clk_d4]
+    set_clock_uncertainty -setup 120 [get_clocks clk_d4_v${n}_tsv]
+    set_clock_uncertainty -hold 8 [get_clocks clk_d4_v${n}_tsv]
+  }
+} else {
+  # In shift each vault's bypass passes clk_core to its TSV PHY.
+  foreach n $vaults {
+    create_generated_clock -name clk_d2_v${n}_tsv -source [get_ports clk_core] -divide_by 1 [get_ports tsv${n}_clk_d2]
+    set_clock_uncertainty -setup 30 [get_clocks clk_d2_v${n}_tsv]
+    set_clock_uncertainty -hold 8 [get_clocks clk_d2_v${n}_tsv]
+
+    create_generated_clock -name clk_d4_v${n}_tsv -source [get_ports clk_core] -divide_by 1 [get_ports tsv${n}_clk_d4]
+    set_clock_uncertainty -setup 30 [get_clocks clk_d4_v${n}_tsv]
+    set_clock_uncertainty -hold 8 [get_clocks clk_d4_v${n}_tsv]
+  }
+}
+
+# On-chip variation
+# The request-buffer SRAMs have a typical view only, so their arcs get 10%.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set sram_cells [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Drivers and loads
+if {!$sdc_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 2 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+
+set link_inputs [get_ports {link*_rx_valid link*_rx_data* link*_tx_ready}]
+set link_outputs [get_ports {link*_rx_ready link*_tx_valid link*_tx_data*}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+
+# Links, west edge
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 500 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max 500 $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# TSV ports, over each vault's outer edge
+# In shift the divided clocks are bypassed, so the same budgets count from
+# clk_core.
+foreach n $vaults {
+  set tsv_read [get_ports [list tsv${n}_rd_valid tsv${n}_rd_data*]]
+  set tsv_write [get_ports [list tsv${n}_wr_valid tsv${n}_wr_data*]]
+  set tsv_command [get_ports tsv${n}_cmd*]
+
+  if {$sdc_mode eq "func"} {
+    set outside [at_mean_arrival clk_d2_v$n]
+  } else {
+    set outside [at_mean_arrival clk_core]
+  }
+  set_input_delay {*}$outside -max 800 $tsv_read
+  set_input_delay {*}$outside -min 0 $tsv_read
+  set_output_delay {*}$outside -max 900 $tsv_write
+  set_output_delay {*}$outside -min 0 $tsv_write
+
+  if {$sdc_mode eq "func"} {
+    set outside [at_mean_arrival clk_d4_v$n]
+  }
+  set_output_delay {*}$outside -max 1600 $tsv_command
+  set_output_delay {*}$outside -min 0 $tsv_command
+}
+
+# Scan, west edge: half the period each way
+# Chains 0 to 6 shift on clk_core, chain 7 (the ring registers) on clk_ring.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set outside [at_mean_arrival clk_core]
+if {$sdc_mode eq "func"} {
+  set scan_budget 500
+} else {
+  set scan_budget 5000
+}
+set_input_delay {*}$outside -max $scan_budget $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max $scan_budget $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+
+# Ring, west edge
+set outside [at_mean_arrival clk_ring]
+set_input_delay {*}$outside -max 5000 $ring_inputs
+set_input_delay {*}$outside -min 0 $ring_inputs
+set_output_delay {*}$outside -max 5000 $ring_outputs
+set_output_delay {*}$outside -min 0 $ring_outputs
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in[7]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
+
+# Resets
+# Both reset pins assert asynchronously and are released through the reset
+# synchronizers of each level, so no clock times them. Their wires cross the
+# die to the far vaults (about 700 um), so they are bounded to two clk_core
+# periods, and hold is dropped because the synchronizer's second stage takes
+# up the release.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_false_path -hold -from [get_ports rst_ring_n]
+
+# clk_ring crossings
+# The top's ring node crosses to clk_core only through two-flop
+# synchronizers: link configuration as a held word qualified by a toggle,
+# discard counts as Gray code that moves one step a cycle at most. Only the
+# spread within a word matters, so each path is bounded to one clk_core
+# period and its hold check, which means nothing between unrelated clocks, is
+# dropped.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

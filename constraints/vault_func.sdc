@@ -1,0 +1,6 @@
+# Vault, functional mode
+set sdc_mode func
+source [file join [file dirname [info script]] vault.sdc]
+
+# Scan enable is low in use.
+set_case_analysis 0 [get_ports scan_en]

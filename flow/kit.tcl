@@ -1,0 +1,38 @@
+# ASAP7 views at one corner (SS unless CORNER names TT or FF), and the vault's views at the top
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set srams {fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64}
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach sram $srams {
+  read_lef $platform/lef/$sram.lef
+}
+
+# The fast corner has a second SIMPLE file of 2025; the 2021 set is read at every corner.
+foreach vt {RVT LVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+  }
+}
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+foreach sram $srams {
+  read_liberty $lib_dir/$sram.lib
+}
+
+if {[info exists ::env(VAULT_VIEWS)]} {
+  read_lef $::env(VAULT_VIEWS)/vault.lef
+  read_liberty $::env(VAULT_VIEWS)/vault_$corner.lib
+}
+
+# Barred cells
+# The smallest cells crowd the pins, and the cells without a scan twin could
+# not be swapped; repair takes none of them.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG*}
+
+set_thread_count $::env(THREADS)

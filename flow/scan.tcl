@@ -1,0 +1,83 @@
+# Scan chains stitched by location, for both levels
+#
+# Chain 7 takes the clk_ring flops, chains 0 to 6 the rest in equal shares.
+# Flops are taken in a snake through rows of 10 um, so each chain covers one
+# compact region. A chain starts at the net of scan_in[k] and ends on a new
+# buffer that drives the sinks given for it.
+
+proc scan_order {flops} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set band [expr {int($y / (10.0 * $dbu))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $flop]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# head: net that feeds the first scan input; tail: iterms moved to the last
+# flop's buffer, or a port net that the buffer drives in place of its tie cell
+proc stitch_chain {index flops head tail} {
+  set block [ord::get_db_block]
+  # A chain must not end on a synchronizer's first stage.
+  if {[string match *stage1* [[lindex $flops end] getName]] && [llength $flops] > 1} {
+    set flops [linsert [lrange $flops 0 end-2] end [lindex $flops end] [lindex $flops end-1]]
+  }
+  set source $head
+  foreach flop $flops {
+    [$flop findITerm SI] connect $source
+    set source [[$flop findITerm QN] getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_end_buffer$index]
+  [$buffer findITerm A] connect $source
+  set location [[lindex $flops end] getLocation]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  if {[lindex $tail 0] eq "port"} {
+    set net [lindex $tail 1]
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set tie [$driver getInst]
+        $driver disconnect
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+        }
+      }
+    }
+    [$buffer findITerm Y] connect $net
+  } else {
+    set net [odb::dbNet_create $block scan_end$index]
+    [$buffer findITerm Y] connect $net
+    foreach sink [lindex $tail 1] {
+      $sink disconnect
+      $sink connect $net
+    }
+  }
+  puts "scan chain $index: [llength $flops] flops"
+}
+
+# tails: for chain k, {port NET} or {sinks ITERMS}
+proc stitch_scan_chains {tails} {
+  set block [ord::get_db_block]
+  set ring {}
+  set core {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[[[$inst findITerm CLK] getNet] getName] eq "clk_ring"} {
+      lappend ring $inst
+    } else {
+      lappend core $inst
+    }
+  }
+  set core [scan_order $core]
+  set share [expr {([llength $core] + 6) / 7}]
+  for {set k 0} {$k < 7} {incr k} {
+    set flops [lrange $core [expr {$k * $share}] [expr {($k + 1) * $share - 1}]]
+    stitch_chain $k $flops [[$block findBTerm scan_in\[$k\]] getNet] [lindex $tails $k]
+  }
+  stitch_chain 7 [scan_order $ring] [[$block findBTerm scan_in\[7\]] getNet] [lindex $tails 7]
+}

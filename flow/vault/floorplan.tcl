@@ -1,0 +1,98 @@
+# Vault floorplan: outline, scan flops, macros, pins and taps
+source $::env(PROJECT)/flow/kit.tcl
+read_verilog $::env(NETLIST)
+link_design vault
+
+set sdc_mode func
+read_sdc $::env(PROJECT)/constraints/vault.sdc
+
+# Clock cells
+# The bypass muxes start the divided clocks and the export buffers are matched
+# pairs, so repair may neither resize nor remove them.
+set_dont_touch [get_cells {u_clocks.u_d2_mux.u_mux u_clocks.u_d4_mux.u_mux
+  u_clocks.u_d2_export.u_buffer u_clocks.u_d4_export.u_buffer}]
+
+# Outline
+# 376 rows of 0.27 um by 3760 sites of 0.054 um give a 203.0 x 101.5 um core.
+# The first synthesis placed 7,860 um2 of cells after the scan swap; with
+# about 12% more for the clock tree and hold repair that is 8,800 um2 of
+# routed cells, and with 1,925 um2 of SRAM at 52% a core of 20,600 um2.
+# The margin of four rows holds the row ends and the supply straps' ends.
+set core_width [expr {3760 * 0.054}]
+set core_height [expr {376 * 0.27}]
+set margin 1.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Scan flops
+# Synthesis maps registers to DFFHQN cells, whose scan twins SDFH have the
+# same drive and the same inverted output. The twin has more pins, so each
+# flop is made anew under its own name. The scan inputs stay open until the
+# chains are stitched by location after global placement.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_R$} [[$inst getMaster] getName] -> drive]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_R] $name]
+  foreach {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan flops: $swapped"
+
+# Macros
+# Data flows from the spine (south edge) to the TSVs (north edge). The lock
+# table and header SRAMs stand at the spine edge beside ingress, the operand
+# SRAM in the middle with rmw_pipe to its west, and the converters and TSV
+# port registers take the rows along the north edge. Every SRAM keeps R0 or
+# MY, so that its M4 supply pins cross the M5 straps, and its pins (on one
+# short side) face the logic that reads it.
+proc place_sram {master x y orientation} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    }
+  }
+}
+set core_x0 $margin
+set core_y0 $margin
+place_sram fakeregfile_128x64 [expr {$core_x0 + 0.26 * $core_width}] [expr {$core_y0 + 4.32}] MY
+place_sram fakeram7_64x28 [expr {$core_x0 + 0.70 * $core_width}] [expr {$core_y0 + 4.32}] R0
+place_sram fakeram7_64x256 [expr {$core_x0 + 0.42 * $core_width}] [expr {$core_y0 + 21.6}] R0
+
+# Rows, keep-outs and taps
+# Rows stop 2 um from each macro, which leaves room for the macros' pin access
+# and for the hold buffers that their inputs need.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+
+# Pins
+# The outer (north) edge faces the DRAM vault and takes the TSV ports. The
+# inner (south) edge faces the spine: lanes, clocks, resets, ring and scan,
+# with the clock entry at its middle above the entry gate.
+set_io_pin_constraint -pin_names [get_ports tsv_*] -region top:*
+set_io_pin_constraint -pin_names [get_ports {req_* rsp_* clk_ring rst_* ring_* scan_* test_mode}] -region bottom:*
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+write_db $::env(RUN_DIR)/1_floorplan.odb
+write_def $::env(RUN_DIR)/1_floorplan.def
