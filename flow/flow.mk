@@ -14,7 +14,7 @@ FLOW_VAULT_RTL := $(wildcard rtl/common/*.sv rtl/vault/*.sv)
 FLOW_TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) rtl/vault/vault.sv
 KIT := flow/kit.tcl
 
-.PHONY: flow-vault flow-honeybee flow-views flow-check vault-equivalence FORCE
+.PHONY: flow-vault flow-honeybee flow-views flow-check flow-check-placed vault-equivalence FORCE
 FORCE:
 
 # Stamps: $(call sums,FILES) compares the files' sums with the stamp's
@@ -112,3 +112,14 @@ flow-check: $(VAULT_DIR)/3_place.odb
 # Placed vault against the RTL
 vault-equivalence: $(VAULT_DIR)/3_place.odb
 	$(call equivalence,vault,$(FLOW_VAULT_RTL),$(abspath $(VAULT_DIR)/3_place.v),$(abspath $(VAULT_DIR)/stages),$(abspath $(VAULT_DIR)/equivalence))
+
+# Placed vault in both modes: no unconstrained endpoint, no constraint that
+# matches nothing, no illegal macro and no open supply pin
+flow-check-placed: $(VAULT_DIR)/3_place.odb
+	for mode in func shift; do \
+	  PROJECT=$(CURDIR) RUN_DIR=$(abspath $(VAULT_DIR)) LEVEL=vault MODE=$$mode \
+	    $(call pnr_stage,flow/check_placed.tcl,$(VAULT_DIR)/check_placed_$$mode.log) \
+	    || { grep -E 'CONSTRAINT|MACRO|SUPPLY|failures|Error' $(VAULT_DIR)/check_placed_$$mode.log; exit 1; }; \
+	  if grep -E 'STA-[0-9]+.*not found' $(VAULT_DIR)/check_placed_$$mode.log; then exit 1; fi; \
+	  grep 'placed-design failures' $(VAULT_DIR)/check_placed_$$mode.log; \
+	done

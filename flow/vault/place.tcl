@@ -53,6 +53,9 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 report_design_area
 
+# Scan and repair cells join the supply nets
+global_connect
+
 write_db $::env(RUN_DIR)/3_place.odb
 write_def $::env(RUN_DIR)/3_place.def
 write_verilog $::env(RUN_DIR)/3_place.v

@@ -37,9 +37,8 @@ module rd_convert (
   end
 
   // clk_d2 phase on clk_core
-  // core_toggle samples d2_toggle at every clk_core edge, also at the clk_d2 edge where it changes.
-  // That one bit relies on the same-edge hold check of the crossing; every other crossing
-  // register is captured only when its source is stable.
+  // core_toggle samples d2_toggle also at the edge where it changes, so this one bit relies on the
+  // same-edge hold check of the crossing. Every other crossing register captures a stable source.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       core_toggle <= 1'b0;

@@ -1,7 +1,8 @@
 // Two clk_core halves to one TSV write beat.
 // Half 0 is held for a cycle, and with half 1 the write is decided: the merged codewords, the codewords as
 // read when an uncorrectable one is not wholly overwritten, or no write at all for a plain read or a missing
-// read beat. The beat leaves from clk_d2 port registers one clk_core cycle later, at E+8.
+// read beat. The beat leaves from clk_d2 port registers one clk_core cycle later, eight cycles after the
+// read beat was sampled.
 module wr_convert (
   input  logic         clk_core,
   input  logic         clk_d2,
@@ -138,7 +139,7 @@ module wr_convert (
     end
   end
 
-  // halves arrive in the contract's phase, half 0 first
+  // half 1 arrives in the first cycle of a clk_d2 period, half 0 in the second
   always_ff @(posedge clk_core) begin
     if (!core_reset && out_valid) begin
       assert (out_half == d2_first);
