@@ -1,0 +1,105 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 5% OCV, the specification's uncertainties, scan flops and clock gates
+in, ideal clocks, placement parasitics) and in ps. Hold is the worst hold
+slack with ideal clocks. Overflow and DRC count stay empty until routing.
+Area is the placed cell and macro area the tool reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 10 10 8 8 6 10 18
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - 1
+     - vault
+     - global placement (failed)
+     - n/a
+     - n/a
+     - n/a
+     -
+     -
+     - 10,226
+     - ``001_vault_first_synthesis.rst``
+   * - 2
+     - vault
+     - placement, 240 x 120 um trial
+     - +22.6
+     - 0
+     - +12.3
+     -
+     -
+     - 11,805
+     - ``001_vault_first_synthesis.rst``
+   * - 3
+     - honeybee
+     - placement, stub vault views
+     - -522.7
+     - -2,640,345
+     -
+     -
+     -
+     - 114,815
+     - ``002_top_first_placement.rst``
+   * - 4
+     - vault
+     - placement, 154 x 77 um, clock gates inferred
+     - +34.9
+     - 0
+     - +12.3
+     -
+     -
+     - 9,726 (82%)
+     - ``003_vault_outline.rst``
+   * - 5
+     - vault
+     - placement, 203.0 x 101.5 um
+     - +47.9
+     - 0
+     - +12.3
+     -
+     -
+     - 9,775 (47%)
+     - ``003_vault_outline.rst``
+   * - 6
+     - honeybee
+     - placement, 926 x 270 um, real vault views
+     - -1041.8 (clk_core -645)
+     - -1,777,845
+     - +12.6
+     -
+     -
+     - 185,314 (75%)
+     - ``004_top_resized.rst``
+
+Function runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - run
+     - check
+     - result
+   * - F1
+     - bench, both levels
+     - 12 of 12 runs pass after the ring's first-frame edge was corrected
+       in the specification (``005_bench_first_runs.rst``)
+   * - F2
+     - sustained workload
+     - ``FIGURE vault_ops_per_kcycle 363.1`` against 500;
+       ``bitwrite_ops_per_kcycle 250.0`` against 250
+   * - F3
+     - mutants, top draw
+     - 22 of 30 caught (73%, bar 85%); control mutants passed
