@@ -440,7 +440,8 @@ by the DRAM at edge n+1, and slot s is then due at clk_d2 edge
   high at clk_d2 edge ``e + 4``.
 * Write: the vault drives the beat so that the DRAM samples
   ``tsv_wr_valid`` high at clk_d2 edge ``e + 2``. ``tsv_wr_valid`` is low at
-  every other edge.
+  every other edge, and low at ``e + 2`` only for a write cancelled by a
+  missing read beat (see below), which leaves the block unchanged.
 * At most one read and one write fall in slots 0 and 1, and likewise in
   slots 2 and 3.
 * An activate needs its bank precharged; a read or write needs a row open
@@ -460,7 +461,12 @@ values with three bits set, in rising order (0x07, 0x0B, 0x0D, 0x0E, 0x13,
 bits k whose h(k) has bit j set. On a read the syndrome is the recomputed
 check bits XOR the stored ones: zero is good, a data column or a single set
 bit is a corrected single-bit error, and anything else is uncorrectable.
-All-zero data with all-zero check bits is a valid codeword.
+All-zero data with all-zero check bits is a valid codeword. A read beat
+that is due but arrives with ``tsv_rd_valid`` low counts as four
+uncorrectable codewords: a read returns status 2, any other operation is
+cancelled with status 2, and each lane's uncorrectable counter steps twice.
+The cancelled operation's write slot then goes out with ``tsv_wr_valid``
+low, which the DRAM takes as a write of nothing.
 
 The DRAM's rows need a refresh command at least every 4,096 ``clk_core``
 cycles. The vault sends one every ``REFRESH_INTERVAL`` cycles, after
