@@ -14,12 +14,33 @@ RTL_FILES   := $(PACKAGE_RTL) $(COMMON_RTL) $(VAULT_RTL) $(TOP_RTL)
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: help lock test signoff clean
+.PHONY: help lock test function-checks early-checks clean
 
 help:
-	@echo "make test      CI: lock, design and bench checks, vault through global placement, equivalence, early sign-off"
-	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
-	@echo "make model     Murphi models of the lock table (outside CI)"
+	@echo "make test             CI: function checks, vault through placement with its checks, equivalence, early sign-off"
+	@echo "make function-checks  lock, design, bench and mutants of both levels"
+	@echo "make flow-vault       vault synthesis, floorplan, power grid and placement"
+	@echo "make flow-honeybee    the same for the top, with the vault's views"
+	@echo "make model            Murphi models of the lock table (outside CI)"
+
+test: lock function-checks flow-vault flow-check flow-check-placed vault-equivalence early-checks
+
+# Sign-off checks that need only the sources. Each run gets its own folder,
+# since a run empties its folder first.
+SIGNOFF_CORES ?= 7
+function-checks:
+	signoff run signoff/honeybee.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out build/ci/honeybee-function > build/ci-honeybee-function.log 2>&1 & top=$$!; \
+	signoff run signoff/vault.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out build/ci/vault-function > build/ci-vault-function.log 2>&1; vault=$$?; \
+	wait $$top; top=$$?; \
+	cat build/ci-honeybee-function.log build/ci-vault-function.log; \
+	test $$top -eq 0 -a $$vault -eq 0
+
+# Constraints and taps of the placed vault and of the top's netlist
+early-checks: $(VAULT_DIR)/3_place.odb $(TOP_DIR)/synth.v
+	signoff run signoff/vault.toml --early $(VAULT_DIR)/3_place.def -j $(SIGNOFF_CORES) --out build/ci/vault-early
+	signoff run signoff/honeybee.toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_CORES) --out build/ci/honeybee-early
 
 lock:
 	signoff lock
