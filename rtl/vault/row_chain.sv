@@ -14,7 +14,8 @@ module row_chain #(
   input  logic                                grant_valid,
   input  logic [5:0]                          grant_slot,
 
-  // header SRAM read, served before ingress writes
+  // header SRAM read, in cycles without an ingress header write
+  input  logic                                hdr_wr_busy,
   output logic                                hdr_rd_en,
   output logic [5:0]                          hdr_rd_slot,
   input  logic [27:0]                         hdr_rd_data,
@@ -72,7 +73,7 @@ module row_chain #(
   logic [1:0]            committed;
 
   assign committed = {1'b0, lookup_valid} + {1'b0, place_valid};
-  assign list_pop = list_count != 7'd0 && free_count > COUNT_BITS'(committed);
+  assign list_pop = list_count != 7'd0 && free_count > COUNT_BITS'(committed) && !hdr_wr_busy;
 
   assign hdr_rd_en = list_pop;
   assign hdr_rd_slot = list_head;

@@ -107,6 +107,7 @@ module vault #(
   logic [24:0]  acq_addr;
   logic         acq_ready;
   logic         hdr_rd_en;
+  logic         hdr_wr_busy;
   logic [5:0]   hdr_rd_slot;
   logic [27:0]  hdr_rd_data;
   logic         sched_rd_en;
@@ -146,6 +147,7 @@ module vault #(
     .acq_addr            (acq_addr),
     .acq_ready           (acq_ready),
     .hdr_rd_en           (hdr_rd_en),
+    .hdr_wr_busy         (hdr_wr_busy),
     .hdr_rd_slot         (hdr_rd_slot),
     .hdr_rd_data         (hdr_rd_data),
     .sched_rd_en         (sched_rd_en),
@@ -223,6 +225,7 @@ module vault #(
     .chain_enable (chain_enable),
     .grant_valid  (grant_valid),
     .grant_slot   (grant_slot),
+    .hdr_wr_busy  (hdr_wr_busy),
     .hdr_rd_en    (hdr_rd_en),
     .hdr_rd_slot  (hdr_rd_slot),
     .hdr_rd_data  (hdr_rd_data),

@@ -29,6 +29,7 @@ module vault_ingress (
   input  logic          hdr_rd_en,
   input  logic [5:0]    hdr_rd_slot,
   output logic [27:0]   hdr_rd_data,
+  output logic          hdr_wr_busy,
 
   // operand SRAM users, in priority order
   input  logic          sched_rd_en,
@@ -430,7 +431,7 @@ module vault_ingress (
   assign head_partner = {1'b1, high_offer};
 
   // A one-flit packet goes straight to the ready register, so it needs that register free.
-  assign header_go = (|header_ready) && slots_ok && !hdr_rd_en &&
+  assign header_go = (|header_ready) && slots_ok &&
                      (head_flits != 3'd0 || ready_free[header_lane]);
 
   always_ff @(posedge clk_gated) begin
@@ -442,8 +443,17 @@ module vault_ingress (
   end
 
   // data flits
+  // The last flit of a packet leaves its operand write in a posted register, so the lane can take the
+  // next packet while the write waits for a free port cycle. The write goes ahead of every later
+  // ingress write and lands long before the scheduler reads the entry.
   logic [1:0] port_request;
   logic [1:0] port_grant;
+  logic [1:0]        post_valid;
+  logic [1:0][5:0]   post_slot;
+  logic [1:0][255:0] post_data;
+  logic [1:0]        post_grant;
+  logic              post_pick;
+  logic              post_free;
   logic [1:0] data_go;
   logic [1:0] flit_last;
   logic [1:0] flit_writes;
@@ -453,8 +463,7 @@ module vault_ingress (
     for (int l = 0; l < 2; l++) begin
       flit_last[l] = lane_flit[l] == lane_last[l];
       flit_writes[l] = lane_kind[l] == KIND_ADD || !lane_flit[l][0];
-      port_request[l] = lane_busy[l] && head_valid[l] && flit_writes[l] &&
-                        (!flit_last[l] || ready_free[l]);
+      port_request[l] = lane_busy[l] && head_valid[l] && flit_writes[l] && !flit_last[l];
     end
   end
 
@@ -466,7 +475,11 @@ module vault_ingress (
   logic         lane_port_free;
   logic         lane_pick;
 
-  assign lane_port_free = !sched_rd_en && !rsp_wr_en && !egress_rd_req;
+  assign post_free = !sched_rd_en && !rsp_wr_en && !egress_rd_req;
+  assign post_pick = post_valid[1] && (!post_valid[0] || lane_priority);
+  assign post_grant[0] = post_free && post_valid[0] && !post_pick;
+  assign post_grant[1] = post_free && post_pick;
+  assign lane_port_free = !sched_rd_en && !rsp_wr_en && !egress_rd_req && post_valid == '0;
   assign egress_rd_grant = !sched_rd_en && !rsp_wr_en && egress_rd_req;
   assign lane_pick = port_request[1] && (!port_request[0] || lane_priority);
   assign port_grant[0] = lane_port_free && port_request[0] && !lane_pick;
@@ -474,8 +487,12 @@ module vault_ingress (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      data_go[l] = lane_busy[l] && head_valid[l] &&
-                   (flit_writes[l] ? port_grant[l] : (!flit_last[l] || ready_free[l]));
+      if (flit_last[l]) begin
+        data_go[l] = lane_busy[l] && head_valid[l] && ready_free[l] &&
+                     (!flit_writes[l] || !post_valid[l] || post_grant[l]);
+      end else begin
+        data_go[l] = lane_busy[l] && head_valid[l] && (!flit_writes[l] || port_grant[l]);
+      end
     end
   end
 
@@ -491,18 +508,14 @@ module vault_ingress (
       operand_addr = rsp_wr_slot;
     end else if (egress_rd_req) begin
       operand_addr = egress_rd_slot;
+    end else if (|post_valid) begin
+      operand_wr = 1'b1;
+      operand_addr = post_slot[post_pick];
+      operand_wr_data = post_data[post_pick];
     end else if (|port_grant) begin
       operand_wr = 1'b1;
-      if (lane_kind[lane_pick] == KIND_BITWRITE && lane_flit[lane_pick] == 3'd4) begin
-        operand_addr = lane_partner[lane_pick];
-      end else begin
-        operand_addr = lane_slot[lane_pick];
-      end
-      if (lane_kind[lane_pick] == KIND_ADD) begin
-        operand_wr_data = {head[lane_pick], head[lane_pick]};
-      end else begin
-        operand_wr_data = {head[lane_pick], lane_stage[lane_pick]};
-      end
+      operand_addr = lane_slot[lane_pick];
+      operand_wr_data = {head[lane_pick], lane_stage[lane_pick]};
     end else begin
       operand_en = 1'b0;
     end
@@ -520,18 +533,44 @@ module vault_ingress (
   always_ff @(posedge clk_gated) begin
     if (core_reset) begin
       lane_priority <= 1'b0;
+    end else if (|post_grant) begin
+      lane_priority <= !post_pick;
     end else if (|port_grant) begin
       lane_priority <= !lane_pick;
     end
   end
 
-  // header SRAM port, row_chain first
+  always_ff @(posedge clk_gated) begin
+    if (core_reset) begin
+      post_valid <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (data_go[l] && flit_last[l] && flit_writes[l]) begin
+          post_valid[l] <= 1'b1;
+        end else if (post_grant[l]) begin
+          post_valid[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    for (int l = 0; l < 2; l++) begin
+      if (data_go[l] && flit_last[l] && flit_writes[l]) begin
+        post_slot[l] <= (lane_kind[l] == KIND_BITWRITE) ? lane_partner[l] : lane_slot[l];
+        post_data[l] <= (lane_kind[l] == KIND_ADD) ? {head[l], head[l]} : {head[l], lane_stage[l]};
+      end
+    end
+  end
+
+  // header SRAM port, header writes first
   logic        header_en;
   logic        header_wr;
   logic [5:0]  header_addr;
   logic [27:0] header_wr_data;
 
-  assign header_en = hdr_rd_en || (header_go && !head_reserved);
+  assign hdr_wr_busy = header_go && !head_reserved;
+  assign header_en = hdr_rd_en || hdr_wr_busy;
   assign header_wr = !hdr_rd_en;
   assign header_addr = hdr_rd_en ? hdr_rd_slot : head_slot;
   assign header_wr_data = {head_kind, head_addr};
@@ -734,6 +773,9 @@ module vault_ingress (
   always_ff @(posedge clk_gated) begin
     if (!core_reset) begin
       assert (!(sched_rd_en && rsp_wr_en));
+      for (int l = 0; l < 2; l++) begin
+        assert (!(sched_rd_en && post_valid[l] && sched_rd_slot == post_slot[l]));
+      end
       assert (!free_valid || !free_vector[free_slot]);
     end
   end
