@@ -14,7 +14,7 @@ RTL_FILES   := $(PACKAGE_RTL) $(COMMON_RTL) $(VAULT_RTL) $(TOP_RTL)
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: help lock test function-checks early-checks clean
+.PHONY: help lock test function-checks early-checks images clean
 
 help:
 	@echo "make test             CI: function checks, vault through placement with its checks, equivalence, early sign-off"
@@ -47,3 +47,11 @@ lock:
 
 clean:
 	rm -rf build/*
+
+# Layout pictures for the documents; the DEF is shown without its supply
+# wires, which would hide the cells
+images: $(VAULT_DIR)/3_place.odb
+	python3 -c "import re,sys; s=open(sys.argv[1]).read(); open(sys.argv[2],'w').write(re.sub(r'\nSPECIALNETS \d+ ;.*?END SPECIALNETS\n', '\n', s, flags=re.S))" \
+	  $(VAULT_DIR)/3_place.def $(VAULT_DIR)/3_place_cells.def
+	DEF=$(abspath $(VAULT_DIR)/3_place_cells.def) IMAGE=$(CURDIR)/doc/images/vault_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_image.tcl > $(VAULT_DIR)/image.log 2>&1

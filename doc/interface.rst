@@ -463,10 +463,12 @@ check bits XOR the stored ones: zero is good, a data column or a single set
 bit is a corrected single-bit error, and anything else is uncorrectable.
 All-zero data with all-zero check bits is a valid codeword. A read beat
 that is due but arrives with ``tsv_rd_valid`` low counts as four
-uncorrectable codewords: a read returns status 2, any other operation is
-cancelled with status 2, and each lane's uncorrectable counter steps twice.
-The cancelled operation's write slot then goes out with ``tsv_wr_valid``
-low, which the DRAM takes as a write of nothing.
+uncorrectable codewords, and each lane's uncorrectable counter steps twice.
+The cancel rule then applies as for any uncorrectable codeword, except that
+there are no original codewords to write back: a cancelled operation's
+write slot goes out with ``tsv_wr_valid`` low, which the DRAM takes as a
+write of nothing. A masked write or bit-write that wholly overwrites all
+four codewords is not cancelled and writes its merged data.
 
 The DRAM's rows need a refresh command at least every 4,096 ``clk_core``
 cycles. The vault sends one every ``REFRESH_INTERVAL`` cycles, after

@@ -982,19 +982,22 @@ routed. This is the planned figure. The first routed vault confirms it,
 and the outline is frozen at RTL freeze.
 
 The first synthesis of the vault RTL does not fit this figure (see Size of
-the vault). Its standard cells take about 8,360 um\ :sup:`2` after scan,
-2.5 times the planned 3,300, and global placement in the 154 x 77 um
-outline fails for lack of rows. A scan flop of the kit (``SDFHx1``) takes
-0.36 um\ :sup:`2`, so the 14,176 registers alone need about
-5,170 um\ :sup:`2`. Grown by the same 30% for repair, the tree and taps,
-the synthesized vault needs
+the vault). With clock gates inferred, the vault comes to about 34,600
+cells, and after the scan swap its placed standard cells take about
+7,860 um\ :sup:`2`, 2.4 times the planned 3,300. In the 154 x 77 um outline
+that is 82% before the clock tree and hold repair. A scan flop of the kit
+(``SDFHx1``) takes 0.36 um\ :sup:`2`, so the 13,800 registers alone need
+about 5,000 um\ :sup:`2`. We therefore derive the outline again from the
+measured area. With about 12% more for the clock tree and hold repair the
+routed cells take about 8,800 um\ :sup:`2`, and
 
-   (1.3 x 8,360 + 1,925) / 0.52 = 24,600 um\ :sup:`2`
+   (8,800 + 1,925) / 0.52 = 20,600 um\ :sup:`2`
 
-or about 222 x 111 um, and the block would grow to about 1,000 x 290 um. A
-trial placement in a 240 x 120 um outline reached 41% utilization with
-23 ps of setup slack before the clock tree. Until the storage in flops is
-cut or the outline is derived again, the 154 x 77 um outline is not frozen.
+A 2:1 rectangle of that area is 203.0 x 101.5 um (376 rows of 0.27 um by
+3,760 sites of 0.054 um). Placed there, the vault reaches 47 to 49%
+before the clock tree, with the clock met within a few picoseconds. The
+first routed vault confirms the figure, and the outline is frozen at RTL
+freeze.
 
 Inside the vault the data flows from the spine edge to the TSV edge. The
 ingress logic, the lock-table SRAM and the header SRAM sit near the spine
@@ -1013,17 +1016,17 @@ Vault pins
    * - edge
      - pins
      - content
-   * - inner (spine), 154 um
+   * - inner (spine), 203 um
      - about 600
      - request and response lanes with their credits (528), ring,
        clocks, resets, test and scan
-   * - outer (TSV), 154 um
+   * - outer (TSV), 203 um
      - 708
      - read and write beats with valid (578), command (128), exported
        clocks (2)
 
-A 154 um edge has 3,200 tracks of M5 at 48 nm, so even the outer edge's
-708 pins fit on every fourth track.
+A 203 um edge has about 4,200 tracks of M5 at 48 nm, so even the outer
+edge's 708 pins fit on every fifth track.
 
 Top outline
 ~~~~~~~~~~~
@@ -1076,13 +1079,16 @@ crossing stubs, about 15%, the buses fill about 63% of what is left, which
 is about the most we plan for a long, congested bus. A central crossbar
 would need about 2,100 wires in the same cut.
 
-About 600 um of buffered M6 takes roughly 300 ps at the slow corner, which
+About 800 um of buffered M6 takes roughly 400 ps at the slow corner, which
 leaves room in the cycle for the tap logic and the clock skew, so one
 register at each end of a bus is enough for the request buses. The first
-placement of the top shows that it is not enough on the response side. The
-path from a column's lane-buffer read through the merge of four lanes, the
-column ORs and about 600 um of wire into the landing buffer of link 3
-misses the cycle by 523 ps. This is an open finding of the design review.
+placement of the top showed that it was not enough on the response side:
+the path from a column's lane-buffer read through the merge of four lanes,
+the column ORs and the wire into the landing buffer of link 3 missed the
+cycle by 523 ps. Each column now registers its flit before it joins the
+bus, so the response bus also runs from register to register, with one
+2-input OR where it passes each column. That adds a cycle to the response
+credit loop (six cycles).
 
 At the west end a head region spans the full height. It holds the link port
 registers, the eight request-buffer SRAMs with their pins toward the logic,
@@ -1091,17 +1097,21 @@ over the whole west edge.
 
 The outline adds up as follows:
 
-* width: four vaults of 154 um and three channels of 10 um make 646 um, and
-  with the head region of about 80 um the block is about 730 um wide.
-* height: two vaults of 77 um and the 60 um spine make 214 um, and the
-  edge margins bring it to about 220 um.
+* width: four vaults of 205.2 um (203 um of core and the row margins) and
+  three channels of 10 um make 851 um, and with the head region of 73 um
+  the block is 926 um wide.
+* height: two vaults of 103.7 um and the 60 um spine make 267 um, and the
+  edge margins bring it to 270 um.
+
+The floorplan script reads the vault's size from its abstract, so these
+figures follow the vault.
 
 The channels between the vaults of a row carry no signals, since every
 vault signal leaves through its inner or outer edge. Their width covers the
 placement halo on both sides and the top's straps, 10 um against a limit
 of 12 um.
 
-The west edge of 220 um carries about 1,100 pins (four links of 260,
+The west edge of 270 um carries about 1,100 pins (four links of 260,
 the ring, clocks, resets and test), on M4 and M6.
 
 Timing budgets
