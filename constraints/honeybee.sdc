@@ -128,6 +128,28 @@ foreach n $vaults {
   set_output_delay {*}$outside -min 0 $tsv_command
 }
 
+# TSV ports through a vault's timing model
+# A vault's Liberty model hangs every TSV arc on its clk_core pin, although
+# the registers behind these pins run on clk_d2 or clk_d4 and are timed to
+# the same budgets inside the vault. While the vaults are timed by their
+# models, each TSV path gets the divided clock's period from the clk_core
+# edge at which that clock rises, and hold stays on that edge. Flat timing
+# sees the dividers' registers and takes none of these exceptions.
+if {$sdc_mode eq "func" && [llength [get_lib_cells -quiet */vault]] > 0} {
+  foreach n $vaults {
+    set tsv_read [get_ports [list tsv${n}_rd_valid tsv${n}_rd_data*]]
+    set tsv_write [get_ports [list tsv${n}_wr_valid tsv${n}_wr_data*]]
+    set tsv_command [get_ports tsv${n}_cmd*]
+
+    set_multicycle_path 2 -setup -end -from $tsv_read -to [get_clocks clk_core]
+    set_multicycle_path 1 -hold -end -from $tsv_read -to [get_clocks clk_core]
+    set_multicycle_path 2 -setup -start -from [get_clocks clk_core] -to $tsv_write
+    set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to $tsv_write
+    set_multicycle_path 4 -setup -start -from [get_clocks clk_core] -to $tsv_command
+    set_multicycle_path 3 -hold -start -from [get_clocks clk_core] -to $tsv_command
+  }
+}
+
 # Scan, west edge: half the period each way
 # Chains 0 to 6 shift on clk_core, chain 7 (the ring registers) on clk_ring.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -7,14 +7,23 @@ set sdc_mode func
 read_sdc $::env(PROJECT)/constraints/honeybee.sdc
 
 # Outline
-# Two rows of four vaults (156.2 x 79.1 um each, 10 um channels) about a spine
-# of 60 um, and a head region of 73 um at the west end: 730.1 x 220.3 um.
+# Two rows of four vaults with 10 um channels about a spine of 60 um, and a
+# head region of 73 um at the west end. The vault's size comes from its
+# abstract (203.0 x 101.5 um of core, 205.2 x 103.7 um in all), which gives a
+# die of about 926 x 270 um.
 set margin 1.08
-set vault_width 156.168
-set vault_height 79.11
+set vault_master [[ord::get_db] findMaster vault]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set vault_width [expr {double([$vault_master getWidth]) / $dbu}]
+set vault_height [expr {double([$vault_master getHeight]) / $dbu}]
 set channel 10.0
-set die_width 730.08
-set die_height 220.32
+set spine 60.0
+set head 73.0
+set site_width 0.054
+set row_height 0.27
+set die_width [expr {$site_width * ceil((2 * $margin + $head + 4 * $vault_width + 3 * $channel) / $site_width)}]
+set die_height [expr {$row_height * ceil((2 * $margin + 2 * $vault_height + $spine) / $row_height)}]
+puts [format "die %.2f x %.2f um" $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -63,28 +72,71 @@ set spine_high [expr {$die_height - $margin - $vault_height}]
 puts [format "spine %.1f um high, head %.1f um wide" [expr {$spine_high - $spine_low}] [expr {$row_x - $margin}]]
 
 # Request buffers
-# Two columns of four in the head, the west column turned (MY) so that both
-# columns' pins face the decoders between them; the link port registers take
-# the rows along the west edge.
-set buffers {}
+# Each link has a quarter of the head, link 0 at the north. Its two buffers
+# sit side by side there, the west one turned (MY) so that both pins face the
+# decoders between them, and its port registers take the rows along the west
+# edge.
+set quarter [expr {($die_height - 2 * $margin) / 4.0}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    lappend buffers [$inst getName]
+  if {![regexp {u_link_rx(\d)\.u_buffer_(hi|lo)} [$inst getName] -> link half]} {
+    continue
   }
-}
-set buffers [lsort $buffers]
-set pitch [expr {($die_height - 2 * $margin) / 4.0}]
-set index 0
-foreach name $buffers {
-  set column [expr {$index / 4}]
-  set y [expr {$margin + ($index % 4) * $pitch + ($pitch - 33.6) / 2}]
-  if {$column == 0} {
-    place_macro -macro_name $name -location [list [expr {$margin + 16.0}] $y] -orientation MY
+  set y [expr {$die_height - $margin - ($link + 1) * $quarter + ($quarter - 33.6) / 2}]
+  if {$half eq "lo"} {
+    place_macro -macro_name [$inst getName] -location [list [expr {$margin + 16.0}] $y] -orientation MY
   } else {
-    place_macro -macro_name $name -location [list [expr {$margin + 46.0}] $y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list [expr {$margin + 46.0}] $y] -orientation R0
   }
-  incr index
 }
+
+# Placement regions
+# Registers are fenced by name. The logic between them has no name of its
+# own and is kept out of every fence, so each fence leaves room beside it.
+# Columns are taken first, since their names also begin with u_spine.
+proc fence {name box prefixes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $inst_name] == 0} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "region $name: $count cells"
+}
+
+# Spine columns, each in the middle of the spine between its two vaults, with
+# bands of 15 um along the vaults' inner edges for the taps and merges
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$row_x + $column * ($vault_width + $channel)}]
+  fence column$column [list $x [expr {$spine_low + 15}] [expr {$x + $vault_width}] [expr {$spine_high - 15}]] \
+    [list "u_spine.g_column\[$column\]."]
+}
+
+# Link slices, each along the west edge of its quarter, west of its buffers
+for {set link 0} {$link < 4} {incr link} {
+  set top [expr {$die_height - $margin - $link * $quarter}]
+  fence link$link [list $margin [expr {$top - $quarter}] [expr {$margin + 15.0}] $top] \
+    [list u_link_rx$link. u_link_tx$link.]
+}
+
+# Arbiters, ring node, clock and reset unit and the spine's head-end
+# registers, in the east strip of the head where the spine begins
+set head_split [expr {$margin + 57.0}]
+fence head [list $head_split $margin $row_x [expr {$die_height - $margin}]] \
+  {u_req_xbar. u_rsp_xbar. u_ring. u_clock_reset. u_spine.}
 
 # Rows, keep-outs and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -109,10 +161,22 @@ for {set n 0} {$n < 8} {incr n} {
 }
 
 # West edge pins
-# Links, ring, clocks, resets and test pins, with the clock entry at the
-# middle of the edge.
-place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports {link* ring_* clk_ring rst_* scan_* test_mode}] -region left:*
+# Each link's pins face its quarter of the head. Ring, clocks, resets and test
+# pins share the middle of the edge with the clock entry.
+set middle [expr {$die_height / 2}]
+place_pin -pin_name clk_core -layer M4 -location [list 0 $middle] -force_to_die_boundary
+for {set link 0} {$link < 4} {incr link} {
+  set top [expr {$die_height - $margin - $link * $quarter}]
+  set bottom [expr {$top - $quarter}]
+  if {$link == 1} {
+    set bottom [expr {$middle + 12}]
+  } elseif {$link == 2} {
+    set top [expr {$middle - 12}]
+  }
+  set_io_pin_constraint -pin_names [get_ports link${link}_*] -region [format "left:%.1f-%.1f" $bottom $top]
+}
+set_io_pin_constraint -pin_names [get_ports {ring_* clk_ring rst_* scan_* test_mode}] \
+  -region [format "left:%.1f-%.1f" [expr {$middle - 12}] [expr {$middle + 12}]]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -29,20 +29,78 @@ puts [format "cells %.0f um2, rows %.0f um2, density %.2f" \
 global_placement -timing_driven -density $density
 
 # Scan chains
-# The top's segment of chain k runs from scan_in[k] into vault 0's chain k,
-# which the RTL strings through the vaults to scan_out[k].
+# The RTL strings chain k through vaults 0 to 7 in order, from scan_in[k] on
+# the west edge into vault 0 and out of vault 7 to scan_out[k]. The top's
+# flops are cut into two segments a chain, which take the chain back west
+# where it would otherwise jump: from vault 3 to vault 4 and from vault 7 to
+# the port. Each segment is one strip of the spine and head, taken from east
+# to west. The ring flops keep chain 7 ahead of vault 0.
 source $::env(PROJECT)/flow/scan.tcl
-set tails {}
-set first_vault [[ord::get_db_block] findInst u_vault0]
-for {set k 0} {$k < 8} {incr k} {
-  lappend tails [list sinks [list [$first_vault findITerm scan_in\[$k\]]]]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ring {}
+set core {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[[$inst findITerm CLK] getNet] getName] eq "clk_ring"} {
+    lappend ring $inst
+  } else {
+    lappend core $inst
+  }
 }
-stitch_scan_chains $tails
+
+# Strips: in every slice of 20 um along the spine, the flops are shared out
+# by height, so each strip runs the full length at an even count.
+set strips 14
+array unset strip
+foreach flop $core {
+  lassign [$flop getLocation] x y
+  lappend slice([expr {int($x / (20.0 * $dbu))}]) [list $x $y $flop]
+}
+foreach key [array names slice] {
+  set members [lsort -integer -index 1 $slice($key)]
+  set count [llength $members]
+  set index 0
+  foreach member $members {
+    lappend strip([expr {$index * $strips / $count}]) $member
+    incr index
+  }
+}
+proc westward {members} {
+  lmap member [lsort -integer -decreasing -index 0 $members] { lindex $member 2 }
+}
+
+set vault3 [$block findInst u_vault3]
+set vault4 [$block findInst u_vault4]
+set vault7 [$block findInst u_vault7]
+for {set k 0} {$k < 7} {incr k} {
+  set into_south [$vault4 findITerm scan_in\[$k\]]
+  stitch_chain ${k}_south [westward $strip([expr {2 * $k + 1}])] \
+    [[$vault3 findITerm scan_out\[$k\]] getNet] [list sinks [list $into_south]]
+
+  set port_net [[$block findBTerm scan_out\[$k\]] getNet]
+  set from_vault [$vault7 findITerm scan_out\[$k\]]
+  $from_vault disconnect
+  set vault_net [odb::dbNet_create $block scan_vault7_out$k]
+  $from_vault connect $vault_net
+  stitch_chain ${k}_port [westward $strip([expr {2 * $k}])] $vault_net [list port $port_net]
+}
+stitch_chain 7 [scan_order $ring] [[$block findBTerm scan_in\[7\]] getNet] \
+  [list sinks [list [[$block findInst u_vault0] findITerm scan_in\[7\]]]]
 
 # Port buffers and repair
 estimate_parasitics -placement
 buffer_ports
 repair_design
+detailed_placement
+
+# Setup repair, ideal clocks
+# The spine's wires are buffered for slew by repair_design alone, which
+# leaves them about twice as slow as buffered for delay.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 
