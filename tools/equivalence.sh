@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Proves a placed netlist equal to the RTL with eqcheck: equivalence.sh TOP "RTL_FILES" NETLIST STAGES WORK_DIR
-# Both designs are compared after 40 clocks of both resets, which cover the
-# vault's reset sequence (about 20 clk_core cycles) with room to spare.
+# Proves a netlist equal to the RTL with eqcheck: equivalence.sh TOP "RTL_FILES" NETLIST STAGES WORK_DIR
+# Only exit 0 is a proof. A difference ends as 1, or as 2 where the wall
+# budget runs out before a trace of it is found.
 set -euo pipefail
 top=$1
 rtl_files=$2
@@ -9,12 +9,14 @@ netlist=$3
 stages=$4
 work=$(realpath -m "$5")
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+start=$(date +%s)
 
 # eqcheck refuses paths through links and inputs in its working folder
 rm -rf "$work"
 mkdir -p "$work/in"
 cp -rL "$stages" "$work/in/stages"
 
+# Libraries as synthesis read them
 libs=()
 for vt in RVT LVT; do
   for group in AO INVBUF OA SIMPLE; do
@@ -46,6 +48,13 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; th
   golden_x=dont_care
 fi
 
+# Keys that the synthesis hints ask for, such as the reading of inferred
+# clock gates as enables
+hint_keys=$(perl -ne 'next unless s/^# the job needs //; print "$1: $2\n" while /\b(\w+): (\w+)/g' \
+  "$work/in/stages/hints.lec" | sort -u)
+
+# Both designs are compared after 40 clocks of both resets, which cover the
+# vault's reset sequence (about 20 clk_core cycles) with room to spare.
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -63,11 +72,16 @@ clock: ['clk_core', 'clk_ring']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
 hints: ['in/stages']
-budget_wall_s: ${EQUIV_WALL_S:-3600}
+${hint_keys}
+budget_wall_s: ${EQUIV_WALL_S:-480}
 threads: ${THREADS:-4}
 report_json: report.json
 log_file: eqcheck.log
 JOB
 
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -E 'Verdict|Found difference|diagnosis' run.log || tail -n 20 run.log
+echo "equivalence of $top: exit $status after $(( $(date +%s) - start )) s, log in $work"
+exit $status

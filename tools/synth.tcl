@@ -62,3 +62,7 @@ report_results
 report_cell_usage > $out_dir/cells.txt
 write_netlist $out_dir/synth.v
 write_register_record $out_dir/registers.tsv
+
+# Hints for eqcheck beside the stages: they cover the inferred clock gates
+# and name the job keys that these need. The netlist is the same with them.
+write_hints $out_dir/stages
