@@ -33,3 +33,42 @@ lib = { slow = "build/vault/views/vault_SS.lib", typical = "build/vault/views/va
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# Port drivers and loads, and the scan ports, in both modes
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# In shift the functional ports keep the budgets of the functional mode
+[[timing.port]]
+name = "link*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "tsv*_rd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "tsv*_wr_*"
+modes = ["shift"]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "tsv*_cmd*"
+modes = ["shift"]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
