@@ -3,6 +3,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 THREADS ?= 4
 
+# Kit and flow locations of this machine kind, unless the environment names them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 PACKAGE_RTL := rtl/common/honeybee_pkg.sv
 COMMON_RTL  := $(filter-out $(PACKAGE_RTL),$(sort $(wildcard rtl/common/*.sv)))
 VAULT_RTL   := $(sort $(wildcard rtl/vault/*.sv))
