@@ -150,7 +150,7 @@ module honeybee (
 
   // head of the spine
   logic [3:0]        head_valid;
-  logic [3:0][2:0]   head_vault;
+  logic [3:0][7:0]   head_vault;
   logic [3:0][2:0]   head_length;
   logic [3:0][127:0] head_flit;
   logic [3:0]        head_staged;

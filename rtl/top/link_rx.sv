@@ -1,8 +1,9 @@
 // Link receive slice: port registers, packet decode and the link's request buffer.
 // Every accepted flit is decoded in the port register and written to the buffer the next cycle,
 // except a header with a reserved command, which is counted and dropped. The read side only
-// reaches flits of complete packets and keeps the next flit staged in the register file's output,
-// so the request crossbar sees the waiting header and takes one flit a cycle once it grants.
+// reaches flits of complete packets. It keeps one flit staged, with the header's vault and length
+// in registers, and the low half of the next flit read ahead, so the request crossbar can take
+// one flit a cycle, one-flit packets included.
 module link_rx
   import honeybee_pkg::*;
 #(
@@ -17,7 +18,7 @@ module link_rx
   input  logic [127:0] rx_data,
 
   output logic         head_valid,
-  output logic [2:0]   head_vault,
+  output logic [7:0]   head_vault,
   output logic [2:0]   head_length,
   output logic [127:0] head_flit,
   output logic         head_staged,
@@ -102,10 +103,14 @@ module link_rx
   end
 
   // buffer pointers
+  // The low half is read one flit ahead of the high half, so the read pointer leads the free
+  // pointer by one while a flit waits in the low register file's output.
   logic [7:0] write_pointer;
   logic [7:0] complete_pointer;
   logic [7:0] read_pointer;
-  logic       read;
+  logic [7:0] free_pointer;
+  logic       read_ahead;
+  logic       advance;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -122,13 +127,14 @@ module link_rx
   end
 
   // request buffer
-  logic [127:0] buffer_data;
+  logic [63:0] ahead_low;
+  logic [63:0] staged_high;
 
   sram_1r1w_128x64 u_buffer_lo (
     .clk     (clk),
-    .rd_en   (read),
+    .rd_en   (read_ahead),
     .rd_addr (read_pointer[6:0]),
-    .rd_data (buffer_data[63:0]),
+    .rd_data (ahead_low),
     .wr_en   (write),
     .wr_addr (write_pointer[6:0]),
     .wr_data (write_data[63:0])
@@ -136,44 +142,68 @@ module link_rx
 
   sram_1r1w_128x64 u_buffer_hi (
     .clk     (clk),
-    .rd_en   (read),
-    .rd_addr (read_pointer[6:0]),
-    .rd_data (buffer_data[127:64]),
+    .rd_en   (advance),
+    .rd_addr (free_pointer[6:0]),
+    .rd_data (staged_high),
     .wr_en   (write),
     .wr_addr (write_pointer[6:0]),
     .wr_data (write_data[127:64])
   );
 
-  // staged flit at the buffer output
-  // The register file holds its read data until the next read, so its output is the staging
-  // register. A read is issued in the cycle the staged flit is taken, which puts the grant on
-  // the path to the read enable.
-  logic       staged_valid;
-  logic [2:0] read_left;
+  // staged flit
+  // The next flit's low half waits in the low register file's output, and its header fields are
+  // decoded from there into registers as the flit advances, so the arbiters start from registers
+  // and not from the register file's slow output. The staged flit is its low half register and
+  // the high register file's output, which is read in the same cycle. Reading ahead lets a
+  // one-flit packet advance in the cycle that the one before it is taken.
+  logic        ahead_valid;
+  logic        staged_valid;
+  logic [63:0] staged_low;
+  logic [2:0]  ahead_length;
+  logic [2:0]  body_left;
 
-  assign read = (~staged_valid | take) & (read_pointer != complete_pointer);
+  assign ahead_length = packet_length(ahead_low[3:0]);
+  assign advance = ahead_valid & (~staged_valid | take);
+  assign read_ahead = (~ahead_valid | advance) & (read_pointer != complete_pointer);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      ahead_valid <= 1'b0;
       staged_valid <= 1'b0;
+      head_valid <= 1'b0;
       read_pointer <= 8'd0;
-      read_left <= 3'd0;
+      free_pointer <= 8'd0;
+      body_left <= 3'd0;
     end else begin
-      staged_valid <= read | (staged_valid & ~take);
-      if (read) begin
+      ahead_valid <= read_ahead | (ahead_valid & ~advance);
+      staged_valid <= advance | (staged_valid & ~take);
+      head_valid <= advance ? (body_left == 3'd0) : (head_valid & ~take);
+      if (read_ahead) begin
         read_pointer <= read_pointer + 8'd1;
       end
-      if (take) begin
-        read_left <= (read_left == 3'd0) ? head_length - 3'd1 : read_left - 3'd1;
+      if (advance) begin
+        free_pointer <= free_pointer + 8'd1;
+        body_left <= (body_left == 3'd0) ? ahead_length - 3'd1 : body_left - 3'd1;
       end
     end
   end
 
-  assign head_valid = staged_valid & (read_left == 3'd0);
-  assign head_vault = buffer_data[HDR_ADDR_LSB+2:HDR_ADDR_LSB];
-  assign head_length = packet_length(buffer_data[3:0]);
-  assign head_flit = buffer_data;
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      staged_low <= ahead_low;
+      head_vault <= 8'd1 << ahead_low[HDR_ADDR_LSB+2:HDR_ADDR_LSB];
+      head_length <= ahead_length;
+    end
+  end
+
+  assign head_flit = {staged_high, staged_low};
   assign head_staged = staged_valid;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      assert (!(take && !staged_valid));
+    end
+  end
 
   // receive ready
   // Room is counted for the flit in the port register and for one that may be taken at this
@@ -181,7 +211,7 @@ module link_rx
   logic [8:0] committed;
   logic       ready_next;
 
-  assign committed = {1'b0, write_pointer - read_pointer} + {8'd0, port_valid} + {8'd0, rx_ready};
+  assign committed = {1'b0, write_pointer - free_pointer} + {8'd0, port_valid} + {8'd0, rx_ready};
   assign ready_next = ~core_reset & link_enable & (committed < 9'(BUFFER_FLITS));
 
   always_ff @(posedge clk) begin
@@ -189,6 +219,6 @@ module link_rx
   end
 
   // slice clock request
-  assign busy = accept | port_valid | staged_valid | (read_pointer != complete_pointer) | (ready_next != rx_ready);
+  assign busy = accept | port_valid | ahead_valid | staged_valid | (read_pointer != complete_pointer) | (ready_next != rx_ready);
 
 endmodule

@@ -10,7 +10,7 @@ module req_xbar
   input  logic             core_reset,
 
   input  logic [3:0]       head_valid,
-  input  logic [3:0][2:0]  head_vault,
+  input  logic [3:0][7:0]  head_vault,
   input  logic [3:0][2:0]  head_length,
   output logic [3:0]       take,
 
@@ -68,15 +68,26 @@ module req_xbar
   end
 
   // lane choice per link
-  logic [3:0] lane_ok0;
-  logic [3:0] lane_ok1;
-  logic [3:0] eligible;
-  logic [3:0] grant_lane;
+  // The staged header's vault comes one-hot from a register, so each link's lane flags are an
+  // AND-OR over the vaults rather than a multiplexer behind a decoder.
+  logic [3:0][2:0] head_number;
+  logic [3:0]      lane_ok0;
+  logic [3:0]      lane_ok1;
+  logic [3:0]      eligible;
+  logic [3:0]      grant_lane;
 
   always_comb begin
     for (int link = 0; link < 4; link++) begin
-      lane_ok0[link] = ~lane_busy[{head_vault[link], 1'b0}] & credit_enough[{head_vault[link], 1'b0}][head_length[link]];
-      lane_ok1[link] = ~lane_busy[{head_vault[link], 1'b1}] & credit_enough[{head_vault[link], 1'b1}][head_length[link]];
+      head_number[link] = '0;
+      lane_ok0[link] = 1'b0;
+      lane_ok1[link] = 1'b0;
+      for (int vault = 0; vault < 8; vault++) begin
+        if (head_vault[link][vault]) begin
+          head_number[link] |= 3'(vault);
+        end
+        lane_ok0[link] |= head_vault[link][vault] & ~lane_busy[2*vault] & credit_enough[2*vault][head_length[link]];
+        lane_ok1[link] |= head_vault[link][vault] & ~lane_busy[2*vault+1] & credit_enough[2*vault+1][head_length[link]];
+      end
       eligible[link] = head_valid[link] & ~streaming[link] & (lane_ok0[link] | lane_ok1[link]);
       grant_lane[link] = ~lane_ok0[link];
     end
@@ -96,7 +107,7 @@ module req_xbar
       for (int offset = 0; offset < 4; offset++) begin
         logic [1:0] link;
         link = round_robin[vault] + 2'(offset);
-        if (!vault_grant[vault] && eligible[link] && head_vault[link] == 3'(vault)) begin
+        if (!vault_grant[vault] && eligible[link] && head_vault[link][vault]) begin
           vault_grant[vault] = 1'b1;
           vault_winner[vault] = link;
         end
@@ -137,7 +148,7 @@ module req_xbar
   always_ff @(posedge clk) begin
     for (int link = 0; link < 4; link++) begin
       if (grant[link]) begin
-        stream_vault[link] <= head_vault[link];
+        stream_vault[link] <= head_number[link];
         stream_lane[link] <= grant_lane[link];
       end
     end
@@ -147,7 +158,7 @@ module req_xbar
     for (int link = 0; link < 4; link++) begin
       take[link] = grant[link] | streaming[link];
       send_sop[link] = grant[link];
-      send_vault[link] = grant[link] ? head_vault[link] : stream_vault[link];
+      send_vault[link] = grant[link] ? head_number[link] : stream_vault[link];
       send_lane[link] = grant[link] ? grant_lane[link] : stream_lane[link];
     end
   end
@@ -156,11 +167,13 @@ module req_xbar
   // Counters start empty; the vault returns its whole lane depth once its own reset ends.
   logic [15:0][2:0] credit_used;
 
+  // A vault grants one link a cycle, so the charges of the links can be ORed.
   always_comb begin
     credit_used = '0;
     for (int link = 0; link < 4; link++) begin
-      if (grant[link]) begin
-        credit_used[{head_vault[link], grant_lane[link]}] = head_length[link];
+      for (int vault = 0; vault < 8; vault++) begin
+        credit_used[2*vault] |= {3{grant[link] & head_vault[link][vault] & ~grant_lane[link]}} & head_length[link];
+        credit_used[2*vault+1] |= {3{grant[link] & head_vault[link][vault] & grant_lane[link]}} & head_length[link];
       end
     end
   end

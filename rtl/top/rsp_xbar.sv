@@ -101,19 +101,26 @@ module rsp_xbar
   end
 
   // packet in progress per link
-  logic [3:0][1:0] pop_left;
-  logic [3:0][3:0] pop_current;
-  logic [3:0]      popping;
-  logic [3:0]      body_pop;
-  logic [15:0]     lane_busy;
+  // The lane being popped is also kept one-hot, so a body pop tests its lane's count and marks
+  // its lane without a decoder on the way to the counters.
+  logic [3:0][1:0]  pop_left;
+  logic [3:0][3:0]  pop_current;
+  logic [3:0][15:0] pop_select;
+  logic [3:0]       popping;
+  logic [3:0]       body_pop;
+  logic [15:0]      lane_busy;
+  logic [15:0]      lane_filled;
 
   always_comb begin
     lane_busy = '0;
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_filled[lane] = (waiting[lane] != '0);
+    end
     for (int link = 0; link < 4; link++) begin
       popping[link] = (pop_left[link] != 2'd0);
-      body_pop[link] = popping[link] & (waiting[pop_current[link]] != '0);
+      body_pop[link] = popping[link] & ((pop_select[link] & lane_filled) != '0);
       if (popping[link]) begin
-        lane_busy[pop_current[link]] = 1'b1;
+        lane_busy |= pop_select[link];
       end
     end
   end
@@ -145,7 +152,7 @@ module rsp_xbar
       for (int lane = 0; lane < 16; lane++) begin
         logic [SLOT_BITS-1:0] length;
         length = oldest_long[lane] ? SLOT_BITS'(3) : SLOT_BITS'(1);
-        request[link][lane] = !popping[link] && queue_count[lane] != '0 && waiting[lane] != '0
+        request[link][lane] = !popping[link] && queue_count[lane] != '0 && lane_filled[lane]
                               && !lane_busy[lane] && oldest_link[lane] == 2'(link) && free_slots[link] >= length;
       end
       upper[link] = request[link] & ~((16'd1 << round_robin[link]) - 16'd1);
@@ -206,6 +213,7 @@ module rsp_xbar
     for (int link = 0; link < 4; link++) begin
       if (grant[link]) begin
         pop_current[link] <= winner[link];
+        pop_select[link] <= pick[link];
       end
     end
   end
@@ -216,9 +224,7 @@ module rsp_xbar
     for (int link = 0; link < 4; link++) begin
       pop_valid[link] = grant[link] | body_pop[link];
       pop_lane[link] = grant[link] ? winner[link] : pop_current[link];
-      if (pop_valid[link]) begin
-        lane_pop[pop_lane[link]] = 1'b1;
-      end
+      lane_pop |= pick[link] | ({16{body_pop[link]}} & pop_select[link]);
     end
   end
 

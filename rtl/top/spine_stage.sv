@@ -47,6 +47,17 @@ module spine_stage
 
   localparam int BUFFER_BITS = $clog2(RSP_LANE_DEPTH);
 
+  // head-end reset
+  // The head end and each column take the core reset from a register of their own, so the
+  // reset's long wire from the clock and reset unit ends at one flop each. These registers leave
+  // reset a cycle after the rest of the top, which is safe because no credit, notice or pop can
+  // reach the spine until the vaults' own resets end many cycles later.
+  logic head_reset;
+
+  always_ff @(posedge clk) begin
+    head_reset <= core_reset;
+  end
+
   // request bus head registers
   logic [3:0]        bus_valid;
   logic [3:0]        bus_sop;
@@ -55,7 +66,7 @@ module spine_stage
   logic [3:0][127:0] bus_flit;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (head_reset) begin
       bus_valid <= '0;
     end else begin
       bus_valid <= send;
@@ -77,7 +88,7 @@ module spine_stage
 
   // request credit capture at the head
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (head_reset) begin
       credit_return <= '0;
     end else begin
       credit_return <= vault_req_credit;
@@ -91,7 +102,7 @@ module spine_stage
   logic [15:0]      notice_long;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (head_reset) begin
       notify_valid <= '0;
     end else begin
       notify_valid <= notice_valid;
@@ -112,7 +123,7 @@ module spine_stage
   logic [3:0]      pop_column;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (head_reset) begin
       pop_bus_valid <= '0;
       pop_column <= '0;
       arrive <= '0;
@@ -137,6 +148,13 @@ module spine_stage
   assign merged[4] = '0;
 
   for (genvar column = 0; column < 4; column++) begin : g_column
+
+    // column reset
+    logic column_reset;
+
+    always_ff @(posedge clk) begin
+      column_reset <= core_reset;
+    end
 
     // request taps
     // At most one link names a given vault lane in a cycle, so the taps are plain AND-OR.
@@ -165,7 +183,7 @@ module spine_stage
     logic [3:0][1:0] column_pop_local;
 
     always_ff @(posedge clk) begin
-      if (core_reset) begin
+      if (column_reset) begin
         column_pop <= '0;
       end else begin
         for (int link = 0; link < 4; link++) begin
@@ -250,7 +268,7 @@ module spine_stage
       assign vault_rsp_credit[VAULT][LANE] = popped;
 
       always_ff @(posedge clk) begin
-        if (core_reset) begin
+        if (column_reset) begin
           write_pointer <= '0;
           read_pointer <= '0;
         end else begin
@@ -264,7 +282,7 @@ module spine_stage
       end
 
       always_ff @(posedge clk) begin
-        if (!core_reset) begin
+        if (!column_reset) begin
           assert (!(in_valid && full));
         end
       end
@@ -288,7 +306,7 @@ module spine_stage
     end
 
     always_ff @(posedge clk) begin
-      if (core_reset) begin
+      if (column_reset) begin
         column_sent <= '0;
       end else begin
         column_sent <= column_pop;
@@ -297,7 +315,7 @@ module spine_stage
 
     for (genvar link = 0; link < 4; link++) begin : g_out
       always_ff @(posedge clk) begin
-        if (core_reset || column_pop[link] || column_sent[link]) begin
+        if (column_reset || column_pop[link] || column_sent[link]) begin
           column_out[link] <= column_flit[link];
         end
       end
