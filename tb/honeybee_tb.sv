@@ -270,6 +270,7 @@ module honeybee_tb;
       model.tx_ready_percent[link] = ready_percent;
       model.rx_gap_percent[link] = gap_percent;
       model.packet_gap[link] = 0;
+      model.flit_gap[link] = 0;
     end
   endtask
 
@@ -388,14 +389,17 @@ module honeybee_tb;
 
   // every counter of every vault, exact once the block is quiet
   task automatic read_all_counters();
-    logic [15:0] value;
+    ring_frame frames [$];
     for (int hops = 1; hops <= 8; hops++) begin
       for (int register_address = 2; register_address <= 5; register_address++) begin
-        ring_read(hops, register_address, value);
+        frames.push_back(ring_post(RING_READ, hops, register_address, 16'h0000));
       end
     end
     for (int register_address = 1; register_address <= 4; register_address++) begin
-      ring_read(0, register_address, value);
+      frames.push_back(ring_post(RING_READ, 0, register_address, 16'h0000));
+    end
+    foreach (frames[i]) begin
+      ring_wait(frames[i]);
     end
   endtask
 
@@ -563,7 +567,54 @@ module honeybee_tb;
         model.fail($sformatf("DISCARD_COUNT%0d is %0d after 11 reserved packets", link, value));
       end
     end
+
+    // Long runs of reserved packets, read at 1011 and near 2111, which set every Gray bit up to bit 11.
+    set_traffic(100, 0);
+    for (int run = 0; run < 2; run++) begin
+      for (int link = 0; link < 4; link++) begin
+        for (int i = 0; i < ((run == 0) ? 1000 : 1100 + 7 * link); i++) begin
+          void'(issue(link, 4'(5 + (i + link) % 11), block_address(link, 0, 0, 0)));
+        end
+      end
+      wait_quiet();
+      for (int link = 0; link < 4; link++) begin
+        int expected;
+        expected = (run == 0) ? 1011 : 2111 + 7 * link;
+        ring_read(0, 1 + link, value);
+        if (value != 16'(expected)) begin
+          model.fail($sformatf("DISCARD_COUNT%0d is %0d after %0d reserved packets", link, value, expected));
+        end
+      end
+    end
     read_all_counters();
+  endtask
+
+  function automatic void zero_block(input int link, input logic [27:0] address);
+    request r;
+    r = make(link, CMD_WRITE, address);
+    for (int w = 0; w < 4; w++) begin
+      r.data[w] = '0;
+    end
+    model.issue(r);
+  endfunction
+
+  function automatic logic [255:0] after_add(input logic [255:0] block, input request r);
+    logic [3:0][63:0] words;
+    words = block;
+    words[2 * int'(r.half)] += r.addend_a;
+    words[2 * int'(r.half) + 1] += r.addend_b;
+    return words;
+  endfunction
+
+  // a read of a quiet block must return exactly this
+  task automatic check_block(input int link, input logic [27:0] address, input logic [255:0] expected,
+                             input string what);
+    request read;
+    read = issue(link, CMD_READ, address);
+    wait_quiet();
+    if (!read.responded || read.response_data != expected) begin
+      model.fail($sformatf("%s: %s returned %h, expected %h", what, read.describe(), read.response_data, expected));
+    end
   endtask
 
   task automatic add_stream(input int link, input logic [27:0] address, input int count);
@@ -634,20 +685,77 @@ module honeybee_tb;
     void'(issue(0, CMD_READ, {local_z, 3'd2}));
     wait_quiet();
 
-    // link 0 writes and reads one block while link 1 keeps the vault's lanes busy with bit-writes
+    // Link 0 writes and reads one block while link 1 keeps the vault's lanes busy with bit-writes.
+    // The write's flits come with pauses between them, so the read may overtake it on the other lane.
     set_traffic(100, 0);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 12; round++) begin
       address = block_address(5, 3, 'h77, round);
       for (int i = 0; i < 12; i++) begin
         void'(issue(1, CMD_BITWRITE, block_address(5, 6, 'h78, 8 + (i % 8))));
       end
-      repeat (round + 1) @(negedge clk_core);
+      model.flit_gap[0] = round % 4;
+      repeat (round % 5 + 1) @(negedge clk_core);
       write = issue(0, CMD_WRITE, address);
       read = issue(0, CMD_READ, address);
       wait_quiet();
       if (read.response_data != {write.data[3], write.data[2], write.data[1], write.data[0]}) begin
         model.fail($sformatf("read behind a write on link 0 returned %h", read.response_data));
       end
+    end
+    model.flit_gap[0] = 0;
+
+    // dual adds to one block and to a colliding one (vault-local 0x000 and 0x081), the second link's
+    // headers one to three cycles behind the first's
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        logic [27:0] targets [2];
+        logic [255:0] sums [2];
+        targets[0] = {25'h000_0000, 3'(spacing)};
+        targets[1] = (pair == 0) ? targets[0] : {25'h000_0081, 3'(spacing)};
+        zero_block(2, targets[0]);
+        zero_block(3, targets[1]);
+        wait_quiet();
+        sums[0] = '0;
+        sums[1] = '0;
+        @(negedge clk_core);
+        for (int i = 0; i < 5; i++) begin
+          sums[0] = after_add(sums[0], issue(0, CMD_ADD, targets[0]));
+        end
+        repeat (spacing) @(negedge clk_core);
+        for (int i = 0; i < 5; i++) begin
+          sums[pair] = after_add(sums[pair], issue(1, CMD_ADD, targets[1]));
+        end
+        wait_quiet();
+        check_block(2, targets[0], sums[0], $sformatf("adds %0d cycles apart", spacing));
+        check_block(3, targets[1], sums[pair], $sformatf("adds %0d cycles apart", spacing));
+      end
+    end
+
+    // an add to one lock entry, then an acquire of another entry at each cycle around the first's release
+    for (int delay = 0; delay < 16; delay++) begin
+      zero_block(2, block_address(4, 2, 'h31, delay));
+      zero_block(3, block_address(4, 5, 'h31, delay));
+    end
+    wait_quiet();
+    for (int delay = 0; delay < 16; delay++) begin
+      logic [27:0] first_entry;
+      logic [27:0] second_entry;
+      logic [255:0] first_sum;
+      logic [255:0] second_sum;
+      first_entry = block_address(4, 2, 'h31, delay);
+      second_entry = block_address(4, 5, 'h31, delay);
+      if (lock_hash(first_entry[27:3]) == lock_hash(second_entry[27:3])) begin
+        model.fail("release sweep addresses share a lock entry");
+      end
+      @(negedge clk_core);
+      first_sum = after_add('0, issue(0, CMD_ADD, first_entry));
+      repeat (delay) @(negedge clk_core);
+      second_sum = after_add('0, issue(1, CMD_ADD, second_entry));
+      first_sum = after_add(first_sum, issue(2, CMD_ADD, first_entry));
+      second_sum = after_add(second_sum, issue(3, CMD_ADD, second_entry));
+      wait_quiet();
+      check_block(0, first_entry, first_sum, $sformatf("add released with another entry acquired %0d later", delay));
+      check_block(1, second_entry, second_sum, $sformatf("add acquired %0d cycles after another", delay));
     end
 
     // mixed traffic on a few addresses from every link
@@ -750,6 +858,7 @@ module honeybee_tb;
     int seen [4];
     int never_stopped;
     int refreshes [8];
+    int interval [8];
     set_traffic(100, 0);
     never_stopped = 0;
     for (int position = 0; position < 4; position++) begin
@@ -787,11 +896,15 @@ module honeybee_tb;
       model.note($sformatf("%0d of 32 requests found their vault's clock running", never_stopped));
     end
 
-    // long idle: refresh must go on
+    // long idle: refresh goes on at the reset interval
     for (int vault = 0; vault < 8; vault++) begin
       refreshes[vault] = model.refresh_count[vault];
+      interval[vault] = 3900;
     end
-    cycles(9000);
+    fork
+      cycles(9000);
+      refresh_spacing_all(interval, 1, "idle at the reset interval");
+    join
     for (int vault = 0; vault < 8; vault++) begin
       if (model.refresh_count[vault] - refreshes[vault] < 2) begin
         model.fail($sformatf("vault %0d sent %0d refreshes in 9000 idle cycles", vault,
@@ -913,6 +1026,41 @@ module honeybee_tb;
     void'(issue(2, CMD_READ, address));
     wait_quiet();
     read_all_counters();
+
+    // Every vault's counters past 1024, uncorrectable codewords on one lane and corrected ones on the
+    // other. Columns 0 to 2 count two of each and column 3 one, and the counters are read at two
+    // neighbouring values, because a counter that is wrong only at odd steps can be right at even ones.
+    for (int vault = 0; vault < 8; vault++) begin
+      for (int column = 0; column < 4; column++) begin
+        void'(issue(vault % 4, CMD_WRITE, block_address(vault, 9, 'h620, column)));
+      end
+    end
+    wait_quiet();
+    for (int vault = 0; vault < 8; vault++) begin
+      int lane;
+      beat_t flips;
+      lane = vault % 2;
+      for (int column = 0; column < 4; column++) begin
+        address = block_address(vault, 9, 'h620, column);
+        flips = data_flip(lane, column) | check_flip(lane, 1 + column) | data_flip(1 - lane, 7 * column);
+        if (column < 3) begin
+          flips |= data_flip(lane + 2, 60 - column) | data_flip(lane + 2, 2 + column) | check_flip(3 - lane, column);
+        end
+        inject(vault, address[27:3], flips);
+      end
+    end
+    for (int i = 0; i < 620; i++) begin
+      for (int vault = 0; vault < 8; vault++) begin
+        void'(issue((vault + i) % 4, (i % 2 == 0) ? CMD_READ : CMD_ADD, block_address(vault, 9, 'h620, i % 4)));
+      end
+    end
+    wait_quiet();
+    read_all_counters();
+    for (int vault = 0; vault < 8; vault++) begin
+      void'(issue(vault % 4, CMD_READ, block_address(vault, 9, 'h620, 3)));
+    end
+    wait_quiet();
+    read_all_counters();
   endtask
 
   // A new interval may take effect only from the next refresh on.
@@ -934,14 +1082,64 @@ module honeybee_tb;
     minimum_gap = model.refresh_min_gap[vault];
   endtask
 
+  // Refreshes of an idle vault lie one interval apart, give or take the clk_d4 cycle that a command
+  // waits for, and a run of them spans exactly that many intervals within the same margin. The first
+  // one is taken 64 cycles or more into the idle stretch, so no drain has delayed it.
+  task automatic refresh_spacing(input int vault, input int expected, input int gaps, input string what);
+    longint idle_from;
+    longint first;
+    longint previous;
+    longint gap;
+    idle_from = model.cycle;
+    wait_refresh(vault, 4400);
+    if (model.cycle - idle_from < 64) begin
+      wait_refresh(vault, 4400);
+    end
+    first = model.refresh_last_cycle[vault];
+    previous = first;
+    for (int i = 0; i < gaps; i++) begin
+      wait_refresh(vault, expected + 400);
+      gap = model.refresh_last_cycle[vault] - previous;
+      previous = model.refresh_last_cycle[vault];
+      if (verbose) begin
+        $display("%0.3f ns vault %0d: refresh %0d cycles after the last, interval %0d", $realtime, vault, gap,
+                 expected);
+      end
+      if (gap < longint'(expected) - 3 || gap > longint'(expected) + 3) begin
+        model.fail($sformatf("%s: vault %0d refreshed %0d cycles apart, the interval is %0d", what, vault, gap,
+                             expected));
+      end
+    end
+    gap = previous - first;
+    if (gap < longint'(gaps * expected) - 3 || gap > longint'(gaps * expected) + 3) begin
+      model.fail($sformatf("%s: vault %0d made %0d refreshes in %0d cycles, the interval is %0d", what, vault, gaps,
+                           gap, expected));
+    end
+  endtask
+
+  task automatic refresh_spacing_all(input int expected [8], input int gaps, input string what);
+    fork
+      refresh_spacing(0, expected[0], gaps, what);
+      refresh_spacing(1, expected[1], gaps, what);
+      refresh_spacing(2, expected[2], gaps, what);
+      refresh_spacing(3, expected[3], gaps, what);
+      refresh_spacing(4, expected[4], gaps, what);
+      refresh_spacing(5, expected[5], gaps, what);
+      refresh_spacing(6, expected[6], gaps, what);
+      refresh_spacing(7, expected[7], gaps, what);
+    join
+  endtask
+
   // Register reads and writes, frames that pass through, and counters read while they count.
   task automatic test_ring();
     logic [15:0] value;
     ring_frame frames [$];
     request held [$];
-    int count;
-    longint gap;
     int unsigned addresses [9];
+    int first_interval [8];
+    int written_interval [8];
+    int second_interval [8];
+    logic [3:0] mix [4];
     bit stop;
     addresses = '{0, 1, 2, 3, 4, 5, 6, 32, 255};
     set_traffic(100, 0);
@@ -1014,15 +1212,37 @@ module honeybee_tb;
     model.chaining_off[4] = 0;
     ring_write(5, 0, 16'h0003);
 
-    // refresh at a short interval, then disabled
-    ring_write(6, 1, 16'd100);
-    ring_settle();
-    cycles(200);
-    refresh_window(5, 1200, count, gap);
-    if (count < 6 || gap < 96) begin
-      model.fail($sformatf("vault 5 at REFRESH_INTERVAL 100: %0d refreshes in 1200 cycles, least gap %0d", count,
-                           gap));
+    // short intervals on every vault, odd and even, with bit 2 set and clear
+    first_interval = '{101, 115, 125, 139, 148, 161, 173, 184};
+    for (int vault = 0; vault < 8; vault++) begin
+      ring_write(vault + 1, 1, 16'(first_interval[vault]));
     end
+    ring_settle();
+    refresh_spacing_all(first_interval, 4, "short interval");
+
+    // Row hits on all sixteen banks of one vault at a time stay queued across many refreshes, and
+    // every open row must be activated again after the precharge all ahead of each refresh.
+    mix = '{CMD_READ, CMD_WRITE, CMD_ADD, CMD_MASKED};
+    for (int vault = 0; vault < 8; vault++) begin
+      for (int i = 0; i < 48; i++) begin
+        for (int link = 0; link < 4; link++) begin
+          void'(issue(link, mix[(i + link + vault) % 4], block_address(vault, (i + 4 * link) % 16, 'hC00 + vault,
+                                                                         (i / 16 + link) % 16)));
+        end
+      end
+    end
+    wait_quiet();
+
+    // intervals under 64 act as 64
+    written_interval = '{10, 63, 0, 64, 65, 121, 205, 200};
+    for (int vault = 0; vault < 8; vault++) begin
+      ring_write(vault + 1, 1, 16'(written_interval[vault]));
+      second_interval[vault] = (written_interval[vault] < 64) ? 64 : written_interval[vault];
+    end
+    ring_settle();
+    refresh_spacing_all(second_interval, 4, "interval written after a short one");
+
+    // refresh disabled
     ring_write(6, 0, 16'h0001);
     ring_settle();
     cycles(300);
@@ -1030,17 +1250,9 @@ module honeybee_tb;
     cycles(1200);
     model.refresh_off[5] = 0;
     ring_write(6, 0, 16'h0003);
-    ring_write(6, 1, 16'd3900);
-
-    // intervals under 64 act as 64
-    ring_write(7, 1, 16'd10);
-    ring_settle();
-    cycles(200);
-    refresh_window(6, 1500, count, gap);
-    if (count < 12 || gap < 60) begin
-      model.fail($sformatf("vault 6 at REFRESH_INTERVAL 10: %0d refreshes in 1500 cycles, least gap %0d", count, gap));
+    for (int vault = 0; vault < 8; vault++) begin
+      ring_write(vault + 1, 1, 16'd3900);
     end
-    ring_write(7, 1, 16'd3900);
 
     // counters read while they count
     model.stuck_bit[7] = 5;
@@ -1133,6 +1345,40 @@ module honeybee_tb;
       wait_quiet();
     end
     model.stuck_bit[1] = -1;
+
+    // A core reset while an add owns a lock entry and others wait for it. Adds to that block and to
+    // a colliding one wait for the first ready cycle after it.
+    for (int round = 0; round < 4; round++) begin
+      logic [27:0] owned;
+      logic [27:0] colliding;
+      owned = block_address(5, round, 'h910, 2 * round);
+      colliding = {owned[27:3] ^ 25'h000_0081, owned[2:0]};
+      add_stream(0, owned, 6);
+      add_stream(1, owned, 6);
+      void'(issue(2, CMD_ADD, colliding));
+      while (model.send_queue[0].size() + model.send_queue[1].size() != 0 || model.agent_holding[0] ||
+             model.agent_holding[1]) begin
+        @(posedge clk_core);
+      end
+      cycles(4 + 9 * round + model.rng.below(8));
+      #(real'(model.rng.below(1000)) / 1000.0 * period_ns);
+      fork
+        core_reset(8.0 * period_ns + real'(round / 2) * real'(model.rng.below(5000)) / 1000.0 * period_ns);
+        begin
+          cycles(4);
+          void'(issue(0, CMD_ADD, owned));
+          void'(issue(1, CMD_ADD, colliding));
+          void'(issue(2, CMD_ADD, owned));
+          void'(issue(3, CMD_ADD, colliding));
+        end
+      join
+      wait_links_ready(300);
+      first_cycle_check("core reset with a lock entry owned");
+      wait_quiet();
+      void'(issue(2, CMD_READ, owned));
+      void'(issue(3, CMD_READ, colliding));
+      wait_quiet();
+    end
     test_mode_check();
   endtask
 

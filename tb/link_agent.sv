@@ -112,6 +112,8 @@ module link_agent #(
         flit_index = 0;
         model.agent_holding[LINK] = 0;
         gap_left = model.packet_gap[LINK];
+      end else begin
+        gap_left = model.flit_gap[LINK];
       end
     end
 

@@ -104,6 +104,7 @@ package reference_model_pkg;
     request send_queue [4][$];
     bit agent_holding [4];
     int packet_gap [4];
+    int flit_gap [4];
     request outstanding [4][256];
     int next_tag [4];
     int link_headers [4];
@@ -164,6 +165,7 @@ package reference_model_pkg;
         open_count[link] = 0;
         agent_holding[link] = 0;
         packet_gap[link] = 0;
+        flit_gap[link] = 0;
         tx_ready_percent[link] = 100;
         rx_gap_percent[link] = 0;
         for (int tag = 0; tag < 256; tag++) begin
