@@ -81,6 +81,16 @@ Area is the placed cell and macro area the tool reports.
      -
      - 185,314 (75%)
      - ``004_top_resized.rst``
+   * - 7
+     - honeybee
+     - placement, designed floorplan
+     - clk_core -164.3
+     - -35,562
+     - +39.5
+     -
+     -
+     - 76% with the vaults
+     - ``006_top_floorplan.rst``
 
 Function runs
 -------------
