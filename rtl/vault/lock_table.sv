@@ -1,8 +1,9 @@
 // Lock table: orders operations on one hashed address.
 // Each operation makes an acquire pass on arrival and a release pass on retire, one pass a cycle with
-// releases first. A pass registers its index at edge c, reads the register file at c+1, compares and
-// updates in cycle c+1, and writes the entry back at c+2, where a bypass register also takes it for a
-// pass one cycle behind. Waiting operations are linked through a next-slot array in flops.
+// releases first; while no entry has a queue a release only clears its valid bit and takes no pass.
+// A pass registers its index at edge c, reads the register file at c+1, compares and updates in cycle
+// c+1, and writes the entry back at c+2, where a bypass register also takes it for a pass one cycle
+// behind. Waiting operations are linked through a next-slot array in flops.
 module lock_table (
   input  logic        clk,
   input  logic        core_reset,
@@ -11,6 +12,7 @@ module lock_table (
   input  logic        acq_valid,
   input  logic [5:0]  acq_slot,
   input  logic [24:0] acq_addr,
+  input  logic [2:0]  acq_kind,
   output logic        acq_ready,
 
   // release from egress
@@ -19,7 +21,12 @@ module lock_table (
   input  logic [6:0]  rel_index,
   output logic        rel_ready,
 
-  // grant to row_chain
+  // grant to row_chain: an acquire of an idle entry brings its own address and kind
+  output logic        direct_valid,
+  output logic [5:0]  direct_slot,
+  output logic [24:0] direct_addr,
+  output logic [2:0]  direct_kind,
+  input  logic        direct_ready,
   output logic        grant_valid,
   output logic [5:0]  grant_slot,
 
@@ -38,26 +45,46 @@ module lock_table (
   localparam int ENTRY_BITS = $bits(entry_t);
 
   // issue, releases first
-  logic       issue_valid;
-  logic       issue_release;
-  logic [5:0] issue_slot;
-  logic [6:0] issue_index;
-  logic [6:0] acq_index;
+  logic        issue_valid;
+  logic        issue_release;
+  logic [5:0]  issue_slot;
+  logic [6:0]  issue_index;
+  logic [24:0] issue_addr;
+  logic [2:0]  issue_kind;
+  logic [6:0]  acq_index;
 
   assign acq_index = acq_addr[6:0] ^ acq_addr[13:7] ^ acq_addr[20:14] ^ {3'b000, acq_addr[24:21]};
+
+  // quick release
+  // While no entry has a queue, a release with no pass in flight on its index only clears the entry's
+  // valid bit, so it takes no pass and the waiting acquire is issued in the same cycle. A pass issued
+  // at that edge samples the valid bit one edge later and finds the entry idle.
+  logic       quick_release;
+  logic       compare_valid;
+  logic [6:0] compare_index;
+  logic [6:0] queued_entries;
+
+  assign quick_release = rel_valid && queued_entries == 7'd0 &&
+                         !(issue_valid && issue_index == rel_index) &&
+                         !(compare_valid && compare_index == rel_index);
   assign rel_ready = 1'b1;
-  assign acq_ready = !rel_valid;
+  assign acq_ready = !rel_valid || quick_release;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= rel_valid || acq_valid;
+      issue_valid <= (rel_valid && !quick_release) || acq_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rel_valid) begin
+    issue_addr <= acq_addr;
+    issue_kind <= acq_kind;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rel_valid && !quick_release) begin
       issue_release <= 1'b1;
       issue_slot <= rel_slot;
       issue_index <= rel_index;
@@ -69,10 +96,10 @@ module lock_table (
   end
 
   // register file and entry-valid vector
-  logic       compare_valid;
-  logic       compare_release;
-  logic [5:0] compare_slot;
-  logic [6:0] compare_index;
+  logic        compare_release;
+  logic [5:0]  compare_slot;
+  logic [24:0] compare_addr;
+  logic [2:0]  compare_kind;
   logic       compare_entry_valid;
   logic [63:0]  rd_data;
   logic         wr_en;
@@ -103,6 +130,8 @@ module lock_table (
     compare_release <= issue_release;
     compare_slot <= issue_slot;
     compare_index <= issue_index;
+    compare_addr <= issue_addr;
+    compare_kind <= issue_kind;
     compare_entry_valid <= entry_valid[issue_index];
   end
 
@@ -176,8 +205,16 @@ module lock_table (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       entry_valid <= '0;
-    end else if (compare_valid) begin
-      entry_valid[compare_index] <= updated.busy;
+      queued_entries <= '0;
+    end else begin
+      if (compare_valid) begin
+        entry_valid[compare_index] <= updated.busy;
+        queued_entries <= queued_entries + 7'(current.count == 6'd0 && updated.count != 6'd0)
+                                         - 7'(current.count != 6'd0 && updated.count == 6'd0);
+      end
+      if (quick_release) begin
+        entry_valid[rel_index] <= 1'b0;
+      end
     end
   end
 
@@ -201,11 +238,21 @@ module lock_table (
   end
 
   // grant
+  // A valid entry is always busy, so whether an acquire finds its entry idle is known from the valid
+  // bit and the bypass alone, ahead of the register file data.
+  logic acquire_idle;
+
+  assign acquire_idle = bypass_hit ? !bypass_entry.busy : !compare_entry_valid;
+  assign direct_valid = compare_valid && !compare_release && acquire_idle;
+  assign direct_slot = compare_slot;
+  assign direct_addr = compare_addr;
+  assign direct_kind = compare_kind;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       grant_valid <= 1'b0;
     end else begin
-      grant_valid <= compare_valid && grant_now;
+      grant_valid <= compare_valid && grant_now && !(direct_valid && direct_ready);
     end
   end
 
@@ -224,6 +271,9 @@ module lock_table (
 
   // invariants
   always_ff @(posedge clk) begin
+    if (!core_reset && quick_release) begin
+      assert (entry_valid[rel_index]);
+    end
     if (!core_reset && compare_valid) begin
       if (compare_release) begin
         assert (current.busy && current.owner == compare_slot);

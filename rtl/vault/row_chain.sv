@@ -1,7 +1,8 @@
 // Open-row chains: granted operations grouped by bank and row for the scheduler.
-// Grants queue in arrival order on a list linked through a next-slot array; each is looked up in the
-// header SRAM and then joins the chain of its bank and row or takes a free chain entry. A chain is a
-// list through the same array. Only as many grants are taken from the list as there are free chain
+// An acquire that finds its lock idle arrives with its address and kind and is placed at once. Other
+// grants queue in arrival order on a list linked through a next-slot array and are looked up in the
+// header SRAM. A placed operation joins the chain of its bank and row or takes a free chain entry; a
+// chain is a list through the same array. Only as many grants are placed as there are free chain
 // entries, so placement never stalls. With chain_enable clear every operation gets a chain of its own.
 module row_chain #(
   parameter int CHAIN_ENTRIES = 16
@@ -10,7 +11,12 @@ module row_chain #(
   input  logic                                core_reset,
   input  logic                                chain_enable,
 
-  // grants from the lock table
+  // grants from the lock table, with the header when the entry was idle
+  input  logic                                direct_valid,
+  input  logic [5:0]                          direct_slot,
+  input  logic [24:0]                         direct_addr,
+  input  logic [2:0]                          direct_kind,
+  output logic                                direct_ready,
   input  logic                                grant_valid,
   input  logic [5:0]                          grant_slot,
 
@@ -72,8 +78,16 @@ module row_chain #(
   logic [COUNT_BITS-1:0] free_count;
   logic [1:0]            committed;
 
+  // A grant that brings its header goes straight to placement when no lookup is placed on the same
+  // edge. A list pop leaves a chain entry spare for it, because the grant is decided too late to
+  // count it here.
+  logic direct_take;
+
   assign committed = {1'b0, lookup_valid} + {1'b0, place_valid};
-  assign list_pop = list_count != 7'd0 && free_count > COUNT_BITS'(committed) && !hdr_wr_busy;
+  assign direct_ready = !lookup_valid && free_count > COUNT_BITS'(place_valid);
+  assign direct_take = direct_valid && direct_ready;
+  assign list_pop = list_count != 7'd0 && free_count > COUNT_BITS'(committed) + COUNT_BITS'(direct_ready) &&
+                    !hdr_wr_busy;
 
   assign hdr_rd_en = list_pop;
   assign hdr_rd_slot = list_head;
@@ -103,17 +117,28 @@ module row_chain #(
       place_valid <= 1'b0;
     end else begin
       lookup_valid <= list_pop;
-      place_valid <= lookup_valid;
+      place_valid <= lookup_valid || direct_take;
     end
   end
 
   always_ff @(posedge clk) begin
     lookup_stage_slot <= list_head;
-    place_slot <= lookup_stage_slot;
-    place_cmd <= hdr_rd_data[27:25];
-    place_row <= hdr_rd_data[24:8];
-    place_bank <= hdr_rd_data[7:4];
-    place_col <= hdr_rd_data[3:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      place_slot <= lookup_stage_slot;
+      place_cmd <= hdr_rd_data[27:25];
+      place_row <= hdr_rd_data[24:8];
+      place_bank <= hdr_rd_data[7:4];
+      place_col <= hdr_rd_data[3:0];
+    end else begin
+      place_slot <= direct_slot;
+      place_cmd <= direct_kind;
+      place_row <= direct_addr[24:8];
+      place_bank <= direct_addr[7:4];
+      place_col <= direct_addr[3:0];
+    end
   end
 
   // placement

@@ -105,6 +105,7 @@ module vault #(
   logic         acq_valid;
   logic [5:0]   acq_slot;
   logic [24:0]  acq_addr;
+  logic [2:0]   acq_kind;
   logic         acq_ready;
   logic         hdr_rd_en;
   logic         hdr_wr_busy;
@@ -145,6 +146,7 @@ module vault #(
     .acq_valid           (acq_valid),
     .acq_slot            (acq_slot),
     .acq_addr            (acq_addr),
+    .acq_kind            (acq_kind),
     .acq_ready           (acq_ready),
     .hdr_rd_en           (hdr_rd_en),
     .hdr_wr_busy         (hdr_wr_busy),
@@ -178,23 +180,34 @@ module vault #(
   logic [5:0] rel_slot;
   logic [6:0] rel_index;
   logic       rel_ready;
-  logic       grant_valid;
-  logic [5:0] grant_slot;
+  logic        direct_valid;
+  logic [5:0]  direct_slot;
+  logic [24:0] direct_addr;
+  logic [2:0]  direct_kind;
+  logic        direct_ready;
+  logic        grant_valid;
+  logic [5:0]  grant_slot;
 
   lock_table u_lock (
-    .clk         (clk_gated),
-    .core_reset  (core_reset),
-    .acq_valid   (acq_valid),
-    .acq_slot    (acq_slot),
-    .acq_addr    (acq_addr),
-    .acq_ready   (acq_ready),
-    .rel_valid   (rel_valid),
-    .rel_slot    (rel_slot),
-    .rel_index   (rel_index),
-    .rel_ready   (rel_ready),
-    .grant_valid (grant_valid),
-    .grant_slot  (grant_slot),
-    .idle        (lock_idle)
+    .clk          (clk_gated),
+    .core_reset   (core_reset),
+    .acq_valid    (acq_valid),
+    .acq_slot     (acq_slot),
+    .acq_addr     (acq_addr),
+    .acq_kind     (acq_kind),
+    .acq_ready    (acq_ready),
+    .rel_valid    (rel_valid),
+    .rel_slot     (rel_slot),
+    .rel_index    (rel_index),
+    .rel_ready    (rel_ready),
+    .direct_valid (direct_valid),
+    .direct_slot  (direct_slot),
+    .direct_addr  (direct_addr),
+    .direct_kind  (direct_kind),
+    .direct_ready (direct_ready),
+    .grant_valid  (grant_valid),
+    .grant_slot   (grant_slot),
+    .idle         (lock_idle)
   );
 
   // row chains
@@ -220,33 +233,38 @@ module vault #(
   row_chain #(
     .CHAIN_ENTRIES (CHAIN_ENTRIES)
   ) u_chain (
-    .clk          (clk_gated),
-    .core_reset   (core_reset),
-    .chain_enable (chain_enable),
-    .grant_valid  (grant_valid),
-    .grant_slot   (grant_slot),
-    .hdr_wr_busy  (hdr_wr_busy),
-    .hdr_rd_en    (hdr_rd_en),
-    .hdr_rd_slot  (hdr_rd_slot),
-    .hdr_rd_data  (hdr_rd_data),
-    .chain_valid  (chain_valid),
-    .chain_open   (chain_open),
-    .chain_bank   (chain_bank),
-    .chain_row    (chain_row),
+    .clk             (clk_gated),
+    .core_reset      (core_reset),
+    .chain_enable    (chain_enable),
+    .direct_valid    (direct_valid),
+    .direct_slot     (direct_slot),
+    .direct_addr     (direct_addr),
+    .direct_kind     (direct_kind),
+    .direct_ready    (direct_ready),
+    .grant_valid     (grant_valid),
+    .grant_slot      (grant_slot),
+    .hdr_wr_busy     (hdr_wr_busy),
+    .hdr_rd_en       (hdr_rd_en),
+    .hdr_rd_slot     (hdr_rd_slot),
+    .hdr_rd_data     (hdr_rd_data),
+    .chain_valid     (chain_valid),
+    .chain_open      (chain_open),
+    .chain_bank      (chain_bank),
+    .chain_row       (chain_row),
     .chain_head      (chain_head),
     .chain_head_kind (chain_head_kind),
     .chain_head_col  (chain_head_col),
-    .pop_valid    (pop_valid),
-    .pop_chain    (pop_chain),
-    .pop_slot     (pop_slot),
-    .act_valid    (act_valid),
-    .act_chain    (act_chain),
-    .close_valid  (close_valid),
-    .close_all    (close_all),
-    .close_bank   (close_bank),
-    .bank_open    (bank_open),
-    .bank_row     (bank_row),
-    .idle         (chain_idle)
+    .pop_valid       (pop_valid),
+    .pop_chain       (pop_chain),
+    .pop_slot        (pop_slot),
+    .act_valid       (act_valid),
+    .act_chain       (act_chain),
+    .close_valid     (close_valid),
+    .close_all       (close_all),
+    .close_bank      (close_bank),
+    .bank_open       (bank_open),
+    .bank_row        (bank_row),
+    .idle            (chain_idle)
   );
 
   // scheduler

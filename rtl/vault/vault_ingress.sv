@@ -23,6 +23,7 @@ module vault_ingress (
   output logic          acq_valid,
   output logic [5:0]    acq_slot,
   output logic [24:0]   acq_addr,
+  output logic [2:0]    acq_kind,
   input  logic          acq_ready,
 
   // header SRAM read for row_chain
@@ -338,6 +339,7 @@ module vault_ingress (
   logic [1:0]        ready_discard;
   logic [1:0][5:0]   ready_slot;
   logic [1:0][24:0]  ready_addr;
+  logic [1:0][2:0]   ready_kind;
   logic [1:0][4:0]   ready_stamp;
   logic [1:0]        ready_free;
   logic [1:0]        commit_fire;
@@ -644,6 +646,7 @@ module vault_ingress (
   assign acq_valid = commit_ok && !ready_discard[commit_lane];
   assign acq_slot = ready_slot[commit_lane];
   assign acq_addr = ready_addr[commit_lane];
+  assign acq_kind = ready_kind[commit_lane];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -676,11 +679,13 @@ module vault_ingress (
         ready_discard[l] <= head_reserved;
         ready_slot[l] <= head_slot;
         ready_addr[l] <= head_addr;
+        ready_kind[l] <= head_kind;
         ready_stamp[l] <= head_stamp;
       end else if (data_go[l] && flit_last[l]) begin
         ready_discard[l] <= 1'b0;
         ready_slot[l] <= lane_slot[l];
         ready_addr[l] <= lane_addr[l];
+        ready_kind[l] <= lane_kind[l];
         ready_stamp[l] <= lane_stamp_held[l];
       end
     end
