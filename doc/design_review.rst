@@ -210,39 +210,55 @@ the first synthesis and placement of both levels.
 
    * - R25
      - The top synthesizes to 60,069 cells and 14,096 registers, against
-       a plan of 16,000 and a limit of 32,000. The response lane buffers
-       at the columns (16 lanes of 4 flits, 8,192 bits) are half the plan,
-       and gating their rows only brings the count to about 32,000.
+       a plan of 16,000 and a limit of 32,000 (a synthesis bound of
+       48,000). Storage was built as multiplexers, and the response lane
+       buffers at the columns (16 lanes of 4 flits, 8,192 bits) are half
+       the plan on their own.
      - serious
-     - No fix yet, because every option changes the architecture and goes
-       through the same review. Options are to keep response flits in the
-       vault's egress until the head pops them, which removes the column
-       buffers, or to hold the buffers in register files.
-     - Cell count of the top against its limit at synthesis.
+     - Clock gates inferred in synthesis and a plain enable for each
+       buffer entry: 45,985 cells, under the bound. The plan's estimate
+       of 16,000 did not count the response buffers, which the credit
+       loop needs. Keeping response flits in the vault until the head pops
+       them would remove the column buffers; that changes the spine and
+       is not done.
+     - Cell count of the top at synthesis.
    * - R26
-     - The vault synthesizes to 57,201 cells and 14,176 registers, over
-       its limit of 48,000, with about 8,360 um\ :sup:`2` of cells after
-       scan against the 3,300 that the 154 x 77 um outline was sized from.
-       Global placement in that outline fails for lack of rows.
+     - The vault synthesizes to 57,201 cells and 14,176 registers, with
+       about 8,360 um\ :sup:`2` of cells after scan against the 3,300
+       that the 154 x 77 um outline was sized from. Global placement in
+       that outline fails for lack of rows.
      - serious
-     - No fix yet. Either the storage in flops is cut (the 3,072 bits of
-       lane buffers and the per-slot fields into register files, or
-       shallower lanes) or the outline is derived again, about
-       222 x 111 um, which widens the block to about 1,000 x 290 um. The
-       outline is not frozen until then.
-     - Cell count of the vault at synthesis, then utilization of the
-       first routed vault.
+     - Clock gates inferred (34,600 cells, 36,100 after the throughput
+       changes), ``CHAIN_ENTRIES`` at 8, and the outline derived again
+       from the placed area: 203.0 x 101.5 um, and the top 926 x 270 um.
+     - Utilization after placement (47 to 49%), then of the first routed
+       vault.
    * - R27
      - Top placement: a column's lane-buffer read, the merge of four lanes,
        the column ORs and about 600 um of wire into the landing buffer of
        link 3 take one cycle and miss it by 523 ps.
      - serious
-     - No fix yet. A register nearer the head lengthens the response
-       credit loop to six cycles, which holds plain reads to 400 (see
-       R24) unless each lane gets a fifth credit. Less logic behind the
-       column register keeps the loop.
-     - Placed timing of the top at the slow corner, and the sustained
-       read workload on vaults 3 and 7.
+     - Each column registers its flit before the bus, so the response
+       bus runs from register to register. The response credit loop grows
+       to six cycles, which with four credits caps a lane at 0.67 flits a
+       cycle and a vault doing only plain reads at about 444 operations
+       per 1,000 cycles; the specification's mix needs 0.75 flits a cycle
+       a vault and is not limited by it. A fifth credit a lane would lift
+       plain reads to 500 for about 2,000 more flops at the top.
+     - Placed timing of the top; single-kind read streams in the smoke
+       tests.
+   * - R28
+     - The sustained mix ran at 363 operations per 1,000 cycles, slower
+       than each kind alone. Every operation needs the single-port operand
+       SRAM twice, the header SRAM twice and the lock table twice, so at
+       500 all three are busy every cycle. Lanes stalled at their last
+       flit waiting for the operand port, and header writes waited behind
+       the grant list's reads.
+     - serious
+     - Header writes take the header SRAM first, and each lane posts its
+       last operand write into a register of its own. The mix then ran at
+       464.
+     - The sustained workload.
 
 The plan was found sound on pin counts of every edge, the port budgets at
 the slow corner, the lock-table loop and the ECC stages, the 10 ns from
