@@ -138,9 +138,9 @@ proc source_port {net} {
       return ""
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[regexp {^INV} $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       set inverted [expr {!$inverted}]
-    } elseif {![regexp {^BUF|^HB} $master]} {
+    } elseif {![regexp {^BUF|^HB|^CKBUF} $master]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -184,7 +184,7 @@ proc next_link {net} {
       if {[string match SDFH* $master] && $pin eq "SI"} {
         return [list flop $inst]
       }
-      if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+      if {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master] && $pin eq "A"} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
