@@ -626,12 +626,47 @@ touch a pending write, so no stall is needed. The next-slot array is in
 flops written at c+2 and read combinationally in the compare cycle, so a
 release that follows an append in the next cycle already sees the new link.
 
+Quick release
+~~~~~~~~~~~~~
+
+Most releases find an empty queue, and their pass only frees the entry. A
+release therefore skips the pass when no entry in the table has a queue and
+no pass on its index is in the issue or the compare stage. It then only
+clears the entry's valid bit at the next edge, writes nothing to the
+register file and grants nothing, and the waiting acquire is issued at the
+same edge. The table counts the entries with a queue (``queued_entries``),
+updated at every write from the count before and after the pass. Releases
+of entries with a queue, and every release while any queue exists, take the
+normal pass.
+
+The two stage checks close the only ways the entry could hold a queue that
+the count does not show yet. An acquire to the same index in the compare
+stage may be appending at that very edge, and one in the issue stage samples
+the valid bit at that edge, before the clear, and would then wait behind an
+owner that has gone. An acquire issued at the edge of the clear samples the
+valid bit one edge later and finds the entry idle. The register file still
+holds the old busy entry, but it is read only while the valid bit is set.
+
+Direct grant
+~~~~~~~~~~~~
+
+A valid entry is always busy, so whether an acquire finds its entry idle is
+known in its compare cycle from the valid bit and the bypass register alone,
+ahead of the register file data. Such an acquire is offered straight to
+``row_chain`` in that cycle with its slot, address and kind
+(``direct_valid``), and when the row chains take it (``direct_ready``) it is
+placed at c+2 without the grant list and without a header SRAM read. When
+they refuse it, and for every hand-over at a release, the grant goes on the
+grant list as before. A directly placed operation may be placed ahead of
+older grants still on the list. It holds a different lock entry from all of
+them, because each listed grant owns its entry until after its own write.
+
 The model checks
 ~~~~~~~~~~~~~~~~
 
 Two Murphi models check the protocol and its pipeline. ``make model``
 translates them with rumur, compiles the C output with ``-O2 -mcx16`` and
-runs the checkers on four threads. Both finish in under ten seconds on the
+runs the checkers on four threads. Each finishes in under ten seconds on the
 sizes below.
 
 .. list-table::
@@ -654,10 +689,12 @@ sizes below.
      - the pass pipeline edge by edge: issue and compare registers, the
        register file with a same-edge read returning any entry value, the
        valid vector, the bypass register, the next-slot array, the acquire
-       and release queues, and one core reset at any edge
+       and release queues, the quick release with ``queued_entries``, the
+       direct offer (taken or refused at any edge), the grant register and
+       the grant list of the row chains, and one core reset at any edge
      - 3 operations, 3 addresses on 2 entries (two sharing one), entries
        left busy at power-up
-     - 148,133
+     - 133,275
 
 Both models check four properties:
 
@@ -666,7 +703,10 @@ Both models check four properties:
 * data: every operation is an add of one, and the block never changes
   between an owner's read and its write, so no add is lost.
 * order: an entry is granted in the order of its acquires, and one link's
-  operations to one address run in the link's order.
+  operations to one address run in the link's order. The pipeline model
+  also checks that an entry's operations are placed in the row chains, and
+  so read their blocks, in the order of their acquires, whether they come
+  directly or from the grant list.
 * progress: from every reachable state, every operation that has arrived
   can still retire (a liveness property), and the protocol model has no
   state without a next step.
@@ -712,6 +752,27 @@ such run failed with a short trace, and each trace is a testbench case:
      - as above, through the bypass
      - as above, with the reset starting in the cycle after a pass to that
        index
+   * - quick release while an acquire to its index is in the compare stage
+     - a third acquire finds the entry idle and is granted ahead of the
+       second, which waits for ever
+     - an add to an address is granted, and a second add to it (and to
+       0x081 for index 0) is issued so that its pass compares in the cycle
+       of the first one's release, with a third add right behind. All three
+       complete in order with exact sums.
+   * - quick release while an acquire to its index is in the issue stage
+     - that acquire reads the valid bit before the clear, queues behind the
+       departed owner and waits for ever
+     - as above, with the second add issued in the cycle of the release
+   * - quick release without the queue count
+     - the owner's release clears an entry with a waiting operation, and a
+       later acquire is granted ahead of the waiting one
+     - three adds to one address, the second waiting well before the
+       first one's release and the third arriving just after it
+   * - the direct offer decided from the valid bit alone, without the bypass
+     - an acquire one cycle behind another to the same entry is placed
+       directly while the first still owns the entry
+     - dual adds to one address one cycle apart while the row chains have
+       free entries, so both offers could be taken
 
 Decisions that the models settled:
 
@@ -726,16 +787,26 @@ Decisions that the models settled:
   reads its block only after that edge.
 * Release passes have priority. Acquires cannot starve, because each
   operation makes exactly one release.
+* The quick release needs both stage checks and the table-wide queue
+  count. A count that only ever grows is still correct, and merely turns
+  the quick release off after the first queue.
 * A retire (the response to the link) and the release are sent together
   once the write beat has been launched. The response may reach the link
   before the next owner is granted.
 
-The models leave out the DRAM timing (an owner writes at any time after its
-grant), plain reads (they hold the entry like an add and write nothing),
-slot reuse, flit credits and the response path. The protocol model has one
-entry and the pipeline model one core reset. With four operations the
-pipeline model takes about eight and a half minutes, over the limit for
-``make model``, so both stay at three.
+The models leave out the DRAM timing (an owner reads its block when it is
+placed and writes it at any time after), plain reads (they hold the entry
+like an add and write nothing), slot reuse, flit credits and the response
+path. Of the row chains the pipeline model keeps only the grant list and
+the direct offer, and a listed grant may be placed at any edge after it
+joins the list. The protocol model needs no change for the quick release
+or the direct grant, because its releases and acquires are already taken
+one at a time in any interleaving and its grants reach each operation on a
+queue of its own. The protocol model has one entry and the pipeline model
+one core reset. With four operations the pipeline model reaches about 3.8
+million states in two minutes, but its liveness check had not finished
+after nine minutes, over the limit for ``make model``, so both stay at
+three.
 
 Clocks and modes
 ----------------

@@ -1,4 +1,9 @@
--- Lock-table pipeline of one vault, clk_core edge by edge
+-- Lock-table pipeline of one vault, clk_core edge by edge, with the quick release and the
+-- direct grant to the row chains.
+-- Left out: DRAM timing (an operation reads its block when it is placed and writes it at any later
+-- time), plain reads, slot reuse, the header SRAM lookup and chain entries of the row chains (a
+-- listed grant is placed at any time, a direct offer is taken or refused at will), flit credits,
+-- the response path, and more than one core reset.
 
 const
   OPS     : 3;
@@ -11,6 +16,7 @@ type
   AddrId : 0..ADDRS-1;
   Index  : 0..ENTRIES-1;
   Value  : 0..OPS;
+  Queued : 0..ENTRIES;
 
   Entry : record
     busy  : boolean;
@@ -40,7 +46,12 @@ type
     slot  : array [SlotId] of SlotId;
   end;
 
-  OpState : enum { UNSENT, ARRIVED, ISSUED, WAITING, GRANTED, RELEASING, RETIRED, LOST };
+  Grant : record
+    valid : boolean;
+    slot  : SlotId;
+  end;
+
+  OpState : enum { UNSENT, ARRIVED, ISSUED, WAITING, LISTED, PLACED, RELEASING, RETIRED, LOST };
 
   Operation : record
     state   : OpState;
@@ -62,6 +73,11 @@ var
   bypass      : Bypass;
   acquires    : Fifo;
   releases    : Fifo;
+  queued      : Queued;
+  list_grant  : Grant;
+
+  -- row chains
+  grant_list  : Fifo;
 
   -- operations and the DRAM they update
   op          : array [SlotId] of Operation;
@@ -69,6 +85,7 @@ var
   writes      : array [AddrId] of Value;
   arrived     : array [Index] of Count;
   granted     : array [Index] of Count;
+  placed      : array [Index] of Count;
   reset_done  : boolean;
 
 function index_of(a : AddrId) : Index;
@@ -103,18 +120,36 @@ begin
   e.busy := false;
 end;
 
--- a grant leaves the table at the write edge; the operation reads its block then
+-- an idle entry reads as all zeros in the RTL
+function queue_length(e : Entry) : Count;
+begin
+  if e.busy then
+    return e.count;
+  endif;
+  return 0;
+end;
+
+-- the table grants at the write edge
 procedure grant(s : SlotId);
 var i : Index;
 begin
   i := index_of(op[s].address);
   assert op[s].stamp = granted[i] "entry granted out of arrival order";
   granted[i] := granted[i] + 1;
-  op[s].state := GRANTED;
+end;
+
+-- a placed operation reads its block
+procedure place(s : SlotId);
+var i : Index;
+begin
+  i := index_of(op[s].address);
+  assert op[s].stamp = placed[i] "entry placed out of arrival order";
+  placed[i] := placed[i] + 1;
+  op[s].state := PLACED;
   op[s].seen := memory[op[s].address];
 end;
 
-ruleset reset : boolean do
+ruleset reset : boolean; direct_ready : boolean do
 rule "edge"
   !rd_unknown & (!reset | !reset_done)
 ==>
@@ -128,7 +163,25 @@ var
   granted_to : Count;
   freed_next : Count;
   next_pass  : Pass;
+  idle       : boolean;
+  direct     : boolean;
+  quick      : boolean;
+  release_at : Index;
+  released   : SlotId;
 begin
+  -- quick release, decided from the registers ahead of this edge
+  quick := false;
+  if releases.count > 0 then
+    released := releases.slot[0];
+    release_at := index_of(op[released].address);
+    quick := queued = 0 &
+             !(issue.valid & issue.index = release_at) &
+             !(compare.valid & compare.index = release_at);
+  endif;
+  if quick then
+    assert entry_valid[release_at] "quick release of an entry that is not valid";
+  endif;
+
   -- compare and update, cycle c+1 of the pass in the compare stage
   write := false;
   link_write := false;
@@ -185,10 +238,33 @@ begin
     endif;
   endif;
 
-  -- issue, releases first, one pass a cycle
+  -- direct grant, from the bypass and the valid bit only
+  direct := false;
+  if compare.valid & compare.kind = ACQUIRE then
+    if bypass.valid & bypass.index = compare.index then
+      idle := !bypass.entry.busy;
+    else
+      idle := !rd_valid;
+    endif;
+    direct := idle & direct_ready;
+  endif;
+
+  -- queue count over all entries
+  if write then
+    if queue_length(current) = 0 & queue_length(updated) != 0 then
+      queued := queued + 1;
+    elsif queue_length(current) != 0 & queue_length(updated) = 0 then
+      queued := queued - 1;
+    endif;
+  endif;
+
+  -- issue, releases first, one pass a cycle; a quick release lets the acquire go too
   undefine next_pass;
   next_pass.valid := false;
-  if releases.count > 0 then
+  if quick then
+    pop(releases);
+  endif;
+  if releases.count > 0 & !quick then
     next_pass.valid := true;
     next_pass.kind := RELEASE;
     next_pass.slot := releases.slot[0];
@@ -230,12 +306,23 @@ begin
     bypass.valid := false;
   endif;
 
+  if quick then
+    entry_valid[release_at] := false;
+  endif;
+
   if link_write then
     next_slot[link_from] := link_to;
   endif;
   if freed_next != OPS then
     undefine next_slot[freed_next];
   endif;
+
+  -- the grant list takes last edge's grant
+  if list_grant.valid then
+    push(grant_list, list_grant.slot);
+  endif;
+  undefine list_grant;
+  list_grant.valid := false;
 
   -- results of the compared pass
   if compare.valid then
@@ -252,6 +339,23 @@ begin
       endif;
       grant(granted_to);
     endif;
+    if direct then
+      for k : SlotId do
+        if k < grant_list.count then
+          assert index_of(op[grant_list.slot[k]].address) != compare.index "direct grant beside a listed grant of its entry";
+        endif;
+      endfor;
+      place(compare.slot);
+    elsif granted_to != OPS then
+      op[granted_to].state := LISTED;
+      list_grant.valid := true;
+      list_grant.slot := granted_to;
+    endif;
+  endif;
+
+  if quick then
+    op[released].state := RETIRED;
+    undefine op[released].seen;
   endif;
 
   compare := issue;
@@ -263,7 +367,13 @@ begin
       entry_valid[i] := false;
       arrived[i] := 0;
       granted[i] := 0;
+      placed[i] := 0;
     endfor;
+    queued := 0;
+    undefine list_grant;
+    list_grant.valid := false;
+    undefine grant_list;
+    grant_list.count := 0;
     undefine next_slot;
     undefine issue;
     issue.valid := false;
@@ -307,10 +417,22 @@ ruleset s : SlotId; a : AddrId do
   end;
 endruleset;
 
--- any time after its grant the block is written and the release requested
+-- the row chains place listed grants in list order, at any time
+rule "row chain places a listed grant"
+  !rd_unknown & grant_list.count > 0
+==>
+var s : SlotId;
+begin
+  s := grant_list.slot[0];
+  assert op[s].state = LISTED "listed grant for an operation that is not listed";
+  pop(grant_list);
+  place(s);
+end;
+
+-- any time after its placement the block is written and the release requested
 ruleset s : SlotId do
   rule "operation writes its block"
-    !rd_unknown & op[s].state = GRANTED
+    !rd_unknown & op[s].state = PLACED
   ==>
   begin
     assert memory[op[s].address] = op[s].seen "block changed between read and write";
@@ -356,6 +478,8 @@ ruleset b0 : boolean; b1 : boolean do
     undefine bypass;
     undefine issue;
     undefine compare;
+    undefine list_grant;
+    undefine grant_list;
     sram[0].busy := b0;
     sram[1].busy := b1;
     for i : Index do
@@ -365,7 +489,11 @@ ruleset b0 : boolean; b1 : boolean do
       entry_valid[i] := false;
       arrived[i] := 0;
       granted[i] := 0;
+      placed[i] := 0;
     endfor;
+    queued := 0;
+    list_grant.valid := false;
+    grant_list.count := 0;
     issue.valid := false;
     compare.valid := false;
     bypass.valid := false;
@@ -387,7 +515,7 @@ endruleset;
 
 function holds(s : OpState) : boolean;
 begin
-  return s = GRANTED | s = RELEASING;
+  return s = LISTED | s = PLACED | s = RELEASING;
 end;
 
 invariant "one owner per entry"
