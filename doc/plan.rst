@@ -188,19 +188,22 @@ that rate:
      - three flits in (write, masked write) or three out (read)
    * - lock table
      - one pass a cycle
-     - two passes (acquire and release)
+     - two passes (acquire and release), one while no entry holds a
+       queue
    * - operand SRAM (single port)
      - one access a cycle
      - one write of the operands and one read for the merge
    * - header SRAM (single port)
      - one access a cycle
-     - one write and one read
+     - one write, and a read only for a hand-over from a lock queue
    * - ``rmw_pipe``
      - one half a cycle
      - two halves
 
-The lock table and both single-port SRAMs are therefore fully used at the
-peak rate. A bit-write needs two operand entries (data and bit mask), so it
+The operand SRAM is therefore fully used at the peak rate, and the lock
+table and the header SRAM would be too if every operation took both passes
+and both header accesses. The quick release and the direct grant (see the
+lock table) leave them a cycle in two while operations do not collide. A bit-write needs two operand entries (data and bit mask), so it
 takes two writes and two reads of the operand SRAM, four accesses of its
 single port. Bit-writes are therefore held to one every four cycles, 250 per
 1,000 cycles. A masked write needs only a 32-bit byte mask, which does not
@@ -210,7 +213,11 @@ rate. The operand SRAM is a single-port macro, so the bit-write limit is a
 property of the design, and the interface states it.
 
 The four links together bring at most four flits a cycle, so no workload
-drives all eight vaults at their peak at once. The sustained workload of
+drives all eight vaults at their peak at once. Measured on the RTL, the
+sustained mix runs at 496 operations per 1,000 cycles for the slowest
+vault (vaults 1 and 3; the other six reach 500), and bit-writes at 250.
+The last few cycles are lost where a vault's request lanes run empty and,
+once, where all 16 response entries were taken. The sustained workload of
 the testbench therefore drives each measured vault from two links, measures
 the vaults two at a time through all eight, and reports the slowest vault
 as ``FIGURE vault_ops_per_kcycle`` against the target of 500.
@@ -235,11 +242,17 @@ keeps the priority encoders out of the header path.
 Row chains and commands
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Grants queue in a grant list, linked like the lock queues through a
-next-slot array. The list is popped only while free chain entries remain
-for every grant already looked up, so placement never waits. A popped slot
-reads its header, then joins the chain of its bank and row or takes a free
-chain entry. With row chaining off in ``VAULT_CONTROL`` every operation gets
+An acquire that finds its entry idle is offered to the row chains in its
+compare cycle with its address and kind, and is placed at once if a chain
+entry is free and no header lookup is being placed on that edge. Other
+grants, hand-overs from a lock queue among them, queue in a grant list,
+linked like the lock queues through a next-slot array. The list is popped
+only while free chain entries remain for every grant already looked up, and
+one entry is kept spare for a direct grant, so placement never waits. A
+popped slot reads its header, then joins the chain of its bank and row or
+takes a free chain entry. A direct grant can be placed ahead of older
+grants on the list, which always hold other lock entries, so the order per
+address is kept. With row chaining off in ``VAULT_CONTROL`` every operation gets
 a chain of its own, and a bank is precharged as soon as its chain is empty
 and its writes have been issued.
 
@@ -274,8 +287,12 @@ Operand SRAM port
 ~~~~~~~~~~~~~~~~~
 
 The single port serves, in this order, the scheduler's reads, the write of
-a plain read's data, egress reads of that data, and the ingress operand
-writes. The scheduler reads an operation's entry at edge E and a
+a plain read's data, egress reads of that data, the ingress operand writes
+posted by each lane, and a bit-write's first data write. Each lane posts
+the operand write of its last flit into a register of its own (256 bits),
+so the lane and the acquire go on while the write waits for a free cycle;
+the write always lands before the scheduler reads that entry, which an
+assertion checks. The scheduler reads an operation's entry at edge E and a
 bit-write's mask entry at E-1, and the halves reach ``rmw_pipe`` from
 registers at E+1 and E+2. A plain read's corrected data is written back
 into its own entry at E+7, which is E-1 of the pair four later, so a
@@ -297,9 +314,12 @@ the block from the operand SRAM once it holds the credits for the flits
 ahead.
 
 A stream of plain reads reaches 500 operations per 1,000 cycles only when a
-response credit comes back within about five cycles of its flit, the loop
-of the spine's response path. With a six-cycle loop reads reach 400, while
-writes, masked writes and adds still reach 500.
+response credit comes back within about five cycles of its flit. The
+spine's response loop is six cycles, since each column registers its flit
+before the bus, so four credits carry 0.67 flits a cycle on a lane and a
+vault doing only plain reads reaches about 444. The specification's mix
+needs 0.75 flits a cycle a vault and is not held back by it. A fifth credit
+a lane would lift plain reads to 500 for about 2,000 flops at the top.
 
 Size of the vault
 ~~~~~~~~~~~~~~~~~
@@ -328,7 +348,9 @@ All three meet the 1.0 ns clock in the synthesis tool's layout estimate,
 with a few picoseconds to spare. Each chain entry costs about 320 to 350
 cells.
 
-The flow's own synthesis of the whole vault, with scan flops, counts more:
+Without clock-gate inference the same RTL came to 57,201 cells, because
+every register enable became a multiplexer; the flow infers clock gates
+since. The vault as it stands, after the throughput changes, counts:
 
 .. list-table::
    :header-rows: 1
@@ -337,13 +359,13 @@ The flow's own synthesis of the whole vault, with scan flops, counts more:
    * - figure
      - value
    * - cells
-     - 57,201, over the vault's limit of 48,000
+     - 36,503 (planned 24,000; the sign-off bound is 1.5 times 48,000)
    * - registers
-     - 14,176
-   * - standard-cell area after scan
-     - about 8,360 um\ :sup:`2`, against 3,300 planned
-   * - placement in the 154 x 77 um outline
-     - fails, the cells need 9,305 um\ :sup:`2` of rows and 9,233 are free
+     - 14,380
+   * - placed standard-cell area after scan
+     - about 8,200 um\ :sup:`2`, against 3,300 planned
+   * - placement in the 203.0 x 101.5 um outline
+     - 49% with the SRAMs, clock met (+0.2 ps with ideal clocks)
 
 .. list-table:: Largest register groups
    :header-rows: 1
