@@ -1,0 +1,234 @@
+Test plan
+=========
+
+The top-level testbench ``honeybee_tb`` drives the block only through its
+ports, as the interface specification describes them. It is written from
+that specification alone and never reads a signal inside ``dut``.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - contents
+   * - ``tb/honeybee_tb_pkg.sv``
+     - the (72,64) code (columns, encode, decode), the lock hash, the
+       request packet class with its merge and cover rules, the ring frame
+       class, and a seeded generator of our own
+   * - ``tb/reference_model_pkg.sv``
+     - the reference model and scoreboard: DRAM image of every block with
+       its version history, the operation semantics, completion status and
+       cancel rule, ECC and discard counters with their recent values, the
+       ring registers, and the final checks
+   * - ``tb/dram_model.sv``
+     - one per vault on the forwarded ``tsvN_clk_d2`` and ``tsvN_clk_d4``:
+       command slots and due edges, read latency 4 and write latency 2,
+       sparse storage of 288-bit beats starting at zero, error injection
+       (stored bit flips, stuck data lane) and every command rule as a check
+   * - ``tb/link_agent.sv``
+     - one per link: sends packets with random pauses between flits, takes
+       responses under random or held-low ``linkN_tx_ready``
+   * - ``tb/ring_host.sv``
+     - sends whole frames by hop count and checks every frame that leaves
+   * - ``tb/honeybee_tb.sv``
+     - clocks, resets, the watchdog and the runs
+
+``clk_core`` takes its period from ``+period_ns`` (1.0 ns if absent).
+``clk_ring`` runs at 10.002 ns with a start phase set by ``+seed``, so its
+edges sweep across ``clk_core``. ``+test=NAME`` selects the run and
+``+seed=N`` the random choices. A run ends with ``BENCH PASS`` or prints
+``BENCH FAIL`` and calls ``$error``. ``+verbose`` prints resets, TSV commands
+and ring words.
+
+How results are checked
+-----------------------
+
+Order between links is not defined, so the scoreboard does not predict an
+order. It resolves it from what the DRAM model sees instead. Every DRAM
+write of a block must equal the result of the first waiting operation of
+some link on that block, applied to the last DRAM read of the block (full
+writes need no read). The matched operation gets the next version of the
+block, and its completion status is fixed then. Operations of one link on
+one address must match in that link's order.
+
+A read response must equal the decoded beat of a DRAM read of its block
+made after the read was sent, at a version no older than any write of the
+same link sent before the read, and older than any write of that link sent
+after it. A read may not return before an earlier write of its own link
+has reached the DRAM.
+
+Each response is also checked for kind, tag, link and vault fields, and
+zero reserved bits. Each read of an ECC or discard counter must be a value
+that the model's counter held in the six ``clk_ring`` cycles before the
+reply left its node, widened by 40 ``clk_core`` cycles for the pipeline.
+Quiet reads are exact.
+
+The DRAM model checks, at every edge:
+
+* at most one read and one write in slots 0 and 1, and in slots 2 and 3
+* activate only to a precharged bank, at least two slots after its
+  precharge and nine after a refresh; read and write only to an open row,
+  two slots after its activate
+* refresh only with every bank precharged, at least every 4,096
+  ``clk_core`` cycles of the testbench's own clock while enabled, and never
+  while ``VAULT_CONTROL`` disables it
+* precharge all before the first activate after every core reset
+* the write beat exactly at its sample edge and ``tsv_wr_valid`` low at
+  every other edge
+* the write beat of a read-modify-write at most 6 ``clk_d2`` edges after
+  its read beat (checked when the write is matched)
+* bits ``[24:17]`` of every slot zero, no opcode 7, no unknown command or
+  write valid after reset
+* no runt pulse on either exported clock, ``clk_d4`` rising only with
+  ``clk_d2``, and ``clk_d4`` edges a whole number of cycles apart outside a
+  reset (clocks stop and restart in phase)
+* with row chaining off, at most one operation for each activate
+
+The link agents check that ``linkN_rx_ready`` and ``linkN_tx_valid`` are
+low from the third ``clk_core`` edge of a core reset on, that a response
+flit stays unchanged until taken, and that outputs are known after reset.
+The ring host checks the ring latency of 9 cycles, ``ring_out_valid`` low
+in reset, whole frames, and the first frame at the fifth ``clk_ring`` edge
+after release.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - plusargs
+     - what it covers
+     - review finding
+   * - ``+test=directed``
+     - every packet kind on every link and every vault, masks of none and
+       all bytes, a full-word bit mask, add carries, reserved commands 5 to
+       15 on every link and the discard counters
+     - R7 (first access after start-up)
+   * - ``+test=conflicts``
+     - adds to one address at header spacings of 0, 1, 2 and 3 cycles from
+       one and two links and all four; three addresses on one lock entry;
+       link 0 write then read of one block while link 1 keeps the vault's
+       lanes busy with bit-writes; 300 mixed operations on six addresses
+     - R5
+   * - ``+test=full``
+     - 96 adds queued on one lock entry; 160 operations into one vault
+       with responses held (operation slots, operand entries, credits);
+       128 addresses with distinct lock indexes; write floods with 20 %
+       transmit ready
+     - R1, R12
+   * - ``+test=backpressure``
+     - read-heavy streams on all links while each link holds transmit ready
+       low for 500 to 800 cycle stretches
+     - R2
+   * - ``+test=wake``
+     - a request into every vault at each of the four ``clk_core``
+       positions of its stopped ``clk_d4`` cycle, with the response held
+       so its credit comes home as the vault stops; 9,000 idle cycles in
+       which every vault must refresh at least twice
+     - R3
+   * - ``+test=ecc``
+     - single, double and stuck-lane errors under masked writes (covering
+       and not covering), bit-writes (full word and partial), adds to each
+       half, full writes and reads; a stuck lane with stored errors at the
+       peak read rate from two links; ring reads of every counter
+     - R8, R9
+   * - ``+test=ring``
+     - reset values and unused addresses of all nine nodes, frames with
+       hops 9 to 15, replies passing, two quick writes, writes to read-only
+       registers, ``LINK_ENABLE`` off and on, row chaining off, refresh at
+       interval 100, refresh disabled, interval 10 acting as 64, counters
+       and discard counts read while they count
+     - R9
+   * - ``+test=reset_core``
+     - the core reset alone in mid-traffic, four times, once in each
+       ``clk_d4`` phase, at exactly 8 cycles or a random length, with a
+       header waiting in the first ready cycle; ring registers kept and
+       counters cleared; traffic to the same addresses after; scan test
+       mode with the divided clocks at the ``clk_core`` rate
+     - R6, R7
+   * - ``+test=reset_ring``
+     - the ring reset alone at 4 cycles and longer in mid-traffic with the
+       first frame at the fifth edge after release, ``LINK_ENABLE`` and
+       ``REFRESH_INTERVAL`` back to reset values; both resets at their
+       minimum lengths in each ``clk_d4`` phase; a core reset and a ring
+       reset in each cycle of a register write crossing to ``clk_core``
+     - R6, R7
+   * - ``+test=workload``
+     - row-hit mix of reads, full writes, masked writes and dual adds,
+       vaults in pairs (0,4), (1,5), (2,6), (3,7), each from two links;
+       ``FIGURE vault_ops_per_kcycle`` (target 500) and bit-writes into
+       vaults 3 and 7, ``FIGURE bitwrite_ops_per_kcycle`` (target 250)
+     - R1, R4, R12
+   * - ``+test=random +seed=1``
+     - 1,200 random operations, 70 % on hash-colliding and row-neighbour
+       pools, 2 % reserved, random pauses and back-pressure, ring reads
+       while running
+     - R5
+   * - ``+test=random +seed=2``
+     - the same with other choices
+     - R5
+
+The figures are measured from the first to the last response of each
+vault in the window: operations minus one, per 1000 cycles. The bench
+reports a figure under its target as a note, not a failure. Every run also
+prints ``FIGURE cycles``. All twelve runs take about 6 s of CPU time in
+Verilator on the RTL.
+
+Cases added for the lock-table models and the mutant runs
+----------------------------------------------------------
+
+* ``directed``: 1,000 and then 1,100 more reserved packets on every link,
+  with ``DISCARD_COUNTn`` read exactly at 1,011 and near 2,111, which sets
+  every Gray bit up to bit 11.
+* ``ecc``: on every vault the uncorrectable count of one lane and the
+  corrected count of the other pass 1,085, and are read at two neighbouring
+  values, since a broken conversion may show only on odd counts.
+* ``ring``: refresh intervals of 101 to 184 cycles, odd and even, on the
+  eight vaults, each measured over four idle gaps to within 3 cycles; row
+  hits on all 16 banks of each vault while those refreshes close the rows;
+  written intervals of 10 to 205.
+* ``wake``: every vault's refresh spacing during the idle stretch is 3,900
+  cycles within 3.
+* ``conflicts``: a link's write with idle cycles between its flits, then
+  its read of the same block on the other lane while the other link keeps
+  that lane busy; dual adds to vault-local 0x000 alone and with its
+  colliding 0x081, the second link one to three cycles behind, against
+  exact sums; an add to one entry followed 0 to 15 cycles later by an
+  acquire of another.
+* ``reset_core``: a core reset while an entry is owned and another
+  operation waits, then adds to that block and a colliding one in the first
+  ready cycle after the reset.
+
+Four mutants of the first draw were left without a test, because no port
+shows them: a credit-check bit for a packet length of seven flits, which no
+command has; a link slice's clock-gate term and a clock gate's test pin,
+which only keep a clock running longer; and the first stage of one ring
+node's reset synchronizer, whose early release reaches no frame because the
+nodes before it are still in reset.
+
+Readings of the specification
+-----------------------------
+
+These points are not spelled out in the specification, and the bench
+takes them as follows.
+
+* A completion's status is 1 when any codeword had a single-bit error,
+  even one that the operation overwrites. An uncorrectable codeword that
+  the operation wholly overwrites gives status 0 unless another codeword
+  was corrected.
+* A refresh forbids an activate in the eight slots after it (the first
+  allowed activate is nine slots later).
+* A new ``REFRESH_INTERVAL`` may take effect only after the refresh that
+  is already counting.
+* After a core reset the refresh deadline counts from the release.
+* A port may still take a transfer at the first two ``clk_core`` edges
+  after ``rst_core_n`` falls. Such a transfer is lost.
+* A completion that reached the link before a core reset lost its DRAM
+  write is reported as a note.
+* The power-up checks (unknown values, clock shape) start 24 cycles after
+  the first release of ``rst_core_n``, when every vault is out of reset.
