@@ -91,6 +91,26 @@ Area is the placed cell and macro area the tool reports.
      -
      - 76% with the vaults
      - ``006_top_floorplan.rst``
+   * - 8
+     - vault
+     - placement, after the throughput changes
+     - +0.2
+     - 0
+     - +10.4
+     -
+     -
+     - 10,162 (49%)
+     - ``007_vault_and_top_after_rtl_fixes.rst``
+   * - 9
+     - honeybee
+     - placement, header registers in the link slices
+     - clk_core -104.3
+     - -18,614
+     - +42.0
+     -
+     -
+     - 187,137 (76%)
+     - ``007_vault_and_top_after_rtl_fixes.rst``
 
 Function runs
 -------------
@@ -113,3 +133,9 @@ Function runs
    * - F3
      - mutants, top draw
      - 22 of 30 caught (73%, bar 85%); control mutants passed
+   * - F4
+     - sustained workload after the ingress change
+     - 463.9 (``008_sustained_rate.rst``)
+   * - F5
+     - sustained workload after the direct grant and quick release
+     - 496.3; vaults 1 and 3 at 496.3, the others at 500.0
