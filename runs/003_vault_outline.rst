@@ -37,3 +37,8 @@ scan end buffers that stitching adds had no supply connection
 (``SUPPLY-OPEN scan_end_buffer0/VDD`` and 15 more). A ``global_connect``
 after stitching mended it. The outline check passes; the utilization is
 judged again on the routed layout.
+
+The check's other failure was shown on a copy of the project whose
+functional SDC named a port that does not exist; make stops on the line::
+
+    [WARNING STA-0366] port 'no_such_port' not found.
