@@ -11,7 +11,10 @@ floorplan and clocking are derived in ``plan.rst``.
 Views
 -----
 
-``make handoff`` builds the views of both levels into ``build/handoff/``.
+The hand-off views of both levels come from the routed layouts, which are
+not built yet. Today the flow writes the vault's abstract and its timing
+views from the placed vault (``make flow-views``, into
+``build/vault/views/``), which the top uses for its own placement.
 
 .. list-table::
    :header-rows: 1
@@ -23,11 +26,11 @@ Views
      - layout, with the vault merged into the top
    * - ``honeybee.lef``, ``vault.lef``
      - abstracts with pins on their layers and obstructions
-   * - ``honeybee_{ss,tt,ff}.lib``, ``vault_{ss,tt,ff}.lib``
+   * - ``honeybee_{SS,TT,FF}.lib``, ``vault_{SS,TT,FF}.lib``
      - timing views, one corner a file, each written in its own session
    * - ``honeybee.v``, ``vault.v``
      - final netlists
-   * - ``honeybee_{ss,ff}.spef``, ``vault_{ss,ff}.spef``
+   * - ``honeybee_{SS,FF}.spef``, ``vault_{SS,FF}.spef``
      - extracted parasitics
    * - ``constraints/*.sdc``
      - constraints of both levels in the ``func`` and ``shift`` modes
@@ -38,7 +41,7 @@ typical-only timing, so every figure that rests on them is an estimate.
 Placement and pins
 ------------------
 
-The block is a rectangle of about 730 x 220 um. The link ports, the ring,
+The block is a rectangle of about 926 x 270 um. The link ports, the ring,
 the clock and reset pins and the test pins sit on the west edge. Each
 vault's TSV pins sit above its outer long edge: vaults 0 to 3 on the north
 edge from west to east, vaults 4 to 7 on the south edge. The TSV PHY of
@@ -58,7 +61,7 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_ring_n`` may be asserted at any time and must be
-released while their clocks run. A vault leaves its core reset up to 24
+released while their clocks run. A vault leaves its core reset 17 or 18
 ``clk_core`` cycles after the top, so link traffic may start as soon as
 ``linkN_rx_ready`` is high. The DRAM sees a precharge-all command before
 the first activate after each core reset.
