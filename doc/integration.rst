@@ -70,9 +70,10 @@ Test
 ----
 
 ``test_mode`` is 1 for the whole of a scan test, and ``scan_en`` is 1 while
-the chains shift at 100 MHz on ``clk_core``. The block has eight chains
-from ``scan_in[7:0]`` to ``scan_out[7:0]``; the ring registers form
-chains of their own on ``clk_ring``.
+the chains shift at 100 MHz. The block has eight chains from
+``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``clk_core``
+and divided-clock registers and shift on ``clk_core``; chain 7 holds the
+ring registers and shifts on ``clk_ring``.
 
 Power
 -----
