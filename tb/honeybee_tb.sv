@@ -1157,6 +1157,11 @@ module honeybee_tb;
     frames.push_back(ring_post(RING_REPLY, 3, 1, 16'hBEEF));
     frames.push_back(ring_post(RING_REPLY, 12, 0, 16'h0F0F));
 
+    // reserved kind 0 passes every node unchanged, even at hops 0
+    for (int hops = 0; hops <= 8; hops++) begin
+      frames.push_back(ring_post(2'd0, hops, 4, 16'h5A00 + 16'(hops)));
+    end
+
     // two quick writes, read back at once
     frames.push_back(ring_post(RING_WRITE, 3, 1, 16'd1000));
     frames.push_back(ring_post(RING_WRITE, 4, 1, 16'd2000));
