@@ -23,7 +23,7 @@ RTL_FILES   := $(PACKAGE_RTL) $(COMMON_RTL) $(VAULT_RTL) $(TOP_RTL)
 
 help:
 	@echo "make test             CI: function checks, vault through placement with its checks, equivalence, early sign-off"
-	@echo "make function-checks  lock, design, bench and mutants of both levels"
+	@echo "make function-checks  lock, design, bench, coverage and mutants of both levels"
 	@echo "make flow-vault       vault synthesis, floorplan, power grid and placement"
 	@echo "make flow-honeybee    the same for the top, with the vault's views"
 	@echo "make model            Murphi models of the lock table (outside CI)"
@@ -34,9 +34,9 @@ test: lock function-checks flow-vault flow-check flow-check-placed vault-equival
 # since a run empties its folder first.
 SIGNOFF_CORES ?= 7
 function-checks:
-	signoff run signoff/honeybee.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/honeybee.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/ci/honeybee-function > build/ci-honeybee-function.log 2>&1 & top=$$!; \
-	signoff run signoff/vault.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/vault.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/ci/vault-function > build/ci-vault-function.log 2>&1; vault=$$?; \
 	wait $$top; top=$$?; \
 	cat build/ci-honeybee-function.log build/ci-vault-function.log; \

@@ -139,3 +139,11 @@ Function runs
    * - F5
      - sustained workload after the direct grant and quick release
      - 496.3; vaults 1 and 3 at 496.3, the others at 500.0
+   * - F6
+     - mutants in CI, commit ``e18fa02``
+     - top 25 of 30 (83%), control passed; vault 26 of 30 and control
+       passed
+   * - F7
+     - coverage, commit ``e18fa02``
+     - top 1,661 of 1,661 lines and 672 of 672 branches; vault 1,252 lines
+       and 508 branches, all covered; now part of CI
