@@ -1,5 +1,5 @@
 # Picture of a placed or routed level: openroad -exit scripts/layout_image.tcl
-# with DEF, IMAGE and, for the top, VAULT_LEF in the environment
+# with DEF, IMAGE and, for the top, VAULT_LEF and RESOLUTION in the environment
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -12,4 +12,9 @@ if {[info exists ::env(VAULT_LEF)]} {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.25 $::env(IMAGE)
+# Microns a pixel: the top is four times the vault's width
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)
