@@ -32,7 +32,7 @@ $(VAULT_DIR)/synth.v: $(VAULT_DIR)/synth.md5
 	$(call synthesize,vault,$(abspath $(VAULT_DIR)))
 
 $(VAULT_DIR)/floorplan.md5: $(VAULT_DIR)/synth.v FORCE
-	$(call sums,$< flow/vault/floorplan.tcl $(KIT) constraints/vault.sdc)
+	$(call sums,$< flow/vault/floorplan.tcl flow/scan.tcl $(KIT) constraints/vault.sdc)
 
 $(VAULT_DIR)/1_floorplan.odb: $(VAULT_DIR)/floorplan.md5
 	PROJECT=$(CURDIR) RUN_DIR=$(abspath $(VAULT_DIR)) NETLIST=$(abspath $(VAULT_DIR)/synth.v) \
@@ -74,7 +74,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5
 	$(call synthesize,honeybee,$(abspath $(TOP_DIR)),$(abspath $(VIEWS_DIR)/vault_SS.lib))
 
 $(TOP_DIR)/floorplan.md5: $(TOP_DIR)/synth.v FORCE
-	$(call sums,$< $(VIEWS_DIR)/vault.lef flow/honeybee/floorplan.tcl $(KIT) constraints/honeybee.sdc)
+	$(call sums,$< $(VIEWS_DIR)/vault.lef flow/honeybee/floorplan.tcl flow/scan.tcl $(KIT) constraints/honeybee.sdc)
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan.md5
 	PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) NETLIST=$(abspath $(TOP_DIR)/synth.v) \

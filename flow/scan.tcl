@@ -5,6 +5,36 @@
 # compact region. A chain starts at the net of scan_in[k] and ends on a new
 # buffer that drives the sinks given for it.
 
+# Flop swap, after the floorplan
+# Synthesis maps registers to DFFHQN cells, whose scan twins SDFH have the
+# same drive and the same inverted output. The twin has more pins, so each
+# flop is made anew under its own name. The scan inputs stay open until the
+# chains are stitched by location after global placement.
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [$block findNet scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_R$} [[$inst getMaster] getName] -> drive]} {
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_R] $name]
+    foreach {pin net} $nets {
+      [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  return $swapped
+}
+
 proc scan_order {flops} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set keyed {}

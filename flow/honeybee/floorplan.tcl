@@ -30,29 +30,11 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Scan flops
-# As in the vault: each DFFHQN flop is made anew as its SDFH twin.
+# Every DFFHQN flop becomes its SDFH twin; the chains are stitched after
+# global placement.
+source $::env(PROJECT)/flow/scan.tcl
+puts "scan flops: [swap_scan_flops]"
 set block [ord::get_db_block]
-set db [ord::get_db]
-set scan_enable [$block findNet scan_en]
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_R$} [[$inst getMaster] getName] -> drive]} {
-    continue
-  }
-  set name [$inst getName]
-  set nets {}
-  foreach pin {CLK D QN} {
-    lappend nets $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_R] $name]
-  foreach {pin net} $nets {
-    [$flop findITerm $pin] connect $net
-  }
-  [$flop findITerm SE] connect $scan_enable
-  incr swapped
-}
-puts "scan flops: $swapped"
 
 # Vaults
 # Vaults 0 to 3 form the north row (R0) and 4 to 7 the south row (MX), west

@@ -29,32 +29,10 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Scan flops
-# Synthesis maps registers to DFFHQN cells, whose scan twins SDFH have the
-# same drive and the same inverted output. The twin has more pins, so each
-# flop is made anew under its own name. The scan inputs stay open until the
-# chains are stitched by location after global placement.
-set block [ord::get_db_block]
-set db [ord::get_db]
-set scan_enable [$block findNet scan_en]
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_R$} [[$inst getMaster] getName] -> drive]} {
-    continue
-  }
-  set name [$inst getName]
-  set nets {}
-  foreach pin {CLK D QN} {
-    lappend nets $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_R] $name]
-  foreach {pin net} $nets {
-    [$flop findITerm $pin] connect $net
-  }
-  [$flop findITerm SE] connect $scan_enable
-  incr swapped
-}
-puts "scan flops: $swapped"
+# Every DFFHQN flop becomes its SDFH twin; the chains are stitched after
+# global placement.
+source $::env(PROJECT)/flow/scan.tcl
+puts "scan flops: [swap_scan_flops]"
 
 # Macros
 # Data flows from the spine (south edge) to the TSVs (north edge). The lock
