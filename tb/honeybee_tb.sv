@@ -1544,6 +1544,16 @@ module honeybee_tb;
   endtask
 
   // Row-hit mix into two vaults at a time, each from two links, and a bit-write measure.
+
+  // operations retired per 1000 cycles, from the vault's first to its last retire in the window
+  function automatic real retire_rate(input int vault, input string what);
+    real rate;
+    rate = 1000.0 * real'(model.retired[vault] - 1) / real'(model.last_retire[vault] - model.first_retire[vault]);
+    $display("vault %0d: %0d %s retired in %0d cycles, %0.1f per 1000 cycles", vault, model.retired[vault], what,
+             model.last_retire[vault] - model.first_retire[vault], rate);
+    return rate;
+  endfunction
+
   task automatic test_workload();
     int pairs [4][2];
     real slowest;
@@ -1569,9 +1579,7 @@ module honeybee_tb;
         int vault;
         real rate;
         vault = pairs[pair][side];
-        rate = 1000.0 * real'(model.retired[vault] - 1) / real'(model.last_retire[vault] - model.first_retire[vault]);
-        $display("vault %0d: %0d operations retired in %0d cycles, %0.1f per 1000 cycles", vault,
-                 model.retired[vault], model.last_retire[vault] - model.first_retire[vault], rate);
+        rate = retire_rate(vault, "operations");
         if (rate < slowest) begin
           slowest = rate;
         end
@@ -1594,9 +1602,7 @@ module honeybee_tb;
       int vault;
       real rate;
       vault = (side == 0) ? 3 : 7;
-      rate = 1000.0 * real'(model.retired[vault] - 1) / real'(model.last_retire[vault] - model.first_retire[vault]);
-      $display("vault %0d: %0d bit-writes retired in %0d cycles, %0.1f per 1000 cycles", vault, model.retired[vault],
-               model.last_retire[vault] - model.first_retire[vault], rate);
+      rate = retire_rate(vault, "bit-writes");
       if (rate < slowest_bitwrite) begin
         slowest_bitwrite = rate;
       end
