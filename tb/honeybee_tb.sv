@@ -1543,8 +1543,6 @@ module honeybee_tb;
     ring_read(2, 1, value);
   endtask
 
-  // Row-hit mix into two vaults at a time, each from two links, and a bit-write measure.
-
   // operations retired per 1000 cycles, from the vault's first to its last retire in the window
   function automatic real retire_rate(input int vault, input string what);
     real rate;
@@ -1554,6 +1552,7 @@ module honeybee_tb;
     return rate;
   endfunction
 
+  // Row-hit mix into two vaults at a time, each from two links, and a bit-write measure.
   task automatic test_workload();
     int pairs [4][2];
     real slowest;
