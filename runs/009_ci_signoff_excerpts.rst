@@ -1,7 +1,7 @@
 Sign-off excerpts of the CI run
 ===============================
 
-``make test`` from a clean clone of commit ``bcb6d8e`` with an empty home
+``make test`` from a clean clone of commit ``bcb6d8e``, and again of ``5b95ae2``, with an empty home
 folder ran in 24 minutes, each sign-off run on seven cores. The lock check reads N/A
 there, since a clean clone has no copy of the locked limits to compare
 against; in the working tree ``signoff lock`` passes.

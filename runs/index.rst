@@ -148,5 +148,5 @@ Function runs
      - top 1,661 of 1,661 lines and 672 of 672 branches; vault 1,252 lines
        and 508 branches, all covered; now part of CI
    * - F8
-     - the whole CI test from a clean clone, commit ``bcb6d8e``
+     - the whole CI test from a clean clone, commits ``bcb6d8e`` and ``5b95ae2``
      - passes in 24 minutes (``009_ci_signoff_excerpts.rst``)
