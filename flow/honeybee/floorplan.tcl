@@ -7,18 +7,20 @@ set sdc_mode func
 read_sdc $::env(PROJECT)/constraints/honeybee.sdc
 
 # Outline
-# Two rows of four vaults with 10 um channels about a spine of 60 um, and a
-# head region of 73 um at the west end. The vault's size comes from its
+# Two rows of four vaults with 10 um channels about a spine of 100 um, and a
+# head region of 100 um at the west end. The vault's size comes from its
 # abstract (203.0 x 101.5 um of core, 205.2 x 103.7 um in all), which gives a
-# die of about 926 x 270 um.
+# die of about 953 x 310 um. The spine's height is set by its horizontal
+# tracks: about 2,500 nets cross it after repair, and M4 and M6 give about 29
+# tracks a micron once the M6 straps and the routing margin are taken off.
 set margin 1.08
 set vault_master [[ord::get_db] findMaster vault]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set vault_width [expr {double([$vault_master getWidth]) / $dbu}]
 set vault_height [expr {double([$vault_master getHeight]) / $dbu}]
 set channel 10.0
-set spine 60.0
-set head 73.0
+set spine 100.0
+set head 100.0
 set site_width 0.054
 set row_height 0.27
 set die_width [expr {$site_width * ceil((2 * $margin + $head + 4 * $vault_width + 3 * $channel) / $site_width)}]
@@ -58,7 +60,8 @@ puts [format "spine %.1f um high, head %.1f um wide" [expr {$spine_high - $spine
 # Each link has a quarter of the head, link 0 at the north. Its two buffers
 # sit side by side there, the west one turned (MY) so that both pins face the
 # decoders between them, and its port registers take the rows along the west
-# edge.
+# edge. A gap of 8 um between the port registers and the first buffer lets
+# their wires pass east around it.
 set quarter [expr {($die_height - 2 * $margin) / 4.0}]
 foreach inst [$block getInsts] {
   if {![regexp {u_link_rx(\d)\.u_buffer_(hi|lo)} [$inst getName] -> link half]} {
@@ -66,9 +69,9 @@ foreach inst [$block getInsts] {
   }
   set y [expr {$die_height - $margin - ($link + 1) * $quarter + ($quarter - 33.6) / 2}]
   if {$half eq "lo"} {
-    place_macro -macro_name [$inst getName] -location [list [expr {$margin + 16.0}] $y] -orientation MY
+    place_macro -macro_name [$inst getName] -location [list [expr {$margin + 30.0}] $y] -orientation MY
   } else {
-    place_macro -macro_name [$inst getName] -location [list [expr {$margin + 46.0}] $y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list [expr {$margin + 60.0}] $y] -orientation R0
   }
 }
 
@@ -111,13 +114,13 @@ for {set column 0} {$column < 4} {incr column} {
 # Link slices, each along the west edge of its quarter, west of its buffers
 for {set link 0} {$link < 4} {incr link} {
   set top [expr {$die_height - $margin - $link * $quarter}]
-  fence link$link [list $margin [expr {$top - $quarter}] [expr {$margin + 15.0}] $top] \
+  fence link$link [list $margin [expr {$top - $quarter}] [expr {$margin + 22.0}] $top] \
     [list u_link_rx$link. u_link_tx$link.]
 }
 
 # Arbiters, ring node, clock and reset unit and the spine's head-end
 # registers, in the east strip of the head where the spine begins
-set head_split [expr {$margin + 57.0}]
+set head_split [expr {$margin + 76.0}]
 fence head [list $head_split $margin $row_x [expr {$die_height - $margin}]] \
   {u_req_xbar. u_rsp_xbar. u_ring. u_clock_reset. u_spine.}
 
