@@ -31,10 +31,9 @@ global_placement -timing_driven -density $density
 # Scan chains
 # The RTL strings chain k through vaults 0 to 7 in order, from scan_in[k] on
 # the west edge into vault 0 and out of vault 7 to scan_out[k]. The top's
-# flops are cut into two segments a chain, which take the chain back west
-# where it would otherwise jump: from vault 3 to vault 4 and from vault 7 to
-# the port. Each segment is one strip of the spine and head, taken from east
-# to west. The ring flops keep chain 7 ahead of vault 0.
+# flops join each chain after vault 7, as one strip of the spine and head
+# taken from east to west back to the port, so every vault's scan input keeps
+# the RTL's connection. The ring flops end chain 7 the same way.
 source $::env(PROJECT)/flow/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,7 +52,7 @@ foreach inst [$block getInsts] {
 
 # Strips: in every slice of 20 um along the spine, the flops are shared out
 # by height, so each strip runs the full length at an even count.
-set strips 14
+set strips 7
 array unset strip
 foreach flop $core {
   lassign [$flop getLocation] x y
@@ -72,23 +71,22 @@ proc westward {members} {
   lmap member [lsort -integer -decreasing -index 0 $members] { lindex $member 2 }
 }
 
-set vault3 [$block findInst u_vault3]
-set vault4 [$block findInst u_vault4]
+# The tail of each chain: vault 7's scan output gets a net of its own, which
+# the segment continues to the port.
 set vault7 [$block findInst u_vault7]
-for {set k 0} {$k < 7} {incr k} {
-  set into_south [$vault4 findITerm scan_in\[$k\]]
-  stitch_chain ${k}_south [westward $strip([expr {2 * $k + 1}])] \
-    [[$vault3 findITerm scan_out\[$k\]] getNet] [list sinks [list $into_south]]
-
-  set port_net [[$block findBTerm scan_out\[$k\]] getNet]
-  set from_vault [$vault7 findITerm scan_out\[$k\]]
+proc vault_tail {vault k} {
+  set from_vault [$vault findITerm scan_out\[$k\]]
   $from_vault disconnect
-  set vault_net [odb::dbNet_create $block scan_vault7_out$k]
-  $from_vault connect $vault_net
-  stitch_chain ${k}_port [westward $strip([expr {2 * $k}])] $vault_net [list port $port_net]
+  set net [odb::dbNet_create [ord::get_db_block] scan_vault7_out$k]
+  $from_vault connect $net
+  return $net
 }
-stitch_chain 7 [scan_order $ring] [[$block findBTerm scan_in\[7\]] getNet] \
-  [list sinks [list [[$block findInst u_vault0] findITerm scan_in\[7\]]]]
+for {set k 0} {$k < 7} {incr k} {
+  set port_net [[$block findBTerm scan_out\[$k\]] getNet]
+  stitch_chain $k [westward $strip($k)] [vault_tail $vault7 $k] [list port $port_net]
+}
+set port_net [[$block findBTerm scan_out\[7\]] getNet]
+stitch_chain 7 [scan_order $ring] [vault_tail $vault7 7] [list port $port_net]
 
 # Spine buses
 # Nets that run over 100 um east and west are the spine's buses and the
