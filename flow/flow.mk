@@ -80,9 +80,9 @@ $(VAULT_DIR)/6_final.odb: $(VAULT_DIR)/finish.md5
 # the kit have no layout, as in every block that uses them.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach sram,fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(sram).lef)
-KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(VAULT_DIR)/gds.md5: $(VAULT_DIR)/6_final.odb FORCE
 	$(call sums,$(VAULT_DIR)/6_final.def scripts/def_to_gds.py)

@@ -17,6 +17,7 @@ if {[info exists ::env(CORNERS)]} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach sram $srams {
   read_lef $platform/lef/$sram.lef
 }
@@ -28,7 +29,7 @@ if {[info exists ::env(VAULT_VIEWS)]} {
 }
 foreach lib_corner $corners {
   set scene [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
       read_liberty {*}$scene [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib.gz]] 0]
     }
@@ -44,7 +45,14 @@ foreach lib_corner $corners {
 
 # Barred cells
 # The smallest cells crowd the pins, and the cells without a scan twin could
-# not be swapped; repair takes none of them.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG*}
+# not be swapped; repair takes none of them. SLVT cells are read for timing
+# everywhere but given to repair only where a stage asks for them.
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG*}
+set_dont_use [concat $barred_cells *_ASAP7_75t_SL]
+
+proc allow_slvt {} {
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use $::barred_cells
+}
 
 set_thread_count $::env(THREADS)

@@ -2,6 +2,10 @@
 source $::env(PROJECT)/flow/kit.tcl
 read_db $::env(RUN_DIR)/4_cts.odb
 
+# Repair may take SLVT cells at the top, where the head's arbiters and the
+# spine's long wires miss the period with LVT alone.
+allow_slvt
+
 set sdc_mode func
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT)/constraints/honeybee.sdc
