@@ -58,21 +58,21 @@ puts [format "spine %.1f um high, head %.1f um wide" [expr {$spine_high - $spine
 
 # Request buffers
 # Each link has a quarter of the head, link 0 at the north. Its two buffers
-# sit side by side there, the west one turned (MY) so that both pins face the
-# decoders between them, and its port registers take the rows along the west
-# edge. A gap of 8 um between the port registers and the first buffer lets
-# their wires pass east around it.
+# sit side by side there, both R0 with their pins on the west edge, and its
+# port registers take the rows along the west edge. A gap of 8 um between the
+# port registers and the first buffer lets their wires pass east around it.
+# The buffers stand 30.096 um apart, a whole number of 144 nm, so that both
+# meet the M3, M4 and M5 tracks alike. Turned MY, with its pins east, the
+# first buffer left 1,600 router violations where wire ends on its pins came
+# too near the ends of its own M4 supply stripes.
 set quarter [expr {($die_height - 2 * $margin) / 4.0}]
 foreach inst [$block getInsts] {
   if {![regexp {u_link_rx(\d)\.u_buffer_(hi|lo)} [$inst getName] -> link half]} {
     continue
   }
   set y [expr {$die_height - $margin - ($link + 1) * $quarter + ($quarter - 33.6) / 2}]
-  if {$half eq "lo"} {
-    place_macro -macro_name [$inst getName] -location [list [expr {$margin + 30.0}] $y] -orientation MY
-  } else {
-    place_macro -macro_name [$inst getName] -location [list [expr {$margin + 60.0}] $y] -orientation R0
-  }
+  set x [expr {$margin + 60.0 - ($half eq "lo" ? 30.096 : 0.0)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
 }
 
 # Placement regions
