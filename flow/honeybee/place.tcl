@@ -92,21 +92,6 @@ for {set k 0} {$k < 7} {incr k} {
 set port_net [[$block findBTerm scan_out\[7\]] getNet]
 stitch_chain 7 [scan_order $ring] [vault_tail $vault7 7] [list port $port_net]
 
-# Spine buses
-# Nets that run over 100 um east and west are the spine's buses and the
-# head's long wires. They are held to M4 to M6, the wide horizontal layers
-# the spine's height was sized on, and the buffers that repair puts on them
-# take the same layers.
-set spine_nets {}
-foreach net [$block getNets] {
-  set box [$net getTermBBox]
-  if {[$net getSigType] eq "SIGNAL" && $box ne "NULL" && [$box dx] > 100 * $dbu} {
-    lappend spine_nets [$net getName]
-  }
-}
-puts "spine nets: [llength $spine_nets]"
-set_net_routing -layers M4-M6 [get_nets $spine_nets]
-
 # Port buffers and repair
 estimate_parasitics -placement
 # TSV ports
