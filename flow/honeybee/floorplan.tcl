@@ -56,19 +56,6 @@ set spine_low [expr {$margin + $vault_height}]
 set spine_high [expr {$die_height - $margin - $vault_height}]
 puts [format "spine %.1f um high, head %.1f um wide" [expr {$spine_high - $spine_low}] [expr {$row_x - $margin}]]
 
-# Channels
-# The channels between the vaults of a row carry only the supply straps.
-# Left open, they took about 3,000 of the spine's buffers and gates, whose
-# wires crowded the channel mouths and the spine's edges.
-set dbu [$block getDbUnitsPerMicron]
-for {set gap 0} {$gap < 3} {incr gap} {
-  set x0 [expr {$row_x + ($gap + 1) * $vault_width + $gap * $channel}]
-  foreach {y0 y1} [list 0 $spine_low $spine_high $die_height] {
-    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round(($x0 + $channel) * $dbu)}] [expr {round($y1 * $dbu)}]
-  }
-}
-
 # Request buffers
 # Each link has a quarter of the head, link 0 at the north. Its two buffers
 # sit side by side there, both R0 with their pins on the west edge, and its
@@ -138,8 +125,12 @@ fence head [list $head_split $margin $row_x [expr {$die_height - $margin}]] \
   {u_req_xbar. u_rsp_xbar. u_ring. u_clock_reset. u_spine.}
 
 # Rows, keep-outs and taps
+# The channels between the vaults of a row carry only the supply straps: their
+# rows, 6 um wide between the halos, are dropped. Left in, they took about
+# 3,000 of the spine's buffers and gates, whose wires crowded the channel
+# mouths.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2 -halo_width_y 1.08
+  -halo_width_x 2 -halo_width_y 1.08 -row_min_width 7
 
 # TSV pins
 # Each TSV port lies on the die edge straight over its vault's pin, so the
