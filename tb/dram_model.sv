@@ -31,8 +31,10 @@ module dram_model #(
   localparam int VAULT_RESET_TAIL = 24;
   localparam int RESET_TAIL = 64;
 
-  // Minimum length of rst_core_n in clk_core cycles
-  localparam int CORE_RESET_CYCLES = 8;
+  // From a random start a vault's TSV registers show their reset values within 14 clk_core edges
+  // of rst_core_n low: the entry gate opens at the first phase wrap, one clk_d4 edge loads the
+  // reset and the next one shows it. The first reset of a run is longer than this.
+  localparam int START_RESET_CYCLES = 24;
 
   typedef struct {
     longint edge_number;
@@ -117,17 +119,23 @@ module dram_model #(
     end
   endfunction
 
+  // Both arms of a conditional on this wide type are evaluated in Verilator, and reading a missing
+  // entry adds it with the array's default value, which a random start fills. So the read waits for
+  // exists().
+  function automatic beat_t stored_beat(input logic [24:0] address);
+    if (storage.exists(address)) begin
+      return storage[address];
+    end
+    return '0;
+  endfunction
+
   // error injection, on a block that no operation holds
   function automatic void flip_stored(input logic [24:0] address, input beat_t flips);
     beat_t stored;
-    stored = storage.exists(address) ? storage[address] : '0;
+    stored = stored_beat(address);
     stored ^= flips;
     storage[address] = stored;
     model.injected(VAULT, address, stored);
-  endfunction
-
-  function automatic beat_t stored_beat(input logic [24:0] address);
-    return storage.exists(address) ? storage[address] : '0;
   endfunction
 
   // reset and refresh watch on the testbench's own clk_core
@@ -139,10 +147,10 @@ module dram_model #(
     if (!rst_core_n) begin
       cycles_since_release = 0;
       cycles_since_refresh = 0;
-      // The vault's outputs mean nothing until its core reset has acted, which
-      // takes the reset's minimum length, because a netlist starts from any state.
+      // The vault's outputs mean nothing until its core reset has acted, because
+      // a netlist starts from any state.
       cycles_in_reset++;
-      if (cycles_in_reset >= CORE_RESET_CYCLES) begin
+      if (cycles_in_reset >= START_RESET_CYCLES) begin
         reset_reached = 1;
       end
     end else begin

@@ -200,15 +200,19 @@ module link_rx
   assign head_staged = staged_valid;
 
   // checks armed
-  // The assertions count from the first reset on, because in a gate-level
-  // run beside this RTL the other level starts from any state.
-  logic checks_armed = 1'b0;
+  // The assertions wait until core_reset has been high at eight edges. In a
+  // gate-level run beside this RTL every register starts from any state, and
+  // core_reset itself can be high by chance at its first edges.
+  logic [3:0] reset_edges = '0;
+  logic       checks_armed;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      checks_armed <= 1'b1;
+    if (core_reset && !checks_armed) begin
+      reset_edges <= reset_edges + 4'd1;
     end
   end
+
+  assign checks_armed = reset_edges[3];
 
   always_ff @(posedge clk) begin
     if (checks_armed && !core_reset) begin

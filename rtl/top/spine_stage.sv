@@ -152,15 +152,19 @@ module spine_stage
   assign merged[4] = '0;
 
   // checks armed
-  // The assertions count from the first reset on, because in a gate-level
-  // run beside this RTL the other level starts from any state.
-  logic checks_armed = 1'b0;
+  // The assertions wait until core_reset has been high at eight edges. In a
+  // gate-level run beside this RTL every register starts from any state, and
+  // core_reset itself can be high by chance at its first edges.
+  logic [3:0] reset_edges = '0;
+  logic       checks_armed;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      checks_armed <= 1'b1;
+    if (core_reset && !checks_armed) begin
+      reset_edges <= reset_edges + 4'd1;
     end
   end
+
+  assign checks_armed = reset_edges[3];
 
   // request bus relay
   // The request buses run about 850 um from the head to the east columns, more than a cycle, so

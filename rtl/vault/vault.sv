@@ -474,9 +474,24 @@ module vault #(
     .idle            (egress_idle)
   );
 
+  // checks armed
+  // The assertions wait until core_reset has been high at eight edges. In a
+  // gate-level run beside this RTL every register starts from any state, and
+  // core_reset itself can be high by chance at its first edges.
+  logic [3:0] reset_edges = '0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk_gated) begin
+    if (core_reset && !checks_armed) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_edges[3];
+
   // rmw_pipe halves line up with the beat halves
   always_ff @(posedge clk_gated) begin
-    if (!core_reset && in_valid) begin
+    if (checks_armed && !core_reset && in_valid) begin
       assert (in_half == rd_half_index);
     end
   end

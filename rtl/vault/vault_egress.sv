@@ -438,9 +438,24 @@ module vault_egress (
   assign idle = queue_count == 5'd0 && lane_state[0] == LANE_IDLE && lane_state[1] == LANE_IDLE &&
                 credits[0] == 3'(RSP_LANE_DEPTH) && credits[1] == 3'(RSP_LANE_DEPTH);
 
+  // checks armed
+  // The assertions wait until core_reset has been high at eight edges. In a
+  // gate-level run beside this RTL every register starts from any state, and
+  // core_reset itself can be high by chance at its first edges.
+  logic [3:0] reset_edges = '0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk_gated) begin
+    if (core_reset && !checks_armed) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_edges[3];
+
   // checks
   always_ff @(posedge clk_gated) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!complete || done_count != queue_count);
       assert (!read_done || out_slot == entry_slot[done_ptr]);
       assert (!write_done || beat_slot == entry_slot[done_ptr]);

@@ -268,6 +268,21 @@ module vault_ingress (
 
   assign wake = (|port_valid) || (|lane_nonempty) || (|return_owed) || initial_left != 4'd0;
 
+  // checks armed
+  // The assertions wait until core_reset has been high at eight edges. In a
+  // gate-level run beside this RTL every register starts from any state, and
+  // core_reset itself can be high by chance at its first edges.
+  logic [3:0] reset_edges = '0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk_free) begin
+    if (core_reset && !checks_armed) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_edges[3];
+
   // a flit must come with a credit
   logic [1:0][4:0] credit_held;
 
@@ -282,7 +297,7 @@ module vault_ingress (
   end
 
   always_ff @(posedge clk_free) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       for (int l = 0; l < 2; l++) begin
         assert (!port_valid[l] || credit_held[l] != 5'd0);
       end
@@ -776,7 +791,7 @@ module vault_ingress (
 
   // checks
   always_ff @(posedge clk_gated) begin
-    if (!core_reset) begin
+    if (checks_armed && !core_reset) begin
       assert (!(sched_rd_en && rsp_wr_en));
       for (int l = 0; l < 2; l++) begin
         assert (!(sched_rd_en && post_valid[l] && sched_rd_slot == post_slot[l]));

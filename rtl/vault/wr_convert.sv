@@ -139,9 +139,24 @@ module wr_convert (
     end
   end
 
+  // checks armed
+  // The assertions wait until core_reset has been high at eight edges. In a
+  // gate-level run beside this RTL every register starts from any state, and
+  // core_reset itself can be high by chance at its first edges.
+  logic [3:0] reset_edges = '0;
+  logic       checks_armed;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset && !checks_armed) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+  end
+
+  assign checks_armed = reset_edges[3];
+
   // half 1 arrives in the first cycle of a clk_d2 period, half 0 in the second
   always_ff @(posedge clk_core) begin
-    if (!core_reset && out_valid) begin
+    if (checks_armed && !core_reset && out_valid) begin
       assert (out_half == d2_first);
     end
   end
