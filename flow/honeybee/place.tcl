@@ -108,7 +108,12 @@ detailed_placement
 
 # Setup repair, ideal clocks
 # The spine's wires are buffered for slew by repair_design alone, which
-# leaves them about twice as slow as buffered for delay.
+# leaves them about twice as slow as buffered for delay. The rows have about
+# six times the cells' area free, so repair may spend area on the long
+# spine nets; at the default price it stopped with single bits of the
+# response buses three times slower a millimetre than buffered wire. The
+# setting is kept in the database for the later stages.
+set_opt_config -area_per_period 10 -close_reachable 1
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
