@@ -27,6 +27,53 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT)/constraints/honeybee.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Vault clock entry
+# The tree balances each vault's clock pin against the vault's latest
+# register (its model's max_clock_tree_path, about 390 ps), but a vault
+# captures its requests on the ungated branch, about 50 ps in, and sends
+# its responses from the gated tree (clock to output 440 to 500 ps). The
+# top's registers then launched requests about 360 ps after the vault's
+# clock pin. A chain of buffers ahead of each pin brings it to 275 ps
+# before the top's registers that feed it. The requests want the pin later
+# and the notices from the east columns to the head want it earlier; at
+# 100 ps the notices missed by 278 ps, at 360 ps the requests by 177 ps.
+proc early_arrival {pin} {
+  set scene [expr {[llength $::corners] > 1 ? [list -scene [lindex $::corners 0]] : {}}]
+  sta::with_output_to_variable text { report_arrival {*}$scene -digits 1 $pin }
+  regexp {\(clk_core \^\) r ([-0-9.]+):} $text -> early
+  return $early
+}
+set entry_lead 275.0
+for {set v 0} {$v < 8} {incr v} {
+  set pin u_vault$v/clk_core
+  set starts {}
+  foreach path [find_timing_paths -to [get_pins u_vault$v/req_*] -path_delay max \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    set start [get_full_name [get_property [lindex [get_property $path points] 0] pin]]
+    regsub {/[^/]+$} $start {} register
+    if {[llength [get_pins -quiet $register/CLK]] == 1} {
+      lappend starts [early_arrival $register/CLK]
+    }
+  }
+  set starts [lsort -real $starts]
+  set target [expr {[lindex $starts [expr {[llength $starts] / 2}]] - $entry_lead}]
+  set location [[[ord::get_db_block] findITerm $pin] getAvgXY]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {[lindex $location 1] / double($dbu)}]
+  set y [expr {[lindex $location 2] / double($dbu)}]
+  set count 0
+  while {[early_arrival $pin] < $target && $count < 40} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin] \
+      -location [list $x $y] -buffer_name vault${v}_clock_entry -net_name vault${v}_clock_entry
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "vault %d clock pin at %.1f ps for %.1f ps, %d entry buffers" \
+    $v [early_arrival $pin] $target $count]
+}
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1 -include_internal_latency
 
