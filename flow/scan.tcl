@@ -37,11 +37,13 @@ proc swap_scan_flops {} {
 
 # Clock gates in test, after the floorplan
 # Synthesis ties the test enable of the gates it infers low, so in shift
-# their registers would see no clock. Each such gate takes test_mode
-# instead, which opens it for shift and capture and is 0 in use.
+# their registers would see no clock. Each such gate takes scan_en instead,
+# which opens it for shift only. On test_mode the gates also opened in
+# capture and with test_mode high in use, where their registers then lost
+# their enables and loaded every cycle.
 proc gate_test_enables {} {
   set block [ord::get_db_block]
-  set test_mode [$block findNet test_mode]
+  set scan_enable [$block findNet scan_en]
   set joined 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -51,7 +53,7 @@ proc gate_test_enables {} {
     set driver [[$enable getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
       $enable disconnect
-      $enable connect $test_mode
+      $enable connect $scan_enable
       incr joined
     }
   }

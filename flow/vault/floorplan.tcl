@@ -33,7 +33,7 @@ source $platform/openRoad/make_tracks.tcl
 # global placement.
 source $::env(PROJECT)/flow/scan.tcl
 puts "scan flops: [swap_scan_flops]"
-puts "clock gates on test_mode: [gate_test_enables]"
+puts "clock gates on scan_en: [gate_test_enables]"
 
 # Macros
 # Data flows from the spine (south edge) to the TSVs (north edge). The lock
