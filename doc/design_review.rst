@@ -3,12 +3,14 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
-plan or the interface specification, and R25 to R27 are still open. Rows
+plan or the interface specification, and R25 to R27, R37 and R38 are
+still open. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
 lock-table models, the review of the clock, reset and spine structure, and
-the first synthesis and placement of both levels, and R29 to R34 from the
-first clock trees, routes and netlist runs.
+the first synthesis and placement of both levels, R29 to R34 from the
+first clock trees, routes and netlist runs, and R35 to R39 from the top's
+first clean route and the gate-level runs.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +285,8 @@ first clock trees, routes and netlist runs.
        the test enable of the clock gates it infers low, so in shift the
        registers behind 1,834 of the vault's 1,836 gates saw no clock.
      - serious
-     - Every inferred gate's test enable joins ``test_mode``.
+     - Every inferred gate's test enable joins ``scan_en`` (first
+       ``test_mode``, see R39).
      - The scan shift simulation of both levels.
    * - R32
      - Idle standard-cell power read 22 to 24% of full load, over 15%: the
@@ -312,6 +315,55 @@ first clock trees, routes and netlist runs.
      - The top leaves TSV read hold and write and command setup to the
        vault's sign-off and to flat timing, with the reason in the SDC.
      - The vault's sign-off and flat timing.
+   * - R35
+     - The top's first detailed route left 534,589 violations. The spine
+       was 60 um high and the 6,221 nets over 100 um were held to M4 to
+       M6, where it had tracks for about 1,200; once repair has buffered
+       them, 1,750 to 2,600 nets cross each cut of the spine.
+     - serious
+     - Spine and head 100 um high and wide, no layer range on the spine's
+       nets, and no rows in the channels between vaults, so no spine
+       cell stands there.
+     - Run 15: detailed route with 0 violations.
+   * - R36
+     - The tree balances each vault's clock pin against the vault's
+       latest register, but the vault captures its requests on its
+       ungated branch. The top's registers launched requests about 360 ps
+       after the vault's pin, and requests from the relay in column 2
+       missed by 177 ps after the tree.
+     - serious
+     - A chain of buffers ahead of each vault's clock pin, 275 ps before
+       the top's registers that feed it.
+     - Run 15: setup after the tree -112.0 ps, from -177.3.
+   * - R37
+     - The notices from vaults 3 and 7 to the head run 765 to 862 um in
+       one cycle after the vault's clock to output of about 500 ps. With
+       the vault's pin placed for the requests they miss by about 80 ps
+       after the tree, and they set how late the pin may come.
+     - serious
+     - Open: a relay register in column 2 for the notices, as for the
+       requests, with the response credit loop recounted.
+     - Timing of the routed top.
+   * - R38
+     - The link inputs, budgeted from the mean clock arrival, reach the
+       link gates' enables, whose clock comes about 350 ps ahead of the
+       mean, and the transmit counters (about 140 ps ahead). They miss by
+       up to 112 ps after the tree.
+     - serious
+     - Open: register ``linkN_tx_ready`` at the port, with a skid entry
+       in ``link_tx`` for the flit sent in the cycle in which ready falls.
+     - Timing of the routed top.
+   * - R39
+     - With the inferred gates' test enables on ``test_mode``, raising
+       ``test_mode`` with ``scan_en`` low opened all 1,834 of a vault's
+       gates, and their registers loaded every cycle: the routed vault
+       returned an extra request credit on every lane in the testbench's
+       test-mode check, while the equivalence check, with ``test_mode``
+       held low, passed.
+     - serious
+     - The test enables join ``scan_en``, which the equivalence check
+       holds low, so the gates open for shift only.
+     - Gate-level runs of the routed netlists, test ``reset_core``.
 
 The plan was found sound on pin counts of every edge, the port budgets at
 the slow corner, the lock-table loop and the ECC stages, the 10 ns from

@@ -125,12 +125,13 @@ N is 0 to 3 for link ports and 0 to 7 for vault ports.
      - in
      - 1
      - static
-     - 1 in scan test: bypasses the dividers and opens every clock gate
+     - 1 in scan test: bypasses the dividers and opens the entry and link
+       clock gates
    * - ``scan_en``
      - in
      - 1
      - clk_core
-     - 1 while scan chains shift
+     - 1 while scan chains shift; also opens every other clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8

@@ -1182,13 +1182,21 @@ carries:
 East of each column the count falls by that column's notices and credits.
 The spine's horizontal layers in 60 um hold 1,250 tracks of M4 (48 nm) and
 937 of M6 (64 nm), 2,187 in all. Less the supply straps and the taps'
-crossing stubs, about 15%, the buses fill about 63% of what is left, which
-is about the most we plan for a long, congested bus. A central crossbar
-would need about 2,100 wires in the same cut.
+crossing stubs, about 15%, the buses would fill about 63% of what is left.
+The first routes of the top showed that the bus wires are not all that
+crosses the spine: once repair has buffered them, the buses' fanout to the
+column taps, the credits, notices and pops, and the nets of the head that
+reach into the first column put 1,750 to 2,600 nets through each cut of the
+spine (counted on the placed top at every 50 um). With the M6 straps and a
+routing margin of 15% taken off, M4 and M6 give about 29 tracks a micron,
+so the spine is 100 um high. At 60 um the detailed route left 534,589
+violations; at 100 um global routing has no overflow along the spine.
+A central crossbar would need about 2,100 wires in the same cut before
+buffering.
 
 About 800 um of buffered M6 takes roughly 400 ps at the slow corner, which
 would leave room in the cycle for the tap logic and the clock skew. The
-measured block is 926 um wide, though, and after the clock tree the path
+measured block was 926 um wide, though (953 um now), and after the clock tree the path
 from a head register to vault 3's lane pins took 1,040 ps. The request
 buses therefore pass a relay register in column 2, midway, and columns 2
 and 3 tap the relay a cycle after columns 0 and 1 tap the bus. The extra
@@ -1205,17 +1213,19 @@ credit loop (six cycles).
 At the west end a head region spans the full height. It holds the link port
 registers, the eight request-buffer SRAMs with their pins toward the logic,
 the decoders, the arbiters and the ring node, so that the link pins spread
-over the whole west edge.
+over the whole west edge. Each link has a quarter of its height: the port
+registers along the west edge, a gap of 8 um, then its two buffers, both
+facing west and 30.096 um apart, with the decoders between them, and the
+arbiters, ring node and the spine's head-end registers in the east strip.
 
 The outline adds up as follows:
 
 * width: four vaults of 205.2 um (203 um of core and the row margins) and
-  three channels of 10 um make 851 um, and with the head region of 73 um
-  the block is 926 um wide.
-* height: two vaults of 103.7 um and the 60 um spine make 267 um. Between
-  each vault row and its die edge a strip of 3.24 um holds the TSV ports'
-  buffers, each right under its pin, and with the edge margins the block is
-  276.2 um high.
+  three channels of 10 um make 851 um, and with the head region of 100 um
+  and the edge margins the block is 953 um wide.
+* height: two vaults of 103.7 um and the 100 um spine make 307 um, and with
+  the edge margins of 1.08 um the block is 309.7 um high. The TSV ports
+  take no buffers, so no strip is kept along the die edges.
 
 The floorplan script reads the vault's size from its abstract, so these
 figures follow the vault.
@@ -1225,7 +1235,7 @@ vault signal leaves through its inner or outer edge. Their width covers the
 placement halo on both sides and the top's straps, 10 um against a limit
 of 12 um.
 
-The west edge of 270 um carries about 1,100 pins (four links of 260,
+The west edge of 310 um carries about 1,100 pins (four links of 260,
 the ring, clocks, resets and test), on M4 and M6.
 
 Timing budgets
@@ -1273,9 +1283,19 @@ gated tree, so the divided trees end level with ``clk_core`` at the
 crossing registers. At the top the tree builder balances the top's
 registers against the vaults' models, and the whole block's ``clk_core``
 latency comes to about 1 ns: the 600 ps target is missed, by the width of
-the block (926 um, its clock pin at the west edge) and the depth of the
+the block (953 um, its clock pin at the west edge) and the depth of the
 vault's gated tree. The project's clock tree check reports the figures on
 the routed layouts.
+
+A vault captures its requests on its ungated branch, about 50 ps behind
+its pin, but sends its responses from the gated tree, with a clock to
+output of 440 to 500 ps. Balanced against the vault's latest register, the
+pin came about 360 ps ahead of the top's registers that feed it, and the
+requests from the relay missed by 177 ps. After the tree is built, a chain
+of buffers ahead of each vault's pin brings it to 275 ps before those
+registers (three or four BUFx4 cells). A later pin would help the requests
+and hurt the notices from the east columns to the head, which run over
+800 um after the vault's clock to output.
 
 The crossing registers set the skew aim. About 700 paths in each vault go
 from ``clk_core`` registers to ``clk_d2`` or ``clk_d4`` registers (the 288
@@ -1417,8 +1437,9 @@ gate's output ahead of the gated tree, so they count as a tree of their
 own. Each chain leaves its level through an AND with ``scan_en``, so a scan
 output is low in use, as in the RTL, and the hops between levels carry
 nothing at the functional clock. The clock gates that synthesis infers
-take ``test_mode`` as their test enable, so their registers shift, and no
-chain ends on a synchronizer's first stage.
+take ``scan_en`` as their test enable, so their registers shift, while in
+capture and in use their own enables act. No chain ends on a
+synchronizer's first stage.
 
 With the register counts of the first synthesis (about 13,800 in a vault
 and 14,000 at the top, reset synchronizers aside), a vault chain holds
@@ -1433,8 +1454,16 @@ that the first routed layouts and netlist runs called for (the idle-power
 changes, the request bus relay and the armed assertions). A later RTL
 change needs a reason from a report, a review or a failing test, and its
 commit names it. The outline of both levels is frozen with it: the vault's
-die is 205.2 x 103.68 um (21,275 um2) and the top's 925.992 x 269.73 um
-(249,767 um2).
+die is 205.2 x 103.68 um (21,275 um2) and the top's 952.992 x 309.69 um
+(295,132 um2).
+
+Two changes came after the freeze, each for a report. The top's first
+detailed route left 534,589 violations with a 60 um spine and a 73 um head,
+so the spine was raised to 100 um and the head widened to 100 um (the top
+was 925.992 x 269.73 um before). The assertions of both levels wait for
+eight edges of core reset before they check, because in the gate-level
+runs they fired from a random start before any reset had acted; the
+netlists of both levels are unchanged by it.
 
 Verification
 ------------

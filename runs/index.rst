@@ -153,6 +153,16 @@ Area is the placed cell and macro area the tool reports.
      - 534,589
      - 190,675 (77%)
      - ``013_top_signoff_and_own_checks.rst``
+   * - 15
+     - honeybee
+     - routed, spine 100 um, SLVT repair (commit ``5b7654f``)
+     - -205.4
+     - -8,102
+     - -5.9
+     - 1,948 gcell edges, all with free tracks
+     - 0
+     - 191,446 (65%)
+     - ``015_top_routed_clean.rst``
 
 Function runs
 -------------
