@@ -4,7 +4,7 @@ Top: a taller spine, SLVT repair and the first clean route
 After run 13 the top's floorplan was changed for routing (spine and head
 100 um, die 952.992 x 309.69 um), SLVT cells were given to repair at the
 top, and the top was taken through its clock tree and routing four more
-times. The vault was rebuilt from the same RTL for each (0 router
+times, at 8 threads. The vault was rebuilt from the same RTL for each (0 router
 violations, setup +64.8 ps and hold +22.3 ps after extraction at SS).
 
 Attempts
@@ -38,6 +38,10 @@ Attempts
        range on the spine's nets, repair priced for area at 10
      - placed +29.3 ps; routed with 0 violations; extracted setup
        -205.4 ps, hold -5.9 ps (below)
+   * - D
+     - C with a chain of buffers ahead of each vault's clock pin
+     - after the tree -112.0 ps; routed with 0 violations; extracted
+       setup -147.9 ps, TNS -4,681 ps, hold +4.1 ps (below)
 
 In attempt C the first placement without layer ranges read -272.6 ps: a
 bit of the response bus from column 3 to link 3 took 979 ps a millimetre
@@ -46,8 +50,8 @@ default price of area was too high for a die with six times its cells'
 area free (RSZ-9933). With ``set_opt_config -area_per_period 10
 -close_reachable 1`` the same placement reads +29.3 ps.
 
-Attempt C
----------
+Attempts C and D
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +93,21 @@ Attempt C
      - -8,102
      - -5.9
      - 191,446 um2 (65%), final DRC report empty
+   * - D: clock tree, repaired
+     - -112.0
+     - -2,077
+     - +1.1
+     - three or four entry buffers a vault
+   * - D: after repair on global routes
+     - -183.5
+     - -98,014
+     - -22.2
+     - 4,742 hold buffers; 393 ends that met before repair miss after it
+   * - D: finish, extracted
+     - -147.9
+     - -4,681
+     - +4.1
+     - 0 router violations
 
 Skew at the vault boundary
 --------------------------
@@ -106,15 +125,17 @@ clock 411 to 491 ps early::
     bus_lane    -> u_vault1/req_valid  -100.4   skew -427.9  buffers 306.2  wire 130.1
 
 and the responses gain as much. A chain of buffers ahead of each vault's
-clock pin was tried in a scratch run: nine or ten BUFx4 cells bring each
-pin to 100 ps before the top's registers that feed it, and the request
-ends pass, but the notices from vaults 3 and 7 to the head (765 to 862 um
-after the vault's 500 ps clock to output) then miss by up to 278 ps::
+clock pin was tried first with nine or ten BUFx4 cells, which bring each
+pin to 100 ps before the top's registers that feed it. The request ends
+then pass, but the notices from vaults 3 and 7 to the head (765 to 862 um
+after the vault's 500 ps clock to output) miss by up to 278 ps::
 
     u_vault3/rsp_data -> u_spine.notify_long   -277.9  skew -9.1  buffers 476.7  wire 224.2
 
-The requests want the vault's pin late and the notices want it early; the
-two meet at about -90 ps each with the pin some 85 ps later than in C.
+The requests want the vault's pin late and the notices want it early.
+Attempt D puts each pin 275 ps before those registers (three or four
+BUFx4 cells), where the requests and the notices miss by about 70 and
+80 ps after the tree, and the worst ends become the link inputs.
 Two other experiments changed nothing or made it worse: the tree builder's
 own useful skew and its wait for late inputs built the same tree, and
 ignoring the blocks' insertion delay spread the registers over 847 ps.
@@ -127,5 +148,8 @@ What was not done
 -----------------
 
 The notices from the east columns have no relay register like the
-requests, which is the RTL change that the figures call for; it was not
-made in this run. No ECO stage was run on C.
+requests, and the link inputs reach the link gates' enables directly;
+these are the RTL changes that the figures call for (design review R37
+and R38), not made in these runs. No ECO stage was run. Attempt D was run
+first in a scratch folder and then again from the committed scripts in
+the layout folder, with the same figures.

@@ -155,13 +155,23 @@ Area is the placed cell and macro area the tool reports.
      - ``013_top_signoff_and_own_checks.rst``
    * - 15
      - honeybee
-     - routed, spine 100 um, SLVT repair (commit ``5b7654f``)
+     - routed, spine 100 um, SLVT repair (attempt C, commit ``5b7654f``)
      - -205.4
      - -8,102
      - -5.9
      - 1,948 gcell edges, all with free tracks
      - 0
      - 191,446 (65%)
+     - ``015_top_routed_clean.rst``
+   * - 15D
+     - honeybee
+     - routed, vault clock entry chains (commit ``42d93c5``)
+     - -147.9
+     - -4,681
+     - +4.1
+     - as C
+     - 0
+     -
      - ``015_top_routed_clean.rst``
 
 Function runs
