@@ -1,6 +1,6 @@
 # Tool commands: synthesis (gatesyn), place and route (laypnr), equivalence (eqcheck)
 
-THREADS := 4
+THREADS ?= 8
 export THREADS
 
 SYNTH := gatesyn
