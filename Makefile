@@ -1,7 +1,9 @@
 # Honeybee-RMW build: simulation, synthesis, layout and sign-off of both levels
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
-THREADS ?= 4
+# The recorded layouts were made at eight threads; the router and repair
+# repeat exactly only at the same count.
+THREADS ?= 8
 
 # Kit and flow locations of this machine kind, unless the environment names them
 FLOW_HOME ?= /opt/orfs/flow
