@@ -161,7 +161,14 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.md5
 	CORNERS="SS FF" PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
 	  $(call pnr_stage,flow/honeybee/route.tcl,$(TOP_DIR)/5_route.log)
 
-$(TOP_DIR)/finish.md5: $(TOP_DIR)/5_route.odb FORCE
+$(TOP_DIR)/eco.md5: $(TOP_DIR)/5_route.odb FORCE
+	$(call sums,$< $(TOP_DIR)/route_drc.rpt flow/honeybee/eco.tcl $(KIT))
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.md5
+	PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
+	  $(call pnr_stage,flow/honeybee/eco.tcl,$(TOP_DIR)/5_eco.log)
+
+$(TOP_DIR)/finish.md5: $(TOP_DIR)/5_eco.odb FORCE
 	$(call sums,$< flow/honeybee/finish.tcl $(KIT) constraints/honeybee.sdc)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/finish.md5
