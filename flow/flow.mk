@@ -162,7 +162,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.md5
 	  $(call pnr_stage,flow/honeybee/route.tcl,$(TOP_DIR)/5_route.log)
 
 $(TOP_DIR)/eco.md5: $(TOP_DIR)/5_route.odb FORCE
-	$(call sums,$< $(TOP_DIR)/route_drc.rpt flow/honeybee/eco.tcl $(KIT))
+	$(call sums,$< $(TOP_DIR)/route_drc.rpt flow/honeybee/eco.tcl $(KIT) constraints/honeybee.sdc)
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.md5
 	PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
