@@ -3,14 +3,14 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
-plan or the interface specification, and R25 to R27, R37 and R38 are
-still open. Rows
+plan or the interface specification, and R25 to R27, R37, R38 and R40
+are still open. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
 lock-table models, the review of the clock, reset and spine structure, and
 the first synthesis and placement of both levels, R29 to R34 from the
-first clock trees, routes and netlist runs, and R35 to R39 from the top's
-first clean route and the gate-level runs.
+first clock trees, routes and netlist runs, and R35 to R40 from the top's
+first clean route, the gate-level runs and the top's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +364,53 @@ first clean route and the gate-level runs.
      - The test enables join ``scan_en``, which the equivalence check
        holds low, so the gates open for shift only.
      - Gate-level runs of the routed netlists, test ``reset_core``.
+   * - R40
+     - At the top 31 pins exceed the 320 ps slew limit in the sign-off
+       run's slow-corner report, up to 1,006 ps: the buffer tree of
+       ``test_mode``, which keeps wires of a few hundred microns behind
+       small buffers, and about 20 clock-gate enables just over the limit.
+       The flow's constraints hold ``test_mode`` by case analysis, so
+       repair never saw its slew.
+     - minor
+     - Open: repair the slew of ``test_mode`` with the case analysis
+       lifted, then restore it.
+     - The sign-off run's electrical check.
+
+Review runs
+-----------
+
+The runs that the table names for R10 to R14 were made on the routed
+layouts of both levels (runs 17 and 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - id
+     - run
+     - result
+   * - R10
+     - utilization of the routed vault
+     - 51.8% in the sign-off run and the target script, against 52%
+   * - R11
+     - global route of the top
+     - no edge over its tracks: 3,543 gcell edges exceed the adjusted
+       capacity by 4,014 tracks, all with free tracks; the detailed
+       route ends with 0 violations after the routing ECO
+   * - R12
+     - placed timing of the spine buses; workload on vaults 3 and 7
+     - the placed top meets the period (+13.6 ps), the spine buses among
+       its ends; in the workload vault 7 sustains 500 operations per
+       1,000 cycles and vault 3 496.3, which with vault 1 sets the block's
+       figure
+   * - R13
+     - top IR drop at workload power, each rail on its own bumps
+     - not measured on the current top: its whole sign-off run had not
+       reached the IR check when these results were written; the earlier
+       top (run 13) is in ``013_top_signoff_and_own_checks.rst``
+   * - R14
+     - skew at every crossing register, flat across the levels
+     - 12.8 to 34.4 ps over the corners and modes, within the 40 ps aim
 
 The plan was found sound on pin counts of every edge, the port budgets at
 the slow corner, the lock-table loop and the ECC stages, the 10 ns from

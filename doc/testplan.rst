@@ -266,10 +266,14 @@ from the kit's Liberty files.
   a core reset must fail (``make four-state-bad``).
 
 The sign-off command's gate-level runs of the top-level bench start one
-level as a netlist from random states while the other stays RTL. They fail
-today: the RTL level's assertions and the link agents act in the first
-cycles, before the first reset reaches the reset synchronizers, which see
-no edge while ``rst_core_n`` is low from time 0. This is listed as open.
+level as a netlist from random states while the other stays RTL. The
+RTL's assertions therefore check only once core reset has been high at
+eight edges, since before that the other level's state means nothing,
+and the DRAM model reads a stored block only where one exists. With these,
+all 12 tests pass from four starts on the synthesized and routed netlists
+of both levels. The test-mode check at the end of ``reset_core`` raises
+``test_mode`` with ``scan_en`` low in mid-operation, and it found that the
+clock gates' test enables had been joined to ``test_mode``.
 
 Readings of the specification
 -----------------------------
