@@ -173,6 +173,36 @@ Area is the placed cell and macro area the tool reports.
      - 0
      -
      - ``015_top_routed_clean.rst``
+   * - 16
+     - vault
+     - whole sign-off run, gate enables on ``test_mode`` (``5b7654f``)
+     - +73.9
+     - 0
+     - +9.1 (FF)
+     -
+     - 0
+     - 8,673.5 cells, 51.8%
+     - ``016_vault_signoff_gatesim.rst``
+   * - 17
+     - vault
+     - whole sign-off run, SIGNOFF PASS (``866e18c``)
+     - +22.7
+     - 0
+     - +6.1 (FF)
+     -
+     - 0
+     - 8,670.0 cells, 51.8%
+     - ``017_vault_signoff_pass.rst``
+   * - 18
+     - honeybee
+     - routed with the ECO stage, whole sign-off run (``866e18c``)
+     - -91.2 (sign-off, SS)
+     - -1,338 (flow)
+     - +22.6 (flow)
+     - 3,543 gcell edges, all with free tracks
+     - 0
+     - 190,416 (65%)
+     - ``018_top_signoff.rst``
 
 Function runs
 -------------
@@ -225,3 +255,15 @@ Function runs
      - scan shift through every chain of the vault and of the top with its
        eight vaults, 0 wrong bits; four-state reset of both levels passes
        (``013_top_signoff_and_own_checks.rst``)
+   * - F12
+     - gate-level runs from random starts, synthesized and routed netlists
+     - vault 24 of 24 items after the assertions' arming and the clock
+       gates' move to ``scan_en`` (``016_vault_signoff_gatesim.rst``,
+       ``017_vault_signoff_pass.rst``); top in run 18
+   * - F13
+     - the whole CI test from a clean clone, commit ``866e18c``
+     - passes in 27 minutes
+   * - F14
+     - idle against full-load standard-cell power at TT, routed top
+     - 17.6% (14.87 of 84.64 mW), over the 15% target; the top's clock
+       tree draws 6.97 mW of the idle figure (run 18)
