@@ -394,8 +394,9 @@ layouts of both levels (runs 17 and 18).
      - 51.8% in the sign-off run and the target script, against 52%
    * - R11
      - global route of the top
-     - no edge over its tracks: 3,543 gcell edges exceed the adjusted
-       capacity by 4,014 tracks, all with free tracks; the detailed
+     - no edge over its tracks: 3,543 gcell edges are over their
+       adjusted capacity, by 4,014 tracks in all, and every one keeps free
+       tracks; the detailed
        route ends with 0 violations after the routing ECO
    * - R12
      - placed timing of the spine buses; workload on vaults 3 and 7

@@ -47,7 +47,7 @@ In attempt C the first placement without layer ranges read -272.6 ps: a
 bit of the response bus from column 3 to link 3 took 979 ps a millimetre
 against 332 ps for the best buffered wire, and repair stopped because the
 default price of area was too high for a die with six times its cells'
-area free (RSZ-9933). With ``set_opt_config -area_per_period 10
+area free. With ``set_opt_config -area_per_period 10
 -close_reachable 1`` the same placement reads +29.3 ps.
 
 Attempts C and D

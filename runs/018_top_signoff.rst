@@ -37,8 +37,8 @@ Layout
      -
      -
      -
-     - 26,857 ... 162 violations; the router stopped ("violations at
-       obstructions, pins or supply wires do not move"), and its finish
+     - 26,857 ... 162 violations; the router stopped, since the rest sat
+       at fixed shapes, and its finish
        left 31, all at the pins of the request buffers (x = 31 and 61 um)
    * - routing ECO
      -
