@@ -42,7 +42,9 @@ Setup at SS fell from +73.9 ps in run 16 to +22.7 ps. The worst end at
 every corner is now the path from the first lockup latch of scan chain 0
 into the scan input of the ``clk_d2`` divider.
 
-The vault's own checks ran on the same layout: scan shift through all 8
+The rebuilt vault placed at +47.4 ps with ideal clocks at SS, and the
+flow read +15.5 ps setup and +18.1 ps hold on its own extraction of the
+routed layout. The vault's own checks ran on the same layout: scan shift through all 8
 chains with 0 wrong bits (2,029 flops in chains 0 to 5, 2,028 in chain 6
 and 176 in chain 7), the four-state reset check (every control output
 known from ``clk_core`` cycle 24 after each of five resets), utilization
