@@ -69,7 +69,7 @@ Sign-off
 --------
 
 The whole run started at 16:45 with 8 jobs. When this record was
-written, two hours in, these groups had ended:
+written, two and a quarter hours in, these groups had ended:
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +80,8 @@ written, two hours in, these groups had ended:
      - pass
    * - crossings, placement
      - pass
+   * - DRC
+     - pass, after 7,118 s
    * - size
      - open: 48,555 synthesized cells against 48,000
    * - mutants
@@ -98,8 +100,9 @@ written::
     max slew: 31 pins over 0.320 ns, up to 1.006 ns at rebuffer13/A
     min period at u_vault0/clk_core: 0.028 ns to spare
 
-The fast corner and the rest of the timing, the electrical, DRC, LVS, IR
-drop and power groups had not ended. The slew misses are on the buffer
+The fast corner's func reports were written too: setup +163.0 ps and
+hold +1.2 ps. Timing at TT and in shift at SS and FF, and the
+electrical, LVS, IR drop and power groups had not ended. The slew misses are on the buffer
 tree of ``test_mode``, which the flow's constraints hold by case analysis,
 so repair never saw them (design review R40).
 
