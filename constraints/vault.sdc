@@ -98,7 +98,12 @@ set_load 2 [all_outputs]
 #
 # TSV (clk_d2, clk_d4). The top passes the TSV ports straight over the outer
 # edge with a few um of wire, so the vault takes the block's budgets unchanged:
-# read data 800 ps in, write data 900 ps out, commands 1600 ps out.
+# read data 800 ps in, write data 900 ps out, commands 1600 ps out. Hold on
+# the read data is budgeted from 60 ps before the mean arrival. At the top
+# the read registers sit at the end of a tree about 1.1 ns long, where 5% of
+# variation moves their clock by about 55 ps, against some 25 ps on the
+# vault's own tree, and flat timing of the routed levels read hold 48 to
+# 51 ps short there in every vault.
 #
 # Ring (clk_ring). The ring runs from vault to vault through the top, the
 # longest hop (vault 3 to vault 4) over about 600 um of buffered wire, some
@@ -121,6 +126,8 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
+set tsv_read_early -60
+
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 500 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
@@ -130,7 +137,7 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 if {$sdc_mode eq "func"} {
   set outside [at_mean_arrival clk_d2]
   set_input_delay {*}$outside -max 800 $tsv_read
-  set_input_delay {*}$outside -min 0 $tsv_read
+  set_input_delay {*}$outside -min $tsv_read_early $tsv_read
   set_output_delay {*}$outside -max 900 $tsv_write
   set_output_delay {*}$outside -min 0 $tsv_write
 
@@ -155,7 +162,7 @@ if {$sdc_mode eq "func"} {
 } else {
   set outside [at_mean_arrival clk_core]
   set_input_delay {*}$outside -max 800 $tsv_read
-  set_input_delay {*}$outside -min 0 $tsv_read
+  set_input_delay {*}$outside -min $tsv_read_early $tsv_read
   set_output_delay {*}$outside -max 900 $tsv_write
   set_output_delay {*}$outside -min 0 $tsv_write
   set_output_delay {*}$outside -max 1600 $tsv_command

@@ -491,10 +491,11 @@ packets are for different links, so that neither lane waits behind the
 other's link. The egress therefore steers responses so that the two lanes
 begin with different links whenever two links have responses waiting.
 
-Each link's landing buffer holds 6 flits. A slot is reserved at the pop
+Each link's landing buffer holds 7 flits. A slot is reserved at the pop
 decision and freed four cycles later when its flit moves into the port
-register, and a three-flit packet needs three free slots, so 6 let a link
-take a flit every cycle. A link that holds ``linkN_tx_ready`` low stops new
+register. A three-flit packet starts only with three slots free, so a link
+that takes a flit every cycle needs the four slots in flight and three
+more. A link that holds ``linkN_tx_ready`` low stops new
 pops for itself, and every flit already popped has its slot.
 
 A lane buffer loads its entries only while its vault can still send. Every
@@ -1341,9 +1342,17 @@ Port delays count from the mean clock arrival at the port registers.
 
 The vault's budgets follow from these. Its outer edge lies on the block's
 edge, so the top adds only a few micrometres of wire to a TSV port, and the
-vault takes the block's budget with 20 ps kept for that wire. The spine
-ports are registered at both ends, and the cycle is split so that the top
-gets the long bus.
+vault takes the block's budgets unchanged. Hold on the read data is
+budgeted from 60 ps before the mean arrival, though. At the top the read
+registers sit at the end of a clock tree about 1.1 ns long, where 5% of
+variation moves their clock by about 55 ps, against some 25 ps on the
+vault's own tree. Flat timing of the first routed levels read hold 48 to
+51 ps short there in every vault, which the vault alone did not show. The
+spine ports are registered at both ends. The top's column registers stand
+within about 60 um of the vault's inner edge, so a spine path needs about
+250 ps there (60 ps clock to output, 80 ps of buffered wire and up to
+100 ps of skew to the mean arrival). Each side gets 500 ps, as the link
+ports do.
 
 .. list-table:: Vault ports
    :header-rows: 1
@@ -1355,32 +1364,31 @@ gets the long bus.
      - reason
    * - ``tsv_rd_*``
      - ``clk_d2``
-     - 0.82 ns in
-     - block's 0.8 ns and the top's wire
+     - 0.8 ns in, hold from -60 ps
+     - block's budget; hold margin for the top's longer tree
    * - ``tsv_wr_*``
      - ``clk_d2``
-     - 0.92 ns out
-     - block's 0.9 ns and the top's wire
+     - 0.9 ns out
+     - block's budget
    * - ``tsv_cmd``
      - ``clk_d4``
-     - 1.62 ns out
-     - block's 1.6 ns and the top's wire
+     - 1.6 ns out
+     - block's budget
    * - ``req_*``, ``rsp_credit``
      - ``clk_core``
-     - 0.70 ns in
-     - head register, 300 ps of bus and the tap, about 0.55 ns
+     - 0.5 ns in
+     - column register, wire and skew, about 250 ps
    * - ``rsp_*``, ``req_credit``
      - ``clk_core``
-     - 0.70 ns out
-     - 300 ps of bus to the head's counters, about 0.55 ns
+     - 0.5 ns out
+     - wire to the column register and skew, about 250 ps
    * - ``ring_*``
      - ``clk_ring``
      - 5 ns in, 5 ns out
      - the block's budget, since the wires between nodes are short
 
-The top's paths need about 0.55 ns, so the 0.70 ns leave it 150 ps for
-skew, and the vault has 270 ps on each spine port for its pin buffer and
-port register after the uncertainty. The generated clocks at the vault boundary
+The vault keeps 470 ps on each spine port for its pin buffer and port
+register after the uncertainty. The generated clocks at the vault boundary
 are ``clk_d2`` and ``clk_d4`` (the exported ``tsv_clk_d2`` and
 ``tsv_clk_d4``), so each TSV port gets its own clock or its phase there.
 

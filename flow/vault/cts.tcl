@@ -43,6 +43,24 @@ foreach divider [get_cells u_clocks.divide*] {
   }
 }
 
+# Tree buffers that fed only the dividers now drive nothing, and go.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      puts "removed [$inst getName], which drove nothing"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+}
+
 # Port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT)/constraints/vault.sdc
