@@ -547,10 +547,15 @@ Link slices
 
 Each link slice has a clock gate of its own, enabled without a register so
 that it opens in the cycle a request appears. Its enable covers a flit at
-the port, the port register, a waiting flit or a complete packet in the
-buffer, a coming change of ``linkN_rx_ready`` (which covers a
-``LINK_ENABLE`` write to a stopped slice), a flit moving to or out of the
-transmit port, and a response flit landing at the next edge. The crossbar
+the receive pin, the port register, a waiting flit or a complete packet in
+the buffer, a coming change of ``linkN_rx_ready`` (which covers a
+``LINK_ENABLE`` write to a stopped slice), a flit in the landing buffer or
+at the transmit port, and a response flit landing at the next edge. The
+gate's clock comes about 350 ps ahead of the mean arrival from which the
+link pins are budgeted, so ``linkN_rx_valid`` joins the other terms, which
+all come from registers, only in the last gate ahead of the enable, and
+``linkN_tx_ready`` is not in it at all. A slice whose transmit port waits
+for the link therefore keeps its clock running. The crossbar
 control and the spine stay on ``clk_core`` with load enables on every wide
 register, which synthesis turns into gates.
 
@@ -1465,13 +1470,19 @@ commit names it. The outline of both levels is frozen with it: the vault's
 die is 205.2 x 103.68 um (21,275 um2) and the top's 952.992 x 309.69 um
 (295,132 um2).
 
-Two changes came after the freeze, each for a report. The top's first
+Three changes came after the freeze, each for a report. The top's first
 detailed route left 534,589 violations with a 60 um spine and a 73 um head,
 so the spine was raised to 100 um and the head widened to 100 um (the top
 was 925.992 x 269.73 um before). The assertions of both levels wait for
 eight edges of core reset before they check, because in the gate-level
 runs they fired from a random start before any reset had acted; the
-netlists of both levels are unchanged by it.
+netlists of both levels are unchanged by it. The top's sign-off run missed
+setup by 91 ps from ``linkN_tx_ready`` into the link gates' enables and the
+transmit counters, and flat timing showed ``linkN_rx_valid`` into the same
+enables (design review R38). The transmit slice now leaves ``tx_ready`` out
+of its clock request and takes its count from two values formed ahead of
+it, and ``rx_valid`` meets the slice's other clock request terms only in
+the last gate.
 
 Verification
 ------------

@@ -224,11 +224,11 @@ them.
      - A node takes only write and read frames, and ``take_read`` acts only
        on a frame that the node takes. The ``ring`` run already sends kind 0
        frames at every hop count and checks that they leave unchanged.
-   * - ``link_tx`` of link 1: ``busy`` while a flit waits with
-       ``tx_ready`` low
-     - It only keeps the link slice's clock running. A stopped slice is
-       enabled in the cycle that ``tx_ready`` rises, so the flit is taken
-       at the same edge either way.
+   * - ``link_tx`` of link 1: bit 3 of the count less one stuck at 0
+     - The landing buffer holds 7 flits, so the count with an arriving
+       flit is at most 8 and the count less one at most 7. The bit is
+       always 0; the mutant is equivalent, but the design is too large for
+       the sign-off command to prove it.
    * - vault 3 ring node: first stage of its reset synchronizer never reset
      - The node leaves a ring reset one ``clk_ring`` edge early. The nodes
        ahead of it are still in reset at that edge, so no word reaches it.

@@ -331,9 +331,14 @@ module honeybee (
   );
 
   // link slice clocks
-  // A slice runs while it holds or expects a flit. The rx_valid pins are in rx_busy directly,
-  // so a slice that is stopped still takes a flit in the cycle that it arrives.
-  assign link_active = rx_busy | tx_busy | arrive;
+  // A slice runs while it holds or expects a flit. A stopped slice must still take a flit in
+  // the cycle that it arrives, and the gate's clock comes about 350 ps ahead of the mean
+  // arrival that the rx_valid pins are budgeted from. The registered terms are therefore kept
+  // apart, so that rx_valid meets them only in the last gate ahead of the clock gate's enable.
+  (* keep *) logic [3:0] link_held;
+
+  assign link_held = rx_busy | tx_busy | arrive;
+  assign link_active = link_held | rx_valid;
 
   // spine
   logic [7:0][1:0]   vault_req_valid;

@@ -234,6 +234,7 @@ module link_rx
   end
 
   // slice clock request
-  assign busy = accept | port_valid | ahead_valid | staged_valid | (read_pointer != complete_pointer) | (ready_next != rx_ready);
+  // The rx_valid pin joins the request at the top, in the last gate ahead of the clock gate.
+  assign busy = port_valid | ahead_valid | staged_valid | (read_pointer != complete_pointer) | (ready_next != rx_ready);
 
 endmodule

@@ -41,6 +41,14 @@ module link_tx #(
     end
   end
 
+  // linkN_tx_ready comes late in the cycle, so it only selects between counts
+  // formed ahead of it.
+  logic [INDEX_BITS:0] count_kept;
+  logic [INDEX_BITS:0] count_moved;
+
+  assign count_kept = count + (INDEX_BITS+1)'(arrive);
+  assign count_moved = count_kept - (INDEX_BITS+1)'(1);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write_index <= '0;
@@ -53,7 +61,7 @@ module link_tx #(
       if (move) begin
         read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + INDEX_BITS'(1);
       end
-      count <= count + (INDEX_BITS+1)'(arrive) - (INDEX_BITS+1)'(move);
+      count <= move ? count_moved : count_kept;
     end
   end
 
@@ -84,7 +92,9 @@ module link_tx #(
   assign slot_release = move;
 
   // slice clock request
-  assign busy = move | (tx_valid & tx_ready);
+  // The request leaves out tx_ready, which reaches the gate's enable too late:
+  // a flit waiting in the buffer or at the port keeps the clock running.
+  assign busy = (count != '0) | tx_valid;
 
   // checks armed
   // The assertions wait until core_reset has been high at eight edges. In a
