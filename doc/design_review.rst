@@ -3,14 +3,15 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
-plan or the interface specification, and R25 to R27, R37, R38 and R40
-are still open. Rows
+plan or the interface specification, and R25 to R27, R37 and R40 are
+still open and R38 partly. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
 lock-table models, the review of the clock, reset and spine structure, and
 the first synthesis and placement of both levels, R29 to R34 from the
-first clock trees, routes and netlist runs, and R35 to R40 from the top's
-first clean route, the gate-level runs and the top's sign-off run.
+first clock trees, routes and netlist runs, R35 to R40 from the top's
+first clean route, the gate-level runs and the top's sign-off run, and R41
+and R42 from flat timing and the clock check of the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +351,15 @@ first clean route, the gate-level runs and the top's sign-off run.
        mean, and the transmit counters (about 140 ps ahead). They miss by
        up to 112 ps after the tree.
      - serious
-     - Open: register ``linkN_tx_ready`` at the port, with a skid entry
-       in ``link_tx`` for the flit sent in the cycle in which ready falls.
-     - Timing of the routed top.
+     - Partly made: the transmit slice leaves ``tx_ready`` out of its
+       clock request and takes its count from two values formed ahead of
+       it, and ``rx_valid`` meets the slice's other request terms only in
+       the last gate ahead of the enable. The gate's clock still comes
+       about 350 ps early; a gate for each group of slice registers, with
+       a shallower tree behind it, is the next step.
+     - Run 20: the worst path into a link gate's enable -27 ps, from
+       -90 ps, and no transmit counter among the misses; the top's next
+       sign-off run.
    * - R39
      - With the inferred gates' test enables on ``test_mode``, raising
        ``test_mode`` with ``scan_en`` low opened all 1,834 of a vault's
@@ -372,9 +379,34 @@ first clean route, the gate-level runs and the top's sign-off run.
        The flow's constraints hold ``test_mode`` by case analysis, so
        repair never saw its slew.
      - minor
-     - Open: repair the slew of ``test_mode`` with the case analysis
-       lifted, then restore it.
+     - Open. Lifting the case analysis for the port buffers and
+       electrical repair at placement (run 20) left the routed net at
+       734 ps, since repair there sees estimated wires only: the repair
+       is needed on the routed layout.
      - The sign-off run's electrical check.
+   * - R41
+     - Flat timing of the routed levels read hold 48 to 51 ps short at the
+       TSV read registers of every vault (2,631 endpoints at func SS),
+       while the vault's own sign-off met hold there. Their budget counts
+       from the mean clock arrival, and 5% of variation on the whole
+       block's tree of about 1.1 ns moves their clock by about 55 ps,
+       against some 25 ps on the vault's own tree.
+     - serious
+     - The vault's constraints budget hold on the read data from 60 ps
+       before the mean arrival.
+     - Run 20: the vault's sign-off passes, and flat timing of an
+       experimental top with the new vault reads +67.8 to +70.6 ps at
+       the read registers.
+   * - R42
+     - In each vault one leaf buffer of the clock tree
+       (``clkbuf_leaf_314``) drove nothing, since the dividers it fed are
+       moved to the entry gate's output after the tree is built. The
+       flat clock check failed on it, as a clock driver without
+       parasitics.
+     - minor
+     - The vault's tree step removes every tree buffer left driving
+       nothing.
+     - Run 20: the flat clock check has no such failure.
 
 Review runs
 -----------

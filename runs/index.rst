@@ -203,6 +203,26 @@ Area is the placed cell and macro area the tool reports.
      - 0
      - 190,416 (65%)
      - ``018_top_signoff.rst``
+   * - 20
+     - vault
+     - whole sign-off run, SIGNOFF PASS, TSV read hold budget
+     - +18.8
+     - 0
+     - +4.3 (FF, shift)
+     -
+     - 0
+     - 8,804.3 cells
+     - ``020_link_enables_and_tsv_hold.rst``
+   * - 20T
+     - honeybee
+     - experimental top 3 from the link enable changes, routed, no sign-off
+     - -241.5 (flow)
+     - -9,931 (flow)
+     - -34.2 (flow)
+     -
+     - 0
+     -
+     - ``020_link_enables_and_tsv_hold.rst``
 
 Function runs
 -------------

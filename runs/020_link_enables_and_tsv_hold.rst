@@ -1,0 +1,124 @@
+Link gate enables, TSV read hold and an experimental top
+=========================================================
+
+The top's sign-off run (run 19) missed setup at func SS from
+``linkN_tx_ready`` into the link gates' enables and the transmit counters
+(R38), and flat timing of the routed levels read hold 48 to 51 ps short at
+the TSV read registers of every vault (R41). This run tried fixes for both,
+on a vault and a top built in a scratch folder from commit ``0a0375f`` with
+the changes below. All layouts used 8 threads.
+
+Changes
+-------
+
+* ``link_tx``: the clock request is ``count != 0 | tx_valid`` and leaves
+  ``tx_ready`` out; the count is selected from ``count + arrive`` and that
+  less one, so ``tx_ready`` only picks one of them.
+* ``link_rx`` and the top: ``rx_valid`` is out of the slice's ``busy`` and
+  joins the other, registered terms (held apart by a ``keep``) in the last
+  gate ahead of the enable.
+* Vault constraints: hold on ``tsv_rd_*`` is budgeted from 60 ps before the
+  mean arrival, in both modes.
+* Vault tree step: tree buffers left driving nothing once the dividers are
+  moved to the entry gate are removed (R42).
+
+A first try put a skid entry in ``link_tx`` so that ``tx_ready`` would
+steer only the port register. It passed the testbench, but the top grew by
+1,464 cells to 50,019, and it was dropped for the change above (48,451
+cells, then 48,522 with the ``rx_valid`` change).
+
+Vault
+-----
+
+The vault was rebuilt and given a whole ``signoff run``: SIGNOFF PASS, 28
+checks, the record within 2% of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - this run
+   * - setup SS / TT / FF, func
+     - +22.7 / +162.0 / +240.4 ps
+     - +18.8 / +161.9 / +240.5 ps
+   * - hold SS / TT / FF, func
+     - +14.3 / +10.6 / +6.1 ps
+     - +26.6 / +13.1 / +9.3 ps
+   * - hold FF, shift
+     - +1.7 ps
+     - +4.3 ps
+   * - cell area
+     - 8,670.0 um2
+     - 8,804.3 um2
+   * - IR drop VDD / VSS
+     - 0.286 / 0.267%
+     - 0.286 / 0.267%
+
+The tree step printed ``removed clkbuf_leaf_314__14732_, which drove
+nothing``.
+
+Experimental tops
+-----------------
+
+Three tops were built from the changes. None of them is the committed
+flow's result, and none went through sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - placed
+     - tree
+     - final, extracted
+   * - 1: ``link_tx`` change, ``test_mode`` case lifted at placement,
+       repair at a 15% slew margin, old vault
+     - +1.2
+     - -222.1 / -2,199
+     - -129.8 / -873, hold +3.9
+   * - 2: all RTL changes, new vault, vault clock pins balanced between the
+       request and the notice paths at the tree step
+     - -58.6 / -1,149
+     - -180.4 / -10,380
+     - -402.6 / -8,189, hold -32.7
+   * - 3: all RTL changes, new vault, placement as in top 1
+     - -58.6 / -1,149
+     - -241.9 / -5,711
+     - -241.5 / -9,931, hold -34.2
+
+On top 3 the link gates' enables read -27.2, -7.4, +0.4 and +6.3 ps
+against -91.2 ps in run 19's sign-off report, and no transmit counter is
+among the misses; the worst path from a ``tx_ready`` pin is -46.4 ps. The
+worst misses are now the response bus into the landing buffers, led by one
+net that detailed routing made 473 ps long on 115 fF (1.4 ns of slew at
+the next buffer), and the vaults' credits to the head. Balancing the vault
+clock pins (top 2) made every stage worse and was dropped. Lifting the case
+analysis of ``test_mode`` at placement left its routed net at 734 ps of
+slew, so R40 needs a repair on the routed layout.
+
+An ECO stage that ran electrical and setup repair on the routed top 3 was
+stopped: electrical repair resized 91,664 cells and buffered 103,149 nets,
+which would have meant routing the top again.
+
+Flat timing of top 3 with the new vault, func SS (own script):
+
+::
+
+    clk_core      setup -241.5  hold -31.0 (21 ends, the link outputs)
+    clk_d2_vN     setup +153.5 or more   hold +30.6
+    u_vault0 rd   clk_d2_v0   setup 636.4   hold 67.8
+    shift SS      hold -31.5 (136 ends, the link outputs)
+
+The TSV read registers now keep 67.8 to 70.6 ps of hold in every vault,
+against -47.8 to -51.3 ps in run 19's flat timing. The clock check of the
+same layout no longer fails on clock drivers without parasitics.
+
+Outcome
+-------
+
+The vault changes and the RTL changes are committed; the placement and ECO
+trials are not. The top has not been rebuilt from the committed files, so
+run 19 remains its sign-off result. With these changes its placement read
+-58.6 ps against +1.2 ps for top 1, and its timing after the tree needs
+the response bus and the link gates worked on before the next sign-off
+run.
