@@ -61,8 +61,8 @@ nothing``.
 Experimental tops
 -----------------
 
-Three tops were built from the changes. None of them is the committed
-flow's result, and none went through sign-off.
+Five tops were built, none of them through sign-off. Top 4 is what the
+committed files give.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +85,16 @@ flow's result, and none went through sign-off.
      - -58.6 / -1,149
      - -241.9 / -5,711
      - -241.5 / -9,931, hold -34.2
+   * - 4: all RTL changes, new vault, committed placement
+     - -81.4 / -1,788
+     - -239.4 / -9,223
+     - not reached: -255.3 / -136,709 on global routes after repair,
+       468 violations left by the router
+   * - 5: the RTL of ``0a0375f``, new vault, committed placement
+     - -101.1 / -351
+     - -326.0 / -6,260
+     - not reached: -257.5 / -79,343 on global routes after repair,
+       565 violations left by the router
 
 On top 3 the link gates' enables read -27.2, -7.4, +0.4 and +6.3 ps
 against -91.2 ps in run 19's sign-off report, and no transmit counter is
@@ -96,9 +106,13 @@ clock pins (top 2) made every stage worse and was dropped. Lifting the case
 analysis of ``test_mode`` at placement left its routed net at 734 ps of
 slew, so R40 needs a repair on the routed layout.
 
-An ECO stage that ran electrical and setup repair on the routed top 3 was
-stopped: electrical repair resized 91,664 cells and buffered 103,149 nets,
-which would have meant routing the top again.
+Two ECO stages were tried on routed tops, one with electrical and setup
+repair (top 3) and one with electrical repair alone and ``test_mode``
+free (top 4). Both times repair found only 25 to 175 slew and one
+capacitance violation on global-route parasitics, yet resized about
+91,000 cells and buffered about 104,000 nets, and the second stopped with
+global routing congestion (GRT-0232). Neither is kept; repair on the
+routed top needs to be limited to the nets that fail.
 
 Flat timing of top 3 with the new vault, func SS (own script):
 
@@ -117,8 +131,13 @@ Outcome
 -------
 
 The vault changes and the RTL changes are committed; the placement and ECO
-trials are not. The top has not been rebuilt from the committed files, so
-run 19 remains its sign-off result. With these changes its placement read
--58.6 ps against +1.2 ps for top 1, and its timing after the tree needs
-the response bus and the link gates worked on before the next sign-off
+trials are not. Top 5 differs from run 18's top only in the vault, whose timing model
+moved by less than 1 ps at the clock pin, and it is as far off as top 4,
+so the RTL change is not what set top 4 back.
+
+Run 19 remains the top's sign-off result, on the layout of commit
+``866e18c``. Top 4 shows that the committed files give a worse top than
+that layout: the flow's results move by 100 ps and more between runs whose
+inputs differ little, and the response bus, the vaults' notices and
+credits (R37) and the link gates (R38) need work before the next sign-off
 run.

@@ -223,6 +223,16 @@ Area is the placed cell and macro area the tool reports.
      - 0
      -
      - ``020_link_enables_and_tsv_hold.rst``
+   * - 20C
+     - honeybee
+     - top from the committed files, global route
+     - -255.3 (flow)
+     - -136,709 (flow)
+     - -1.6 (flow)
+     -
+     - 468
+     -
+     - ``020_link_enables_and_tsv_hold.rst``
 
 Function runs
 -------------
