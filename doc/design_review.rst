@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
-plan or the interface specification, and R25 to R27, R37 and R40 are
-still open and R38 partly. Rows
+plan or the interface specification, and R25 to R27 and R37 are still
+open, and R38 and R40 partly. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
 lock-table models, the review of the clock, reset and spine structure, and
@@ -379,11 +379,13 @@ and R42 from flat timing and the clock check of the routed levels.
        The flow's constraints hold ``test_mode`` by case analysis, so
        repair never saw its slew.
      - minor
-     - Open. Lifting the case analysis for the port buffers and
-       electrical repair at placement (run 20) left the routed net at
-       734 ps, since repair there sees estimated wires only: the repair
-       is needed on the routed layout.
-     - The sign-off run's electrical check.
+     - The top's ECO stage extracts the routed layout, lists the nets
+       over a slew or capacitance limit with ``test_mode`` free, and
+       repairs them alone, with every other net held. Lifting the case
+       analysis at placement only (run 20) had left the routed net at
+       734 ps, since repair there sees estimated wires.
+     - Run 20, on an experimental top: 213 pins over the limits, up to
+       1,034 ps, fell to 11, up to 327 ps; the top's next sign-off run.
    * - R41
      - Flat timing of the routed levels read hold 48 to 51 ps short at the
        TSV read registers of every vault (2,631 endpoints at func SS),

@@ -111,8 +111,40 @@ repair (top 3) and one with electrical repair alone and ``test_mode``
 free (top 4). Both times repair found only 25 to 175 slew and one
 capacitance violation on global-route parasitics, yet resized about
 91,000 cells and buffered about 104,000 nets, and the second stopped with
-global routing congestion (GRT-0232). Neither is kept; repair on the
-routed top needs to be limited to the nets that fail.
+global routing congestion (GRT-0232).
+
+The committed ECO stage therefore repairs only the nets that fail. It
+extracts the routed top, lists the nets over a slew or capacitance limit
+with ``test_mode`` free, holds every other net, and repairs on
+global-route parasitics with margins of 50% on slew and 20% on
+capacitance, in two rounds, routing again the nets of every cell added,
+moved or resized. Tried on top 5's routed database, run by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO stage of ``0a0375f``
+     - new ECO stage
+   * - pins over a slew or capacitance limit, extracted, func SS
+     - 213, up to 1,034.4 ps (``rebuffer13/A`` on ``test_mode``)
+     - 11, up to 327.4 ps (clock gate enables)
+   * - worst slew on ``test_mode``'s tree
+     - 1,034.4 ps
+     - 214.9 ps
+   * - nets failing in rounds 1 and 2
+     -
+     - 50 and 3; 282 and 18 cells added or changed
+   * - router violations after the stage
+     - 0
+     - 0
+   * - setup, extracted
+     - -253.9 ps
+     - -253.4 ps
+
+A first version that listed the failing nets on global-route parasitics
+left 117 pins over, with the scan enable's tree at up to 472 ps, since
+those estimates read these nets much faster than extraction.
 
 Flat timing of top 3 with the new vault, func SS (own script):
 
@@ -130,8 +162,8 @@ same layout no longer fails on clock drivers without parasitics.
 Outcome
 -------
 
-The vault changes and the RTL changes are committed; the placement and ECO
-trials are not. Top 5 differs from run 18's top only in the vault, whose timing model
+The vault changes, the RTL changes and the last ECO stage are committed;
+the placement trials and the other ECO stages are not. Top 5 differs from run 18's top only in the vault, whose timing model
 moved by less than 1 ps at the clock pin, and it is as far off as top 4,
 so the RTL change is not what set top 4 back.
 

@@ -1,5 +1,6 @@
-# Top routing ECO: the nets at the router's last violations are routed again,
-# and SLVT cells with slack to spare go back to LVT
+# Top routing ECO: electrical repair on extracted wires, the nets at the
+# router's last violations routed again, and SLVT cells with slack to spare
+# back to LVT
 source $::env(PROJECT)/flow/kit.tcl
 read_db $::env(RUN_DIR)/5_route.odb
 allow_slvt
@@ -20,8 +21,77 @@ close $report
 set names [lsort -unique $names]
 puts "nets at violations: [llength $names]"
 
-if {[llength $names]} {
+# Electrical repair on the routed wires
+# Some nets come out of routing much slower than placement estimated them,
+# the scan enable's tree and clock gates' enables among them. test_mode is
+# held by case analysis, so no repair saw its net at all, and one of its
+# wires (279 um behind a BUFx3) reached 734 ps of slew.
+# With test_mode's case lifted, the nets that break a slew or capacitance
+# limit on extracted parasitics are repaired with every other net held,
+# since repair on the whole routed top buffered over 100,000 nets. The nets
+# of the cells that repair adds or changes are routed again with those at
+# violations.
+set sdc_mode func
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT)/constraints/honeybee.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# Two rounds, since the rerouted nets move their neighbours too.
+for {set round 1} {$round <= 2} {incr round} {
+  unset_case_analysis [get_ports test_mode]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  write_spef $::env(RUN_DIR)/5_route.spef
+  read_spef $::env(RUN_DIR)/5_route.spef
+  sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set failing {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        lappend failing [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  set failing [lsort -unique $failing]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [lsearch -exact -sorted $failing [$net getName]] < 0 && ![$net isDoNotTouch]} {
+      lappend held [$net getName]
+    }
+  }
+  puts "round $round: nets over a slew or capacitance limit: [llength $failing]"
+
+  # Repair works on global-route parasitics, which read these nets faster
+  # than extraction does, hence the margins.
   global_route -start_incremental
+  estimate_parasitics -global_routing
+  array unset placed
+  foreach inst [$block getInsts] {
+    set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set_dont_touch [get_nets $held]
+  repair_design -slew_margin 50 -cap_margin 20
+  unset_dont_touch [get_nets $held]
+  set_case_analysis 0 [get_ports test_mode]
+  detailed_placement
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists placed($name)] && $placed($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  puts "cells new, moved or resized: $changed; nets routed again: [llength $names]"
+
   foreach name $names {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -31,6 +101,7 @@ if {[llength $names]} {
   global_route -end_incremental
   detailed_route -output_drc $::env(RUN_DIR)/eco_drc.rpt -droute_time_limit 1200
   finish_route
+  set names {}
 }
 
 # SLVT share
@@ -67,11 +138,6 @@ proc output_slack {inst} {
   return $worst
 }
 
-set sdc_mode func
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT)/constraints/honeybee.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 estimate_parasitics -global_routing
 puts "before: [slvt_share]"
 report_worst_slack -max -digits 1
