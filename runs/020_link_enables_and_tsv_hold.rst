@@ -54,9 +54,16 @@ checks, the record within 2% of ``runs/signoff.csv``.
    * - IR drop VDD / VSS
      - 0.286 / 0.267%
      - 0.286 / 0.267%
+   * - routed cells, SLVT share (target script)
+     - 45,962, 0%
+     - 47,161, 0%
+   * - utilization, routed (target script)
+     - 51.8%
+     - 52.4%
 
 The tree step printed ``removed clkbuf_leaf_314__14732_, which drove
-nothing``.
+nothing``. The hold budget cost about 1,200 buffers at the read
+registers.
 
 Experimental tops
 -----------------
