@@ -1,5 +1,8 @@
 include = ["signoff/honeybee.limits.toml", "signoff/honeybee_power.toml"]
 design = "design.json"
+# Static timing of the routed top takes over an hour for each corner of the
+# functional mode, past the command's default time-out.
+patience = 3
 
 [files]
 synth = "build/honeybee/synth.v"
