@@ -3,15 +3,16 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
-plan or the interface specification, and R25 to R27 and R37 are still
-open, and R38 and R40 partly. Rows
+plan or the interface specification. R25 to R27, R37, R43 and R45 are
+still open, and R38, R40 and R44 are partly fixed. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
 lock-table models, the review of the clock, reset and spine structure, and
 the first synthesis and placement of both levels, R29 to R34 from the
 first clock trees, routes and netlist runs, R35 to R40 from the top's
-first clean route, the gate-level runs and the top's sign-off run, and R41
-and R42 from flat timing and the clock check of the routed levels.
+first clean route, the gate-level runs and the top's sign-off run, R41
+and R42 from flat timing and the clock check of the routed levels, and R43
+to R45 from the top's whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -409,12 +410,42 @@ and R42 from flat timing and the clock check of the routed levels.
      - The vault's tree step removes every tree buffer left driving
        nothing.
      - Run 20: the flat clock check has no such failure.
+   * - R43
+     - In shift mode the top's sign-off run read hold -187.4 ps at SS on
+       2,312 paths from the TSV read ports into the vaults. It is R34 again:
+       through a vault's model the read registers' hold carries the vault's
+       own tree, which the top's ports do not see. The top's constraints
+       take the read hold out only in the functional mode.
+     - serious
+     - Open: the same exception in shift, left to the vault's sign-off in
+       shift (which passes) and to flat timing.
+     - The vault's sign-off; flat timing in shift.
+   * - R44
+     - The top's whole sign-off run took 4 h 50 min, and each static timing
+       run of the functional mode reached the command's 60-minute time-out,
+       so every timing check stopped. The routed top's database is
+       1.06 GB, 740 MB of it the 3.18 million filler cells in its empty
+       rows, and for a database that large the command runs its
+       OpenROAD steps one at a time.
+     - serious
+     - Partly: the top's configuration sets ``patience = 3``. Fewer,
+       larger filler cells would shrink the database.
+     - The top's next sign-off run.
+   * - R45
+     - The top's IR drop at the workload's 191 mW is 5.85% on VDD and
+       6.79% on VSS, against 2.5%. The drop is at the head by the west
+       edge, where the link slices, the crossbars and the request buffers
+       draw their current from the same bumps, one every 50 um; east of
+       x = 200 um it is under 1.2%.
+     - serious
+     - Open: a denser grid and more feed points over the head.
+     - The sign-off run's IR check.
 
 Review runs
 -----------
 
 The runs that the table names for R10 to R14 were made on the routed
-layouts of both levels (runs 17 and 18).
+layouts of both levels (runs 17 to 19).
 
 .. list-table::
    :header-rows: 1
@@ -440,9 +471,10 @@ layouts of both levels (runs 17 and 18).
        figure
    * - R13
      - top IR drop at workload power, each rail on its own bumps
-     - not measured on the current top: its whole sign-off run had not
-       reached the IR check when these results were written; the earlier
-       top (run 13) is in ``013_top_signoff_and_own_checks.rst``
+     - fails: 5.85% on VDD and 6.79% on VSS against the top's 2.5%, at
+       191.3 mW, worst at the link slices' request buffers by the west
+       edge; east of x = 200 um the drop is under 1.2% (run 19, finding
+       R45)
    * - R14
      - skew at every crossing register, flat across the levels
      - 12.8 to 34.4 ps over the corners and modes, within the 40 ps aim

@@ -203,6 +203,17 @@ Area is the placed cell and macro area the tool reports.
      - 0
      - 190,416 (65%)
      - ``018_top_signoff.rst``
+   * - 19
+     - honeybee
+     - whole sign-off run of run 18's layout to its end, SIGNOFF FAIL
+       (timing checks stopped at the time-out, IR drop 6.79%)
+     - -91.2 (sign-off report, SS)
+     -
+     - +1.2 (FF); -187.4 in shift (R43)
+     -
+     - 0
+     - 17,612 (standard cells)
+     - ``019_top_signoff_whole.rst``
    * - 20
      - vault
      - whole sign-off run, SIGNOFF PASS, TSV read hold budget
@@ -297,3 +308,6 @@ Function runs
      - idle against full-load standard-cell power at TT, routed top
      - 17.6% (14.87 of 84.64 mW), over the 15% target; the top's clock
        tree draws 6.97 mW of the idle figure (run 18)
+   * - F15
+     - the whole CI test from a clean clone, commit ``e203750``
+     - passes in 25 minutes

@@ -1,4 +1,13 @@
 name,figure,value
+honeybee,bench_bitwrite_ops_per_kcycle,250
+honeybee,bench_cycles,2924
+honeybee,bench_vault_ops_per_kcycle,496.3
+honeybee,cell_area_um2,17612.2
+honeybee,core_area_um2,292409
+honeybee,die_area_um2,295132
+honeybee,power_mw,191.321
+honeybee,synth_cells,48577
+honeybee,wire_length_um,3.05633e+06
 vault,bench_bitwrite_ops_per_kcycle,250
 vault,bench_cycles,2924
 vault,bench_vault_ops_per_kcycle,496.3
