@@ -155,18 +155,20 @@ foreach n $vaults {
 # models, each TSV path gets the divided clock's period from the clk_core
 # edge at which that clock rises, and hold stays on that edge. Flat timing
 # sees the dividers' registers and takes none of these exceptions.
-if {$sdc_mode eq "func" && !$sdc_flat} {
+if {!$sdc_flat} {
   foreach n $vaults {
     set tsv_read [get_ports [list tsv${n}_rd_valid tsv${n}_rd_data*]]
     set tsv_write [get_ports [list tsv${n}_wr_valid tsv${n}_wr_data*]]
     set tsv_command [get_ports tsv${n}_cmd*]
 
-    set_multicycle_path 2 -setup -end -from $tsv_read -to [get_clocks clk_core]
-    set_multicycle_path 1 -hold -end -from $tsv_read -to [get_clocks clk_core]
-    set_multicycle_path 2 -setup -start -from [get_clocks clk_core] -to $tsv_write
-    set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to $tsv_write
-    set_multicycle_path 4 -setup -start -from [get_clocks clk_core] -to $tsv_command
-    set_multicycle_path 3 -hold -start -from [get_clocks clk_core] -to $tsv_command
+    if {$sdc_mode eq "func"} {
+      set_multicycle_path 2 -setup -end -from $tsv_read -to [get_clocks clk_core]
+      set_multicycle_path 1 -hold -end -from $tsv_read -to [get_clocks clk_core]
+      set_multicycle_path 2 -setup -start -from [get_clocks clk_core] -to $tsv_write
+      set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to $tsv_write
+      set_multicycle_path 4 -setup -start -from [get_clocks clk_core] -to $tsv_command
+      set_multicycle_path 3 -hold -start -from [get_clocks clk_core] -to $tsv_command
+    }
 
     # The model's arcs carry the routed vault's own tree (about 400 ps from
     # its clk_core pin), while the divided clocks at the top's ports, which
@@ -175,10 +177,15 @@ if {$sdc_mode eq "func" && !$sdc_flat} {
     # by the whole tree, so the top leaves them to the vault's sign-off,
     # which times them on the vault's own divided clocks, and to flat
     # timing, which times them across both levels. The top adds only a port
-    # buffer and a few um of wire to each.
+    # buffer and a few um of wire to each. In shift the model is the same,
+    # and the read ports' hold read -187 ps at SS through it, while the
+    # vault's own sign-off in shift passes; the write and command ports keep
+    # their setup there, since in shift they meet it through the model.
     set_false_path -hold -from $tsv_read
-    set_false_path -setup -to $tsv_write
-    set_false_path -setup -to $tsv_command
+    if {$sdc_mode eq "func"} {
+      set_false_path -setup -to $tsv_write
+      set_false_path -setup -to $tsv_command
+    }
   }
 }
 

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
-plan or the interface specification. R25 to R27, R37, R43 and R45 are
+plan or the interface specification. R25 to R27, R37 and R45 are
 still open, and R38, R40 and R44 are partly fixed. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
@@ -417,9 +417,12 @@ to R45 from the top's whole sign-off run.
        own tree, which the top's ports do not see. The top's constraints
        take the read hold out only in the functional mode.
      - serious
-     - Open: the same exception in shift, left to the vault's sign-off in
-       shift (which passes) and to flat timing.
-     - The vault's sign-off; flat timing in shift.
+     - The top's constraints take the read ports' hold out in shift too,
+       and leave it to the vault's sign-off in shift, which passes, and to
+       flat timing.
+     - Static timing of run 18's layout in shift at SS with the new
+       constraints (the flow's timer, not the sign-off command): hold
+       +22.6 ps; the top's next sign-off run.
    * - R44
      - The top's whole sign-off run took 4 h 50 min, and each static timing
        run of the functional mode reached the command's 60-minute time-out,
