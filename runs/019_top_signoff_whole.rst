@@ -115,6 +115,22 @@ The worst points are the request buffers of links 2 and 3 (41.0 mV on VDD,
 crossbars, the densest logic of the top, on the same 50 um bump pitch as
 the rest of the die.
 
+Scan shift of the top
+---------------------
+
+With the sign-off run over, the project's scan script ran on the same
+layout's netlists (the top and its eight vaults, with the chains stitched
+at placement) in the simulator: 19,014 shift cycles in 1,485 s, about
+4.4 GB::
+
+    scan chain 0: 18757 flops, inverting, 257 bits compared, 0 wrong
+    scan chain 6: 18711 flops, inverting, 303 bits compared, 0 wrong
+    scan chain 7: 1570 flops, not inverting, 17444 bits compared, 0 wrong
+    scan shift passed: 8 chains
+
+Chains 1 to 5 read the same, with 0 wrong bits. An earlier attempt beside
+finish.
+
 Report excerpt
 --------------
 

@@ -311,3 +311,7 @@ Function runs
    * - F15
      - the whole CI test from a clean clone, commit ``e203750``
      - passes in 25 minutes
+   * - F16
+     - scan shift of the top with its eight vaults, run 18's layout
+     - 8 chains of 1,570 to 18,757 flops, 0 wrong bits, 1,485 s
+       (``019_top_signoff_whole.rst``)
