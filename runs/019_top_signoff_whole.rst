@@ -128,8 +128,8 @@ at placement) in the simulator: 19,014 shift cycles in 1,485 s, about
     scan chain 7: 1570 flops, not inverting, 17444 bits compared, 0 wrong
     scan shift passed: 8 chains
 
-Chains 1 to 5 read the same, with 0 wrong bits. An earlier attempt beside
-finish.
+Chains 1 to 5 read the same, with 0 wrong bits. The attempt of run 18
+did not finish.
 
 Report excerpt
 --------------
