@@ -31,7 +31,11 @@ Vault
 -----
 
 The vault was rebuilt and given a whole ``signoff run``: SIGNOFF PASS, 28
-checks, the record within 2% of ``runs/signoff.csv``.
+checks, the record within 2% of ``runs/signoff.csv``. It was rebuilt and
+run again from commit ``3bbdf8c``, whose constraints differ from that
+scratch copy only in the wording of a comment, with ``--record``: the
+same layout and figures, SIGNOFF PASS with 27 checks and the record
+written.
 
 .. list-table::
    :header-rows: 1

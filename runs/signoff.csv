@@ -11,16 +11,16 @@ honeybee,wire_length_um,3.05633e+06
 vault,bench_bitwrite_ops_per_kcycle,250
 vault,bench_cycles,2924
 vault,bench_vault_ops_per_kcycle,496.3
-vault,cell_area_um2,8670.03
+vault,cell_area_um2,8804.29
 vault,core_area_um2,20612.6
 vault,die_area_um2,21275.1
 vault,excepted_endpoints,352
 vault,exceptions,12
-vault,hold_slack_ns,0.00169
+vault,hold_slack_ns,0.004318
 vault,max_delays_ns,1
 vault,period_ns,1
-vault,power_mw,13.5222
-vault,setup_slack_ns,0.022714
+vault,power_mw,13.5703
+vault,setup_slack_ns,0.018803
 vault,synth_cells,36680
 vault,timed_endpoints,63244
-vault,wire_length_um,319606
+vault,wire_length_um,323803
