@@ -309,8 +309,9 @@ Function runs
      - 17.6% (14.87 of 84.64 mW), over the 15% target; the top's clock
        tree draws 6.97 mW of the idle figure (run 18)
    * - F15
-     - the whole CI test from a clean clone, commit ``e203750``
-     - passes in 25 minutes
+     - the whole CI test from a clean clone, commits ``e203750`` and
+       ``cfca054``
+     - passes in 25 and 26 minutes
    * - F16
      - scan shift of the top with its eight vaults, run 18's layout
      - 8 chains of 1,570 to 18,757 flops, 0 wrong bits, 1,485 s
