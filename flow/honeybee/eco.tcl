@@ -61,6 +61,10 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   puts "round $round: nets over a slew or capacitance limit: [llength $failing]"
+  if {![llength $failing] && ![llength $names]} {
+    set_case_analysis 0 [get_ports test_mode]
+    break
+  }
 
   # Repair works on global-route parasitics, which read these nets faster
   # than extraction does, hence the margins.
