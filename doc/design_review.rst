@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
-plan or the interface specification. R25 to R27, R37 and R45 are
+plan or the interface specification. R25 to R27 and R45 are
 still open, and R38, R40 and R44 are partly fixed. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
@@ -343,9 +343,13 @@ to R45 from the top's whole sign-off run.
        the vault's pin placed for the requests they miss by about 80 ps
        after the tree, and they set how late the pin may come.
      - serious
-     - Open: a relay register in column 2 for the notices, as for the
-       requests, with the response credit loop recounted.
-     - Timing of the routed top.
+     - The notices and request credits of columns 2 and 3 pass a relay
+       register in their column. Their response credit loop is then seven
+       cycles, and their request credit loop two cycles longer than the
+       near columns'. The workload reads 496.3 before and after.
+     - Run 21: placed top -7.2 ps (was -81.4), no notice or credit path
+       among the misses after the tree or on extracted wires; testbench
+       and mutants unchanged.
    * - R38
      - The link inputs, budgeted from the mean clock arrival, reach the
        link gates' enables, whose clock comes about 350 ps ahead of the

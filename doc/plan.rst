@@ -317,7 +317,8 @@ A stream of plain reads reaches 500 operations per 1,000 cycles only when a
 response credit comes back within about five cycles of its flit. The
 spine's response loop is six cycles, since each column registers its flit
 before the bus, so four credits carry 0.67 flits a cycle on a lane and a
-vault doing only plain reads reaches about 444. The specification's mix
+vault doing only plain reads reaches about 444. In columns 2 and 3 the
+notice relay makes it seven cycles and about 381. The specification's mix
 needs 0.75 flits a cycle a vault and is not held back by it. A fifth credit
 a lane would lift plain reads to 500 for about 2,000 flops at the top.
 
@@ -445,8 +446,10 @@ cover 3 + V + L. The 12 credits of a lane (``REQ_LANE_DEPTH``) therefore
 sustain bit-writes (L = 5) up to V = 4, writes and masked writes up to
 V = 6 and dual adds up to V = 7. A vault needs less than that, since at
 its peak it takes 1.5 flits a cycle over both lanes (three-flit writes every
-two cycles) and bit-writes only 1.25. The far columns need no more credits
-than the near ones, because the wire takes only about 300 ps of the cycle.
+two cycles) and bit-writes only 1.25. In columns 2 and 3 the flit passes
+the request bus relay and the credit a relay of its own (R37), so their
+loop is two cycles longer and their lanes sustain each kind with V two
+cycles shorter. The sustained workload is unchanged by it.
 
 Response path
 ~~~~~~~~~~~~~
@@ -472,23 +475,34 @@ west.
    * - e
      - flit in the vault's response registers
    * - e + 1
-     - flit in the column's lane buffer, pop decided in this cycle
+     - flit in the column's lane buffer, notice in the head's capture
+       register
    * - e + 2
-     - pop in the head register
+     - lane count and packet queue updated, pop decided in this cycle
    * - e + 3
+     - pop in the head register
+   * - e + 4
      - pop captured at the column, flit on the response bus,
        ``rsp_credit`` high
-   * - e + 4
-     - credit in the vault's input register
    * - e + 5
+     - credit in the vault's input register
+   * - e + 6
      - earliest next flit on that lane
 
-With 4 credits and a loop of 5 cycles a lane carries 0.8 flits a cycle, and
-a vault's two lanes 1.6. Reads at the peak rate need 1.5 (three flits every
-two cycles), so the margin is thin. It holds only if the vault spends a
-credit in the cycle after it registers it, and if the two lanes' oldest
-packets are for different links, so that neither lane waits behind the
-other's link. The egress therefore steers responses so that the two lanes
+The notices and request credits of columns 2 and 3 pass a relay register
+in their column, because after the vault's clock to output they have over
+800 um to go (R37). Their notice reaches the head at e + 2, and every later
+event of the table comes a cycle later.
+
+With 4 credits and a loop of 6 cycles a lane carries 0.67 flits a cycle,
+and a vault's two lanes 1.33, short of the 1.5 that reads at the peak rate
+need (three flits every two cycles). In columns 2 and 3 the loop is 7
+cycles and a lane carries 0.57 flits a cycle. The specification's mix
+needs about 0.75 flits a cycle a vault, and the sustained workload read
+496.3 operations per 1,000 cycles in the slowest vault both before and
+after the relay. The rate holds only if the vault spends a credit in the
+cycle after it registers it, and if the two lanes' oldest packets are for
+different links, so that neither lane waits behind the other's link. The egress therefore steers responses so that the two lanes
 begin with different links whenever two links have responses waiting.
 
 Each link's landing buffer holds 7 flits. A slot is reserved at the pop
@@ -1470,7 +1484,7 @@ commit names it. The outline of both levels is frozen with it: the vault's
 die is 205.2 x 103.68 um (21,275 um2) and the top's 952.992 x 309.69 um
 (295,132 um2).
 
-Three changes came after the freeze, each for a report. The top's first
+Four changes came after the freeze, each for a report. The top's first
 detailed route left 534,589 violations with a 60 um spine and a 73 um head,
 so the spine was raised to 100 um and the head widened to 100 um (the top
 was 925.992 x 269.73 um before). The assertions of both levels wait for
@@ -1482,7 +1496,9 @@ transmit counters, and flat timing showed ``linkN_rx_valid`` into the same
 enables (design review R38). The transmit slice now leaves ``tx_ready`` out
 of its clock request and takes its count from two values formed ahead of
 it, and ``rx_valid`` meets the slice's other clock request terms only in
-the last gate.
+the last gate. The same report read the flit notices of the east columns
+at the head's capture registers 69 ps short and their request credits
+55 ps short (R37), so both now pass a relay register in their column.
 
 Verification
 ------------

@@ -1,10 +1,11 @@
 // Spine datapath: the head-end registers of every spine bus and the logic of the four columns.
 // Request buses leave head registers and run east past every column, with a relay register in
-// column 2, and each column's taps feed the vaults' own lane registers. Response flits wait at their column in a buffer per vault lane,
-// and a notice of each flit runs west from the vault's output registers to a capture register at
-// the head. The head's pops travel east to a capture register at each column, the popped flit
-// goes into the column's output register for its link, and the columns OR these registers onto
-// the link's response bus, which lands in the link's transmit buffer.
+// column 2, and each column's taps feed the vaults' own lane registers. Response flits wait at
+// their column in a buffer per vault lane, and a notice of each flit runs west from the vault's
+// output registers to a capture register at the head, through a relay register for columns 2 and 3,
+// as do the request credits. The head's pops travel east to a capture register at each column, the
+// popped flit goes into the column's output register for its link, and the columns OR these
+// registers onto the link's response bus, which lands in the link's transmit buffer.
 // Column c holds vault c (north row) and vault c + 4 (south row); lane numbers are 2 * vault + lane.
 module spine_stage
   import honeybee_pkg::*;
@@ -91,11 +92,14 @@ module spine_stage
   end
 
   // request credit capture at the head
+  // The credits of columns 2 and 3 come through the column's relay, a cycle later.
+  logic [7:0][1:0] req_credit_west;
+
   always_ff @(posedge clk) begin
     if (head_reset) begin
       credit_return <= '0;
     end else begin
-      credit_return <= vault_req_credit;
+      credit_return <= req_credit_west;
     end
   end
 
@@ -260,6 +264,27 @@ module spine_stage
       end
     end
 
+    // request credit relay
+    for (genvar row = 0; row < 2; row++) begin : g_credit
+      localparam logic [2:0] VAULT = 3'(column + 4 * row);
+
+      if (column >= 2) begin : g_relay
+        logic [1:0] relay_credit;
+
+        always_ff @(posedge clk) begin
+          if (column_reset) begin
+            relay_credit <= '0;
+          end else begin
+            relay_credit <= vault_req_credit[VAULT];
+          end
+        end
+
+        assign req_credit_west[VAULT] = relay_credit;
+      end else begin : g_direct
+        assign req_credit_west[VAULT] = vault_req_credit[VAULT];
+      end
+    end
+
     // expected responses
     // Every request header tapped into a vault is answered by exactly one response packet, so a
     // vault's lanes stay open while it has a header without its ended response. A read response
@@ -339,16 +364,51 @@ module spine_stage
       logic                   popped;
       logic                   data_second;
 
+      logic                   in_long;
+      logic [1:0]             in_link;
+
       assign in_valid = vault_rsp_valid[VAULT][LANE];
       assign in_sop = vault_rsp_sop[VAULT][LANE];
+      assign in_link = vault_rsp_link[VAULT][2*LANE +: 2];
 
-      // flit notice to the head
       // Response kinds are 8 and 9 only, so bit 0 of the kind tells a read header without a
       // compare on the vault side of the spine.
-      assign notice_valid[GLOBAL] = in_valid;
-      assign notice_sop[GLOBAL] = in_sop;
-      assign notice_link[GLOBAL] = vault_rsp_link[VAULT][2*LANE +: 2];
-      assign notice_long[GLOBAL] = ~vault_rsp_data[VAULT][128*LANE];
+      assign in_long = ~vault_rsp_data[VAULT][128*LANE];
+
+      // flit notice to the head
+      // From columns 2 and 3 the notice runs over 800 um after the vault's clock to output, more
+      // than a cycle, so it passes a relay register in the column and reaches the head a cycle
+      // after the flit is in the lane buffer. The head then pops the lane a cycle later.
+      if (column >= 2) begin : g_notice_relay
+        logic       relay_valid;
+        logic       relay_sop;
+        logic [1:0] relay_link;
+        logic       relay_long;
+
+        always_ff @(posedge clk) begin
+          if (column_reset) begin
+            relay_valid <= 1'b0;
+          end else begin
+            relay_valid <= in_valid;
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          relay_sop <= in_sop;
+          relay_link <= in_link;
+          relay_long <= in_long;
+        end
+
+        assign notice_valid[GLOBAL] = relay_valid;
+        assign notice_sop[GLOBAL] = relay_sop;
+        assign notice_link[GLOBAL] = relay_link;
+        assign notice_long[GLOBAL] = relay_long;
+      end else begin : g_notice_direct
+        assign notice_valid[GLOBAL] = in_valid;
+        assign notice_sop[GLOBAL] = in_sop;
+        assign notice_link[GLOBAL] = in_link;
+        assign notice_long[GLOBAL] = in_long;
+      end
 
       // vault number into the response header
       always_comb begin
@@ -360,7 +420,7 @@ module spine_stage
 
       // packet ends
       // Data flits come in pairs, so one bit tells the second from the first.
-      assign packet_end[local_lane] = in_valid && (in_sop ? notice_long[GLOBAL] == 1'b0 : data_second);
+      assign packet_end[local_lane] = in_valid && (in_sop ? !in_long : data_second);
 
       always_ff @(posedge clk) begin
         if (column_reset) begin
