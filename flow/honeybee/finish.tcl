@@ -39,8 +39,15 @@ foreach net [$block getNets] {
 puts "dangling buffers removed: $removed"
 
 # Fillers
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Decap cells take the wide gaps. With the two narrow fillers alone the top
+# held 3.2 million filler instances, and its database grew past 1 GB.
+set fillers {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement
 
@@ -53,7 +60,16 @@ detailed_route -check_only -output_drc $::env(RUN_DIR)/final_drc.rpt
 write_db $::env(RUN_DIR)/6_final.odb
 write_def $::env(RUN_DIR)/6_final.def
 # The netlist leaves out the taps and fillers, which have no signal pins.
-write_verilog -remove_cells [get_lib_cells {*/TAPCELL_* */FILLER*}] $::env(RUN_DIR)/6_final.v
+# They have no Liberty view, so the list names their masters.
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $::env(RUN_DIR)/6_final.v
 
 # Timing on extracted wires, slow corner
 set sdc_mode func

@@ -16,7 +16,16 @@ detailed_route -check_only -output_drc $::env(RUN_DIR)/final_drc.rpt
 write_db $::env(RUN_DIR)/6_final.odb
 write_def $::env(RUN_DIR)/6_final.def
 # The netlist leaves out the taps and fillers, which have no signal pins.
-write_verilog -remove_cells [get_lib_cells {*/TAPCELL_* */FILLER*}] $::env(RUN_DIR)/6_final.v
+# They have no Liberty view, so the list names their masters.
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $::env(RUN_DIR)/6_final.v
 
 # Timing on extracted wires, slow corner
 set sdc_mode func
