@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
-plan or the interface specification. R25 to R27 and R45 are
+plan or the interface specification. R25 to R27 are
 still open, and R38, R40 and R44 are partly fixed. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
@@ -435,9 +435,18 @@ to R45 from the top's whole sign-off run.
        rows, and for a database that large the command runs its
        OpenROAD steps one at a time.
      - serious
-     - Partly: the top's configuration sets ``patience = 3``. Fewer,
-       larger filler cells would shrink the database.
-     - The top's next sign-off run.
+     - The top's configuration sets ``patience = 3``, and decap cells
+       take the wide gaps ahead of the fillers: 385,001 fill instances
+       and a 410 MB database, so the command runs its steps side by side.
+       The netlist writers also named the physical cells through Liberty,
+       where they have none, and left every filler in the netlist; they
+       now name the masters.
+     - Run 21: the static timing runs finished, the functional ones in
+       about 80 minutes a corner side by side, and slack, electrical,
+       parasitics and corners have verdicts. The command's audit of those
+       runs for the clocks, sdc, constrained and exceptions checks took
+       over 100 minutes in each mode, port by port, and had not ended
+       when the run was last read.
    * - R45
      - The top's IR drop at the workload's 191 mW is 5.85% on VDD and
        6.79% on VSS, against 2.5%. The drop is at the head by the west
@@ -445,14 +454,19 @@ to R45 from the top's whole sign-off run.
        draw their current from the same bumps, one every 50 um; east of
        x = 200 um it is under 1.2%.
      - serious
-     - Open: a denser grid and more feed points over the head.
-     - The sign-off run's IR check.
+     - Each bump landed on M9 about 22 um from its rail's nearest M8
+       strap, so the head's current ran along one 1.6 um M9 strap. M8
+       now has a bundle of three 2 um straps under each row of bumps and
+       two more straps a rail between, and M9 a bundle of three under each
+       column; M7 and below are unchanged.
+     - Run 21: 1.02% (VDD) and 1.07% (VSS) in the sign-off run, at
+       192 mW.
 
 Review runs
 -----------
 
 The runs that the table names for R10 to R14 were made on the routed
-layouts of both levels (runs 17 to 19).
+layouts of both levels (runs 17 to 19, and run 21 for R13).
 
 .. list-table::
    :header-rows: 1
@@ -478,10 +492,11 @@ layouts of both levels (runs 17 to 19).
        figure
    * - R13
      - top IR drop at workload power, each rail on its own bumps
-     - fails: 5.85% on VDD and 6.79% on VSS against the top's 2.5%, at
-       191.3 mW, worst at the link slices' request buffers by the west
-       edge; east of x = 200 um the drop is under 1.2% (run 19, finding
-       R45)
+     - run 19 failed at 5.85% on VDD and 6.79% on VSS against the top's
+       2.5%, at 191.3 mW, worst at the link slices' request buffers by
+       the west edge (finding R45); with the bundled M8 and M9 straps of
+       run 21 the drop is 1.02% and 1.07% at 192 mW, and with the vault's
+       0.29% the two levels add to 1.36%, within 3%
    * - R14
      - skew at every crossing register, flat across the levels
      - 12.8 to 34.4 ps over the corners and modes, within the 40 ps aim

@@ -1425,6 +1425,16 @@ points across its pad. With one feed point per bump on a shared grid the
 drop would be about 2.9%. The SRAM power assumed for the analysis is 4 mW
 per 64x256, 2 mW per 128x64 and 1 mW per 64x28.
 
+The bumps' position on the mesh matters as much as their number. With one
+1.6 um strap of each rail every 50 um on M8 and on M9, each bump landed on
+M9 about 22 um from the nearest M8 strap of its rail, and the head's
+current ran along that one M9 strap: the drop there was 5.9% and 6.8%. So
+each row of bumps now sits over a bundle of three 2 um M8 straps (2 um is
+the widest the deck allows), each column over a bundle of three M9 straps
+that the 16 um pad covers, and M8 has two more straps of each rail between
+the bundles. The drop is then about 1% on each rail, and M7 keeps all its
+signal tracks.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
