@@ -244,6 +244,28 @@ Area is the placed cell and macro area the tool reports.
      - 468
      -
      - ``020_link_enables_and_tsv_hold.rst``
+   * - 21A
+     - honeybee
+     - routed with the notice relays and decap fill (commit ``4b62811``),
+       no whole sign-off run
+     - -123.2 (flow)
+     - -3,068 (flow)
+     - -12.6 (flow)
+     - 1,714 gcell edges, all with free tracks
+     - 0
+     - 189,877 (65%)
+     - ``021_notice_relay_and_head_grid.rst``
+   * - 21
+     - honeybee
+     - routed with the bundled M8 and M9 supply straps, whole sign-off
+       run (commit ``6e2eea0``)
+     - -164.8 (sign-off, SS)
+     - -979 (sign-off)
+     - -0.2 (FF)
+     - 1,515 gcell edges, all with free tracks
+     - 0
+     - 190,720 (65%)
+     - ``021_notice_relay_and_head_grid.rst``
 
 Function runs
 -------------
@@ -316,3 +338,16 @@ Function runs
      - scan shift of the top with its eight vaults, run 18's layout
      - 8 chains of 1,570 to 18,757 flops, 0 wrong bits, 1,485 s
        (``019_top_signoff_whole.rst``)
+   * - F17
+     - testbench and mutants after the notice relays, commit ``626d37e``
+     - bench passes, workload 496.3 as before; top mutants 24 of 30 with
+       the same six survivors
+   * - F18
+     - netlist benches and target scripts on run 21's layouts
+     - scan shift through every chain of the top with its eight vaults
+       (8 chains of 1,570 to 18,767 flops, 0 wrong bits, 1,667 s) and of
+       the vault; four-state reset passes at both levels; idle power
+       17.6%; SLVT 10.9% at the top
+   * - F19
+     - the whole CI test from a clean clone, commit ``6e2eea0``
+     - passes in 32 minutes, beside the top's sign-off run
