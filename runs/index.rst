@@ -349,5 +349,6 @@ Function runs
        the vault; four-state reset passes at both levels; idle power
        17.6%; SLVT 10.9% at the top
    * - F19
-     - the whole CI test from a clean clone, commit ``6e2eea0``
-     - passes in 32 minutes, beside the top's sign-off run
+     - the whole CI test from a clean clone, commits ``6e2eea0`` and
+       ``b782909``
+     - passes in 32 and 36 minutes, beside the top's sign-off run
