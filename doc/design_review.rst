@@ -444,9 +444,9 @@ to R45 from the top's whole sign-off run.
      - Run 21: the static timing runs finished, the functional ones in
        about 80 minutes a corner side by side, and slack, electrical,
        parasitics and corners have verdicts. The command's audit of those
-       runs for the clocks, sdc, constrained and exceptions checks took
-       over 100 minutes in each mode, port by port, and had not ended
-       when the run was last read.
+       runs for the clocks, sdc, constrained and exceptions checks went port
+       by port: in shift it took about 170 minutes, and in the functional
+       mode it stopped at the 180-minute time-out.
    * - R45
      - The top's IR drop at the workload's 191 mW is 5.85% on VDD and
        6.79% on VSS, against 2.5%. The drop is at the head by the west

@@ -155,10 +155,9 @@ Sign-off run
 
 Top B went through the sign-off command from a checkout of
 ``6e2eea0``, every mode and corner, with ``-j 6`` and ``--record``,
-started at 02:56. The vault's run of ``3bbdf8c`` (run 20) stood in for
-the level below. When this record was written, after 3 h 10 min, every
-check had a verdict but four, whose audit of the finished static timing
-runs was still going:
+started at 02:56; it ended after 4 h 27 min in SIGNOFF FAIL, with 16
+checks passed. The vault's run of ``3bbdf8c`` (run 20) stood in for the
+level below.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +186,17 @@ runs was still going:
    * - size, mutants
      - open, as before (48,644 cells; 24 of 30)
    * - clocks, sdc, constrained, exceptions
-     - no verdict: the audit of each mode's SS run had taken 100 minutes
-       and more, going port by port
+     - no verdict: the command's audit of func SS, port by port, stopped
+       at its 180-minute time-out; the shift audit finished in about 170
+       minutes
+   * - levels
+     - fails: the vault's run of ``3bbdf8c`` reads the top's RTL through
+       the shared testbench, and ``rtl/top/spine_stage.sv`` changed since
+       (the notice relay); the vault's layout, GDS and views are unchanged
+   * - goals
+     - open, 496.3 against 500 as before
+   * - record
+     - figures written to ``runs/signoff.csv``
 
 From its reports:
 
@@ -248,10 +256,9 @@ What was not run or not settled
   and rtl passing); its run was stopped so that top B's could run alone.
 * No DRC was run on the grid trials; the committed grid's DRC is the
   sign-off run's.
-* The sign-off run ran with ``--record``, but ``runs/signoff.csv`` is
-  written only when the run ends, so it still holds run 19's figures for
-  the top, and the record check has no verdict from this run.
-* The IR target script was not run on top B (it needs the finished
-  run's report); the sum of the two levels' drops is by hand.
+* The IR target script was not run on top B's finished report; the sum
+  of the two levels' drops is by hand.
+* The vault was not run again, so the levels check stays open until its
+  next whole run.
 * The top's timing is not closed, and the three path classes above have
   no fix in this run.

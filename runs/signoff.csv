@@ -2,12 +2,15 @@ name,figure,value
 honeybee,bench_bitwrite_ops_per_kcycle,250
 honeybee,bench_cycles,2924
 honeybee,bench_vault_ops_per_kcycle,496.3
-honeybee,cell_area_um2,17612.2
+honeybee,cell_area_um2,17916.9
 honeybee,core_area_um2,292409
 honeybee,die_area_um2,295132
-honeybee,power_mw,191.321
-honeybee,synth_cells,48577
-honeybee,wire_length_um,3.05633e+06
+honeybee,hold_slack_ns,-0.000191
+honeybee,period_ns,1
+honeybee,power_mw,191.911
+honeybee,setup_slack_ns,-0.16476
+honeybee,synth_cells,48646
+honeybee,wire_length_um,3.04923e+06
 vault,bench_bitwrite_ops_per_kcycle,250
 vault,bench_cycles,2924
 vault,bench_vault_ops_per_kcycle,496.3
