@@ -495,8 +495,8 @@ layouts of both levels (runs 17 to 19, and run 21 for R13).
      - run 19 failed at 5.85% on VDD and 6.79% on VSS against the top's
        2.5%, at 191.3 mW, worst at the link slices' request buffers by
        the west edge (finding R45); with the bundled M8 and M9 straps of
-       run 21 the drop is 1.02% and 1.07% at 192 mW, and with the vault's
-       0.29% the two levels add to 1.36%, within 3%
+       run 21 the drop is 1.02% and 1.07% at 192 mW, and the IR target
+       script adds the two levels to 1.356%, within 3%
    * - R14
      - skew at every crossing register, flat across the levels
      - 12.8 to 34.4 ps over the corners and modes, within the 40 ps aim

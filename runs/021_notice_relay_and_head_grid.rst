@@ -241,9 +241,8 @@ Run on top B's layouts (``make signoff``'s list, by hand):
     idle power          17.6% (15.09 of 85.68 mW at TT); the top's clock
                         tree draws 7.26 mW of the idle figure
 
-The IR target script reads both levels' sign-off reports and needs the
-top's run to end; the two figures, 0.29% for the vault (run 20) and 1.07%
-for the top, add to 1.36% against 3%. The same checks on top A's
+The IR target script, run on the finished reports, reads 0.286% for the
+vault (run 20) and 1.070% for the top: ``TARGET ir_drop 1.356 <=3 PASS``. The same checks on top A's
 layouts gave flat timing func SS setup -200.0 ps, and its scan shift was
 stopped when top B replaced it.
 
@@ -256,8 +255,6 @@ What was not run or not settled
   and rtl passing); its run was stopped so that top B's could run alone.
 * No DRC was run on the grid trials; the committed grid's DRC is the
   sign-off run's.
-* The IR target script was not run on top B's finished report; the sum
-  of the two levels' drops is by hand.
 * The vault was not run again, so the levels check stays open until its
   next whole run.
 * The top's timing is not closed, and the three path classes above have
