@@ -12,7 +12,7 @@ the first synthesis and placement of both levels, R29 to R34 from the
 first clock trees, routes and netlist runs, R35 to R40 from the top's
 first clean route, the gate-level runs and the top's sign-off run, R41
 and R42 from flat timing and the clock check of the routed levels, and R43
-to R45 from the top's whole sign-off run.
+to R46 from the top's whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -461,6 +461,23 @@ to R45 from the top's whole sign-off run.
        column; M7 and below are unchanged.
      - Run 21: 1.02% (VDD) and 1.07% (VSS) in the sign-off run, at
        192 mW.
+   * - R46
+     - The top's sign-off run read setup -164.8 ps at func SS from
+       ``bus_valid`` of link 2 into the lane inputs of vaults 5, 1 and 0
+       (33 endpoints). The register drove the vault and lane compares of
+       both west columns and the relay's 128 load enables, so its net ran
+       east to column 2 and back, about 670 um for a pin 352 um away, and
+       the vault's pin reaches the enable of its flit buffers' clock gate,
+       whose clock comes about 230 ps ahead of the vault's registers.
+     - serious
+     - The head decodes each link's target lane ahead of its register:
+       16 bits a link, of which one is set, and a register of its own for
+       the relay's load enable. A lane's valid is then an OR of four
+       register bits. Latency, credits and the workload (496.3) are
+       unchanged.
+     - Run 22: the flow's final timing on extracted wires reads -27.6 ps
+       (12 endpoints, none of them a request) against -170.7 ps for
+       run 21; the top's next sign-off run.
 
 Review runs
 -----------

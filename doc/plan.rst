@@ -415,9 +415,9 @@ Each vault's arbiter grants one packet a cycle, round-robin over the links
 whose waiting header names it. The packet gets lane 0 if that lane is free
 and holds credits for the whole packet, else lane 1, so two links can feed
 one vault at once. The link then sends one flit a cycle onto its request
-bus with the vault and lane number. Each column taps the four buses into
-the lanes of its two vaults, and the vault's own lane input register is the
-east end of the bus.
+bus, with one bit for each of the 16 vault lanes, of which only the target's
+is set. Each column taps the four buses into the lanes of its two vaults,
+and the vault's own lane input register is the east end of the bus.
 
 Credits are charged for the whole packet at its grant and come back one per
 flit. With V the vault's cycles from its lane input register to its
@@ -1494,7 +1494,7 @@ commit names it. The outline of both levels is frozen with it: the vault's
 die is 205.2 x 103.68 um (21,275 um2) and the top's 952.992 x 309.69 um
 (295,132 um2).
 
-Four changes came after the freeze, each for a report. The top's first
+Five changes came after the freeze, each for a report. The top's first
 detailed route left 534,589 violations with a 60 um spine and a 73 um head,
 so the spine was raised to 100 um and the head widened to 100 um (the top
 was 925.992 x 269.73 um before). The assertions of both levels wait for
@@ -1509,6 +1509,11 @@ it, and ``rx_valid`` meets the slice's other clock request terms only in
 the last gate. The same report read the flit notices of the east columns
 at the head's capture registers 69 ps short and their request credits
 55 ps short (R37), so both now pass a relay register in their column.
+The next sign-off run (run 21) missed setup by 165 ps from the head's bus
+registers into the lane inputs of vaults 0, 1, 4 and 5 (R46). Each link's
+bus now carries a register bit for each vault lane, decoded ahead of the
+head, so a vault's tap is an OR of four register bits, and the relay loads
+on a register of its own. The latency and the credit loops are unchanged.
 
 Verification
 ------------

@@ -64,26 +64,32 @@ module spine_stage
   end
 
   // request bus head registers
-  logic [3:0]        bus_valid;
+  // Each link's vault lane is decoded ahead of its register, one bit a lane, so that a vault's tap
+  // is an OR of four register bits and no compare sits between the head and a west vault. A
+  // register of its own tells the relay that a flit goes east.
+  localparam logic [15:0] EAST_LANES = 16'hf0f0;
+
+  logic [3:0][15:0]  bus_target;
+  logic [3:0]        bus_east;
   logic [3:0]        bus_sop;
-  logic [3:0][2:0]   bus_vault;
-  logic [3:0]        bus_lane;
   logic [3:0][127:0] bus_flit;
 
   always_ff @(posedge clk) begin
-    if (head_reset) begin
-      bus_valid <= '0;
-    end else begin
-      bus_valid <= send;
+    for (int link = 0; link < 4; link++) begin
+      if (head_reset || !send[link]) begin
+        bus_target[link] <= '0;
+        bus_east[link] <= 1'b0;
+      end else begin
+        bus_target[link] <= 16'd1 << {send_vault[link], send_lane[link]};
+        bus_east[link] <= send_vault[link][1];
+      end
     end
   end
 
   // The flit loads whenever one is staged rather than on the grant, which comes too late for a
-  // clock gate enable. bus_valid qualifies it at every tap.
+  // clock gate enable. The target bits qualify it at every tap.
   always_ff @(posedge clk) begin
     bus_sop <= send_sop;
-    bus_vault <= send_vault;
-    bus_lane <= send_lane;
     for (int link = 0; link < 4; link++) begin
       if (send_staged[link]) begin
         bus_flit[link] <= send_flit[link];
@@ -174,10 +180,8 @@ module spine_stage
   // The request buses run about 850 um from the head to the east columns, more than a cycle, so
   // they pass a register in column 2, midway. Columns 2 and 3 tap the relay a cycle after columns
   // 0 and 1 tap the bus.
-  logic [3:0]        east_valid;
+  logic [3:0][15:0]  east_target;
   logic [3:0]        east_sop;
-  logic [3:0][2:0]   east_vault;
-  logic [3:0]        east_lane;
   logic [3:0][127:0] east_flit;
 
   for (genvar column = 0; column < 4; column++) begin : g_column
@@ -190,56 +194,46 @@ module spine_stage
     end
 
     if (column == 2) begin : g_relay
-      logic [3:0]        relay_valid;
+      logic [3:0][15:0]  relay_target;
       logic [3:0]        relay_sop;
-      logic [3:0][2:0]   relay_vault;
-      logic [3:0]        relay_lane;
       logic [3:0][127:0] relay_flit;
 
       always_ff @(posedge clk) begin
-        if (column_reset) begin
-          relay_valid <= '0;
-        end else begin
-          relay_valid <= bus_valid;
+        for (int link = 0; link < 4; link++) begin
+          if (column_reset) begin
+            relay_target[link] <= '0;
+          end else begin
+            relay_target[link] <= bus_target[link] & EAST_LANES;
+          end
         end
       end
 
       always_ff @(posedge clk) begin
         for (int link = 0; link < 4; link++) begin
-          if (bus_valid[link]) begin
+          if (bus_east[link]) begin
             relay_sop[link] <= bus_sop[link];
-            relay_vault[link] <= bus_vault[link];
-            relay_lane[link] <= bus_lane[link];
             relay_flit[link] <= bus_flit[link];
           end
         end
       end
 
-      assign east_valid = relay_valid;
+      assign east_target = relay_target;
       assign east_sop = relay_sop;
-      assign east_vault = relay_vault;
-      assign east_lane = relay_lane;
       assign east_flit = relay_flit;
     end
 
     // request bus at this column
-    logic [3:0]        tap_valid;
+    logic [3:0][15:0]  tap_target;
     logic [3:0]        tap_sop;
-    logic [3:0][2:0]   tap_vault;
-    logic [3:0]        tap_lane;
     logic [3:0][127:0] tap_flit;
 
     if (column < 2) begin : g_near
-      assign tap_valid = bus_valid;
+      assign tap_target = bus_target;
       assign tap_sop = bus_sop;
-      assign tap_vault = bus_vault;
-      assign tap_lane = bus_lane;
       assign tap_flit = bus_flit;
     end else begin : g_far
-      assign tap_valid = east_valid;
+      assign tap_target = east_target;
       assign tap_sop = east_sop;
-      assign tap_vault = east_vault;
-      assign tap_lane = east_lane;
       assign tap_flit = east_flit;
     end
 
@@ -255,7 +249,7 @@ module spine_stage
         for (int lane = 0; lane < 2; lane++) begin
           for (int link = 0; link < 4; link++) begin
             logic select;
-            select = tap_valid[link] && tap_vault[link] == VAULT && tap_lane[link] == 1'(lane);
+            select = tap_target[link][2*VAULT+lane];
             vault_req_valid[VAULT][lane] |= select;
             vault_req_sop[VAULT][lane] |= select & tap_sop[link];
             vault_req_data[VAULT][lane*128 +: 128] |= {128{select}} & tap_flit[link];
