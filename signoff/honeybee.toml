@@ -1,8 +1,10 @@
 include = ["signoff/honeybee.limits.toml", "signoff/honeybee_power.toml"]
 design = "design.json"
 # Static timing of the routed top takes over an hour for each corner of the
-# functional mode, past the command's default time-out.
-patience = 3
+# functional mode, past the command's default time-out, and the audit of the
+# constraints behind it traces from each of about 2,900 input ports twice, at
+# about 2.2 s a port on this layout, which is close to four hours.
+patience = 6
 
 [files]
 synth = "build/honeybee/synth.v"
