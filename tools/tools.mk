@@ -10,8 +10,9 @@ EQUIV := eqcheck
 # $(call synthesize,TOP,OUT_DIR[,VAULT_LIB])
 synthesize = $(SYNTH) $(CURDIR)/tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1
 
-# $(call pnr_stage,SCRIPT,LOG) with PROJECT, RUN_DIR and NETLIST in the environment
-pnr_stage = $(PNR) $(1) > $(2) 2>&1
+# $(call pnr_stage,SCRIPT,LOG) with PROJECT, RUN_DIR and NETLIST in the environment;
+# the tool's own steps come from pnr_hooks.tcl
+pnr_stage = PNR_HOOKS=$(CURDIR)/tools/pnr_hooks.tcl $(PNR) $(1) > $(2) 2>&1
 
 # $(call equivalence,TOP,RTL_FILES,NETLIST,STAGES,WORK_DIR)
 # eqcheck refuses inputs in its working folder and paths through links, so
