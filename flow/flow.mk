@@ -12,7 +12,7 @@ PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 FLOW_VAULT_RTL := $(wildcard rtl/common/*.sv rtl/vault/*.sv)
 FLOW_TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) rtl/vault/vault.sv
-KIT := flow/kit.tcl
+KIT := flow/kit.tcl tools/pnr_hooks.tcl
 
 .PHONY: flow-vault flow-vault-final flow-honeybee flow-honeybee-final flow-views flow-check flow-check-placed vault-equivalence FORCE
 FORCE:

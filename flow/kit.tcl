@@ -56,3 +56,8 @@ proc allow_slvt {} {
 }
 
 set_thread_count $::env(THREADS)
+
+# Steps whose commands are the place-and-route tool's own
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}

@@ -40,7 +40,7 @@ source $platform/setRC.tcl
 # Two rounds, since the rerouted nets move their neighbours too.
 for {set round 1} {$round <= 2} {incr round} {
   unset_case_analysis [get_ports test_mode]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  extract_wires $platform/rcx_patterns.rules
   write_spef $::env(RUN_DIR)/5_route.spef
   read_spef $::env(RUN_DIR)/5_route.spef
   sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
@@ -103,8 +103,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(RUN_DIR)/eco_drc.rpt -droute_time_limit 1200
-  finish_route
+  route_details $::env(RUN_DIR)/eco_drc.rpt 20
   set names {}
 }
 

@@ -53,7 +53,7 @@ check_placement
 
 # Routing checks
 check_antennas
-detailed_route -check_only -output_drc $::env(RUN_DIR)/final_drc.rpt
+check_routes $::env(RUN_DIR)/final_drc.rpt
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
@@ -78,7 +78,7 @@ read_sdc $::env(PROJECT)/constraints/honeybee.sdc
 set_propagated_clock [all_clocks]
 # The top's route does not close yet, and its shorts would stop the
 # extraction; the figures below then rest on a layout with faults.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_wires $platform/rcx_patterns.rules
 write_spef $::env(RUN_DIR)/6_final.spef
 read_spef $::env(RUN_DIR)/6_final.spef
 report_worst_slack -max -digits 1

@@ -113,7 +113,7 @@ detailed_placement
 # spine nets; at the default price it stopped with single bits of the
 # response buses three times slower a millimetre than buffered wire. The
 # setting is kept in the database for the later stages.
-set_opt_config -area_per_period 10 -close_reachable 1
+repair_area_price 10
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

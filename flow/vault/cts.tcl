@@ -18,7 +18,7 @@ set_wire_rc -clock -layer M5
 # drive, so most of them drive their registers without a buffer.
 unset_dont_use {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -root_buf BUFx12f_ASAP7_75t_R -max_skew 30 -max_sink_slew 60 \
+  -root_buf BUFx12f_ASAP7_75t_R {*}[tree_targets 30 60] \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60
 
 # Dividers ahead of the gated tree

@@ -9,7 +9,7 @@ check_placement
 
 # Routing checks
 check_antennas
-detailed_route -check_only -output_drc $::env(RUN_DIR)/final_drc.rpt
+check_routes $::env(RUN_DIR)/final_drc.rpt
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

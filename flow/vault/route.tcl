@@ -30,7 +30,6 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # Detailed route
-detailed_route -output_drc $::env(RUN_DIR)/route_drc.rpt
-finish_route
+route_details $::env(RUN_DIR)/route_drc.rpt
 
 write_db $::env(RUN_DIR)/5_route.odb
