@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
 plan or the interface specification. R25 to R27 are
-still open, and R38, R40 and R44 are partly fixed. Rows
+still open, R40 and R44 are partly fixed, and the fix of R38 waits for the
+top's next sign-off run. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
 lock-table models, the review of the clock, reset and spine structure, and
@@ -356,15 +357,18 @@ to R46 from the top's whole sign-off run.
        mean, and the transmit counters (about 140 ps ahead). They miss by
        up to 112 ps after the tree.
      - serious
-     - Partly made: the transmit slice leaves ``tx_ready`` out of its
-       clock request and takes its count from two values formed ahead of
-       it, and ``rx_valid`` meets the slice's other request terms only in
-       the last gate ahead of the enable. The gate's clock still comes
-       about 350 ps early; a gate for each group of slice registers, with
-       a shallower tree behind it, is the next step.
-     - Run 20: the worst path into a link gate's enable -27 ps, from
-       -90 ps, and no transmit counter among the misses; the top's next
-       sign-off run.
+     - The transmit slice leaves ``tx_ready`` out of its clock request
+       and takes its count from two values formed ahead of it. The
+       receive port registers run on ``clk_core`` ahead of the slice's
+       gate and wake the slice for the next edge, so the gate's enable
+       comes from registers alone; ``rx_valid`` reaches only the port
+       registers' own load gate, whose small tree puts its clock near the
+       mean. Runs 21 and 22 still read ``rx_valid`` into the link
+       gates' enables 38 and 32 ps short.
+     - Run 22E, the flow of the top with the port registers on
+       ``clk_core``: no path into a link gate's enable among the misses
+       on extracted wires (run 22's sign-off: -31.7 ps there); the top's
+       next sign-off run.
    * - R39
      - With the inferred gates' test enables on ``test_mode``, raising
        ``test_mode`` with ``scan_en`` low opened all 1,834 of a vault's
@@ -477,7 +481,8 @@ to R46 from the top's whole sign-off run.
        unchanged.
      - Run 22: the flow's final timing on extracted wires reads -27.6 ps
        (12 endpoints, none of them a request) against -170.7 ps for
-       run 21; the top's next sign-off run.
+       run 21, and the sign-off run -31.7 ps at func SS (from -164.8 ps),
+       with no request path among its four misses.
 
 Review runs
 -----------

@@ -559,17 +559,18 @@ open finding of the design review.
 Link slices
 ~~~~~~~~~~~
 
-Each link slice has a clock gate of its own, enabled without a register so
-that it opens in the cycle a request appears. Its enable covers a flit at
-the receive pin, the port register, a waiting flit or a complete packet in
-the buffer, a coming change of ``linkN_rx_ready`` (which covers a
-``LINK_ENABLE`` write to a stopped slice), a flit in the landing buffer or
-at the transmit port, and a response flit landing at the next edge. The
-gate's clock comes about 350 ps ahead of the mean arrival from which the
-link pins are budgeted, so ``linkN_rx_valid`` joins the other terms, which
-all come from registers, only in the last gate ahead of the enable, and
-``linkN_tx_ready`` is not in it at all. A slice whose transmit port waits
-for the link therefore keeps its clock running. The crossbar
+Each link slice has a clock gate of its own. Its enable covers the port
+register, a waiting flit or a complete packet in the buffer, a coming
+change of ``linkN_rx_ready`` (which covers a ``LINK_ENABLE`` write to a
+stopped slice), a flit in the landing buffer or at the transmit port, and a
+response flit landing at the next edge, and every term comes from a
+register. The receive port registers run on ``clk_core`` ahead of the gate,
+so a flit that reaches a stopped slice is taken on the edge at which it
+arrives, and the slice's clock runs from the next edge, when the flit is
+decoded. The gate's clock comes about 350 ps ahead of the mean arrival from
+which the link pins are budgeted, which leaves no room for
+``linkN_rx_valid`` or ``linkN_tx_ready`` in its enable. A slice whose
+transmit port waits for the link therefore keeps its clock running. The crossbar
 control and the spine stay on ``clk_core`` with load enables on every wide
 register, which synthesis turns into gates.
 
@@ -1494,7 +1495,7 @@ commit names it. The outline of both levels is frozen with it: the vault's
 die is 205.2 x 103.68 um (21,275 um2) and the top's 952.992 x 309.69 um
 (295,132 um2).
 
-Five changes came after the freeze, each for a report. The top's first
+Six changes came after the freeze, each for a report. The top's first
 detailed route left 534,589 violations with a 60 um spine and a 73 um head,
 so the spine was raised to 100 um and the head widened to 100 um (the top
 was 925.992 x 269.73 um before). The assertions of both levels wait for
@@ -1514,6 +1515,10 @@ registers into the lane inputs of vaults 0, 1, 4 and 5 (R46). Each link's
 bus now carries a register bit for each vault lane, decoded ahead of the
 head, so a vault's tap is an OR of four register bits, and the relay loads
 on a register of its own. The latency and the credit loops are unchanged.
+Runs 21 and 22 still read ``linkN_rx_valid`` into the link gates' enables
+38 and 32 ps short (R38), so the receive port registers now run on
+``clk_core`` ahead of the slice's gate, and the gate's enable comes from
+registers alone.
 
 Verification
 ------------

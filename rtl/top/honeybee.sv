@@ -175,6 +175,7 @@ module honeybee (
     .LINK (2'd0)
   ) u_link_rx0 (
     .clk          (clk_link[0]),
+    .clk_free     (clk_core),
     .core_reset   (core_reset),
     .link_enable  (link_enable[0]),
     .rx_valid     (rx_valid[0]),
@@ -194,6 +195,7 @@ module honeybee (
     .LINK (2'd1)
   ) u_link_rx1 (
     .clk          (clk_link[1]),
+    .clk_free     (clk_core),
     .core_reset   (core_reset),
     .link_enable  (link_enable[1]),
     .rx_valid     (rx_valid[1]),
@@ -213,6 +215,7 @@ module honeybee (
     .LINK (2'd2)
   ) u_link_rx2 (
     .clk          (clk_link[2]),
+    .clk_free     (clk_core),
     .core_reset   (core_reset),
     .link_enable  (link_enable[2]),
     .rx_valid     (rx_valid[2]),
@@ -232,6 +235,7 @@ module honeybee (
     .LINK (2'd3)
   ) u_link_rx3 (
     .clk          (clk_link[3]),
+    .clk_free     (clk_core),
     .core_reset   (core_reset),
     .link_enable  (link_enable[3]),
     .rx_valid     (rx_valid[3]),
@@ -331,14 +335,11 @@ module honeybee (
   );
 
   // link slice clocks
-  // A slice runs while it holds or expects a flit. A stopped slice must still take a flit in
-  // the cycle that it arrives, and the gate's clock comes about 350 ps ahead of the mean
-  // arrival that the rx_valid pins are budgeted from. The registered terms are therefore kept
-  // apart, so that rx_valid meets them only in the last gate ahead of the clock gate's enable.
-  (* keep *) logic [3:0] link_held;
-
-  assign link_held = rx_busy | tx_busy | arrive;
-  assign link_active = link_held | rx_valid;
+  // A slice runs while it holds or expects a flit. Its port register runs on clk_core and
+  // takes a flit that reaches a stopped slice, so every term comes from a register. The
+  // gate's clock comes about 350 ps ahead of the mean arrival that the link pins are
+  // budgeted from, too early for rx_valid.
+  assign link_active = rx_busy | tx_busy | arrive;
 
   // spine
   logic [7:0][1:0]   vault_req_valid;

@@ -3,13 +3,15 @@
 // except a header with a reserved command, which is counted and dropped. The read side only
 // reaches flits of complete packets. It keeps one flit staged, with the header's vault and length
 // in registers, and the low half of the next flit read ahead, so the request crossbar can take
-// one flit a cycle, one-flit packets included.
+// one flit a cycle, one-flit packets included. The port registers run on the free clock, so a
+// flit that reaches a stopped slice is taken on its edge and wakes the slice for the next one.
 module link_rx
   import honeybee_pkg::*;
 #(
   parameter logic [1:0] LINK = 2'd0
 ) (
   input  logic         clk,
+  input  logic         clk_free,
   input  logic         core_reset,
   input  logic         link_enable,
 
@@ -48,7 +50,7 @@ module link_rx
 
   assign accept = rx_valid & rx_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (core_reset) begin
       port_valid <= 1'b0;
     end else begin
@@ -56,7 +58,7 @@ module link_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     if (accept) begin
       port_data <= rx_data;
     end

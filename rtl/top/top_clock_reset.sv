@@ -22,8 +22,7 @@ module top_clock_reset (
   end
 
   // link slice gates
-  // The enables are not registered, so a flit that wakes its slice is taken on the edge it
-  // arrives. The gates stay open during the core reset, so every slice register sees it.
+  // The gates stay open during the core reset, so every slice register sees it.
   logic [3:0] link_gate_enable;
 
   assign link_gate_enable = link_active | {4{core_reset}};
