@@ -33,3 +33,13 @@ proc tree_targets {skew slew} {
 proc repair_area_price {percent} {
   set_opt_config -area_per_period $percent -close_reachable 1
 }
+
+# Setup repair on the routed design: each round changes cells on the late
+# paths, routes their nets again and extracts, and a round that loses is
+# taken back. Hold and electrical repair are left to the caller.
+proc repair_routed_setup {rules margin minutes} {
+  repair_routed_timing -skip_design -skip_hold -setup_margin $margin \
+    -extract_args [list -ext_model_file $rules -allow_connection_faults] \
+    -route_args [list -droute_time_limit [expr {$minutes * 60}]]
+  finish_route
+}
