@@ -168,7 +168,14 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.md5
 	PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
 	  $(call pnr_stage,flow/honeybee/eco.tcl,$(TOP_DIR)/5_eco.log)
 
-$(TOP_DIR)/finish.md5: $(TOP_DIR)/5_eco.odb FORCE
+$(TOP_DIR)/timing.md5: $(TOP_DIR)/5_eco.odb FORCE
+	$(call sums,$< flow/honeybee/eco_timing.tcl $(KIT) constraints/honeybee.sdc)
+
+$(TOP_DIR)/5_timing.odb: $(TOP_DIR)/timing.md5
+	CORNERS="SS FF" PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
+	  $(call pnr_stage,flow/honeybee/eco_timing.tcl,$(TOP_DIR)/5_timing.log)
+
+$(TOP_DIR)/finish.md5: $(TOP_DIR)/5_timing.odb FORCE
 	$(call sums,$< flow/honeybee/finish.tcl $(KIT) constraints/honeybee.sdc)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/finish.md5

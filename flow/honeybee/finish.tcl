@@ -1,6 +1,6 @@
 # Top finish: fillers, checks and the final database, DEF and netlist
 source $::env(PROJECT)/flow/kit.tcl
-read_db $::env(RUN_DIR)/5_eco.odb
+read_db $::env(RUN_DIR)/5_timing.odb
 
 # Dangling buffers
 # Repair leaves a few chains of buffers whose driver it took away (seven at
