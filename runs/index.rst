@@ -266,6 +266,49 @@ Area is the placed cell and macro area the tool reports.
      - 0
      - 190,720 (65%)
      - ``021_notice_relay_and_head_grid.rst``
+   * - 22
+     - honeybee
+     - routed with the decoded request targets (commit ``980d2fc``),
+       whole sign-off run of ``91226f3``
+     - -31.7 (sign-off, SS)
+     - see record
+     - -1.1 (FF)
+     - 4,362 gcell edges, all with free tracks
+     - 0
+     - 190,126 (65%)
+     - ``022_request_targets_and_timing_eco.rst``
+   * - 22B
+     - honeybee
+     - A with buffers on the vaults' control outputs at placement, routed
+       (dropped)
+     - -79.6 (flow)
+     - -4,948 (flow)
+     - +19.4 (flow, SS)
+     -
+     - 0
+     -
+     - ``022_request_targets_and_timing_eco.rst``
+   * - 22D
+     - honeybee
+     - A with the first timing ECO stage
+     - -20.2 (flow)
+     - -37.5 (flow)
+     - +4.2 (flow, FF)
+     -
+     - 0
+     -
+     - ``022_request_targets_and_timing_eco.rst``
+   * - 22J
+     - honeybee
+     - link ports on ``clk_core`` (commit ``b50880d``) with the committed
+       timing ECO stage (``fba8474``), no sign-off run
+     - +9.1 (flow)
+     - 0 (flow)
+     - -0.1 (flow, FF)
+     - 2,745 gcell edges, all with free tracks
+     - 0
+     - 189,984 (65%)
+     - ``022_request_targets_and_timing_eco.rst``
 
 Function runs
 -------------
@@ -352,3 +395,14 @@ Function runs
      - the whole CI test from a clean clone, commits ``6e2eea0`` and
        ``b782909``
      - passes in 32 and 36 minutes, beside the top's sign-off run
+   * - F20
+     - testbench after the decoded request targets and after the link
+       ports on ``clk_core``, commits ``980d2fc`` and ``b50880d``
+     - bench passes both times, workload 496.3 and bit-writes 250 as
+       before
+   * - F21
+     - own checks on run 22's layouts
+     - four-state reset passes at both levels; clock latency 1,224.8 ps
+       and skew 412.7 ps at SS (fail); flat timing func SS -126.2 ps
+       (fail); idle power 18.1% (fail); utilization 52.4%, aspect 1.979,
+       channels 10.03 um, SLVT 12.6% at the top (pass)
