@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
 plan or the interface specification. R25 to R27 are
-still open, R40 and R44 are partly fixed, and the fix of R38 waits for the
-top's next sign-off run. Rows
+still open, R40, R44 and R47 are partly fixed, and the fix of R38 waits
+for the top's next sign-off run. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
 lock-table models, the review of the clock, reset and spine structure, and
@@ -13,7 +13,7 @@ the first synthesis and placement of both levels, R29 to R34 from the
 first clock trees, routes and netlist runs, R35 to R40 from the top's
 first clean route, the gate-level runs and the top's sign-off run, R41
 and R42 from flat timing and the clock check of the routed levels, and R43
-to R46 from the top's whole sign-off run.
+to R47 from the top's whole sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +483,20 @@ to R46 from the top's whole sign-off run.
        (12 endpoints, none of them a request) against -170.7 ps for
        run 21, and the sign-off run -31.7 ps at func SS (from -164.8 ps),
        with no request path among its four misses.
+   * - R47
+     - Idle standard-cell power read 18.1% of full load (run 22's own
+       target script), over 15%. The top drew 10.4 mW idle, 7.1 mW of it
+       in its clock network and 2.7 mW in registers clocked every cycle,
+       among them the 1,024 flit register bits of the head and the
+       column 2 relay, which synthesis had left ungated: it took their
+       enables for late and kept a multiplexer on each bit, with over
+       300 ps of setup to spare.
+     - serious
+     - Each link's flit registers at the head and at the relay have a
+       clock gate of their own in the RTL. The top's synthesis loses 481
+       cells with the multiplexers. The clock network up to the gates
+       still runs in idle, so the target is still missed.
+     - Run 22O: 16.7% (13.58 of 81.17 mW at TT).
 
 Review runs
 -----------

@@ -1495,7 +1495,7 @@ commit names it. The outline of both levels is frozen with it: the vault's
 die is 205.2 x 103.68 um (21,275 um2) and the top's 952.992 x 309.69 um
 (295,132 um2).
 
-Six changes came after the freeze, each for a report. The top's first
+Seven changes came after the freeze, each for a report. The top's first
 detailed route left 534,589 violations with a 60 um spine and a 73 um head,
 so the spine was raised to 100 um and the head widened to 100 um (the top
 was 925.992 x 269.73 um before). The assertions of both levels wait for
@@ -1518,7 +1518,11 @@ on a register of its own. The latency and the credit loops are unchanged.
 Runs 21 and 22 still read ``linkN_rx_valid`` into the link gates' enables
 38 and 32 ps short (R38), so the receive port registers now run on
 ``clk_core`` ahead of the slice's gate, and the gate's enable comes from
-registers alone.
+registers alone. Run 22's idle power, 18.1% of full load, counted the
+1,024 flit register bits of the head and the column 2 relay in every idle
+cycle: synthesis had taken their enables for late and kept a multiplexer
+on each bit, although they had over 300 ps to spare (R47). Each link's flit
+registers at the head and at the relay now have a clock gate of their own.
 
 Verification
 ------------

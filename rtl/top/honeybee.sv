@@ -355,6 +355,7 @@ module honeybee (
   spine_stage u_spine (
     .clk              (clk_core),
     .core_reset       (core_reset),
+    .test_mode        (test_mode),
     .send             (take),
     .send_sop         (send_sop),
     .send_vault       (send_vault),

@@ -12,6 +12,7 @@ module spine_stage
 (
   input  logic                  clk,
   input  logic                  core_reset,
+  input  logic                  test_mode,
 
   // request flits from the head
   input  logic [3:0]            send,
@@ -86,14 +87,26 @@ module spine_stage
     end
   end
 
-  // The flit loads whenever one is staged rather than on the grant, which comes too late for a
-  // clock gate enable. The target bits qualify it at every tap.
   always_ff @(posedge clk) begin
     bus_sop <= send_sop;
-    for (int link = 0; link < 4; link++) begin
-      if (send_staged[link]) begin
-        bus_flit[link] <= send_flit[link];
-      end
+  end
+
+  // The flit loads whenever one is staged rather than on the grant, which comes too late for a
+  // clock gate enable. The target bits qualify it at every tap. Each link's flit register has a
+  // gate of its own: synthesis took the enable for late and kept a multiplexer on every bit, so
+  // the 512 bits were clocked in every idle cycle.
+  logic [3:0] clk_flit;
+
+  for (genvar link = 0; link < 4; link++) begin : g_flit
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (send_staged[link]),
+      .test_en (test_mode),
+      .gclk    (clk_flit[link])
+    );
+
+    always_ff @(posedge clk_flit[link]) begin
+      bus_flit[link] <= send_flit[link];
     end
   end
 
@@ -208,12 +221,20 @@ module spine_stage
         end
       end
 
-      always_ff @(posedge clk) begin
-        for (int link = 0; link < 4; link++) begin
-          if (bus_east[link]) begin
-            relay_sop[link] <= bus_sop[link];
-            relay_flit[link] <= bus_flit[link];
-          end
+      // A gate for each link, as at the head
+      logic [3:0] clk_relay;
+
+      for (genvar link = 0; link < 4; link++) begin : g_relay_flit
+        clock_gate u_gate (
+          .clk     (clk),
+          .en      (bus_east[link]),
+          .test_en (test_mode),
+          .gclk    (clk_relay[link])
+        );
+
+        always_ff @(posedge clk_relay[link]) begin
+          relay_sop[link] <= bus_sop[link];
+          relay_flit[link] <= bus_flit[link];
         end
       end
 
