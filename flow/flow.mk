@@ -168,12 +168,22 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.md5
 	PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
 	  $(call pnr_stage,flow/honeybee/eco.tcl,$(TOP_DIR)/5_eco.log)
 
-$(TOP_DIR)/timing.md5: $(TOP_DIR)/5_eco.odb FORCE
-	$(call sums,$< flow/honeybee/eco_timing.tcl $(KIT) constraints/honeybee.sdc)
+# Timing ECO: setup at SS, then hold at FF, one corner a session
+ECO_SCRIPTS := flow/honeybee/eco_common.tcl $(KIT) constraints/honeybee.sdc
 
-$(TOP_DIR)/5_timing.odb: $(TOP_DIR)/timing.md5
-	CORNERS="SS FF" PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
-	  $(call pnr_stage,flow/honeybee/eco_timing.tcl,$(TOP_DIR)/5_timing.log)
+$(TOP_DIR)/eco_setup.md5: $(TOP_DIR)/5_eco.odb FORCE
+	$(call sums,$< flow/honeybee/eco_setup.tcl $(ECO_SCRIPTS))
+
+$(TOP_DIR)/5_setup.odb: $(TOP_DIR)/eco_setup.md5
+	ECO_INPUT=5_eco CORNER=SS PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
+	  $(call pnr_stage,flow/honeybee/eco_setup.tcl,$(TOP_DIR)/5_setup.log)
+
+$(TOP_DIR)/eco_hold.md5: $(TOP_DIR)/5_setup.odb FORCE
+	$(call sums,$< $(TOP_DIR)/5_setup_tight.txt flow/honeybee/eco_hold.tcl $(ECO_SCRIPTS))
+
+$(TOP_DIR)/5_timing.odb: $(TOP_DIR)/eco_hold.md5
+	ECO_INPUT=5_setup CORNER=FF PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
+	  $(call pnr_stage,flow/honeybee/eco_hold.tcl,$(TOP_DIR)/5_hold.log)
 
 $(TOP_DIR)/finish.md5: $(TOP_DIR)/5_timing.odb FORCE
 	$(call sums,$< flow/honeybee/finish.tcl $(KIT) constraints/honeybee.sdc)

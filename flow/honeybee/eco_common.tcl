@@ -1,0 +1,49 @@
+# Timing ECO of the routed top: the session's design, constraints and the
+# procedures that both of its stages use. Each stage loads one corner, as
+# sign-off does: with two loaded, the port budgets took another reference
+# register and the link ports' slack moved by about 10 ps.
+source $::env(PROJECT)/flow/kit.tcl
+read_db $::env(RUN_DIR)/$::env(ECO_INPUT).odb
+allow_slvt
+
+set sdc_mode func
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT)/constraints/honeybee.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc extract {name} {
+  extract_wires $::platform/rcx_patterns.rules
+  write_spef $::env(RUN_DIR)/$name.spef
+  read_spef $::env(RUN_DIR)/$name.spef
+}
+
+# Fill as the finish stage lays it. Slack is judged with the fill in, as
+# on the final layout, and the fill comes out wherever cells are added.
+set fillers {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavor
+  }
+}
+proc fill {} {
+  filler_placement $::fillers
+  global_connect
+}
+proc unfill {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+proc report_slack {label} {
+  puts $label
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}

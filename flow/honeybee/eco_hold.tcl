@@ -1,0 +1,105 @@
+# Top timing ECO, hold at FF: delay buffers at the ends that miss
+source $::env(PROJECT)/flow/honeybee/eco_common.tcl
+
+set file [open $::env(RUN_DIR)/5_setup_tight.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+  set tight($name) 1
+}
+close $file
+
+fill
+extract 5_hold_before
+report_slack "after the setup stage"
+
+# Hold
+# An endpoint under the margin gets a delay buffer at its pin, unless the
+# setup stage found it with under 40 ps of setup at the slow corner. A
+# buffer gives about 8 ps here, so the rounds go on while ends are left.
+set hold_margin 10.0
+set dbu [$block getDbUnitsPerMicron]
+set hold_count 0
+for {set round 1} {$round <= 4} {incr round} {
+  set hold_ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[info exists tight([get_full_name $end])]} {
+      puts "hold: [get_full_name $end] left, under 40 ps of setup"
+      continue
+    }
+    lappend hold_ends $end
+  }
+  puts "hold round $round: [llength $hold_ends] ends to pad"
+  if {![llength $hold_ends]} {
+    break
+  }
+
+  # Cells that the router must place and connect
+  # Nets are routed again from a global route taken before the first new
+  # cell.
+  unfill
+  global_route -start_incremental
+  array unset before
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) 1
+  }
+  foreach end $hold_ends {
+    set owner [$block findInst [get_full_name [get_cells -of_objects $end]]]
+    set box [[$owner findITerm [get_property $end lib_pin_name]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set label eco_hold[incr hold_count]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $end -location [list $x $y] \
+      -buffer_name $label -net_name $label
+  }
+
+  # Legalize the new cells alone
+  # insert_buffer numbers the names that it is given, so the new cells are
+  # those that were not there before.
+  set new_cells {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])]} {
+      lappend new_cells [$inst getName]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+
+  # Route the new cells' nets again
+  set names {}
+  foreach name $new_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "hold round $round: [llength $new_cells] buffers, [llength $names] nets routed again"
+  global_route -end_incremental
+  route_details $::env(RUN_DIR)/timing_drc.rpt 20
+
+  fill
+  extract 5_timing
+  report_slack "after hold round $round"
+}
+puts "hold buffers: $hold_count"
+
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+
+write_db $::env(RUN_DIR)/5_timing.odb
