@@ -168,7 +168,10 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.md5
 	PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
 	  $(call pnr_stage,flow/honeybee/eco.tcl,$(TOP_DIR)/5_eco.log)
 
-# Timing ECO: setup at SS, then hold at FF, one corner a session
+# Timing ECO: setup at SS, then hold at SS, TT and FF, one corner a session.
+# The link ports' hold missed at SS and TT where FF met it, since their
+# budgets count from the mean clock arrival, and the skew to it grows with
+# the corner's delays.
 ECO_SCRIPTS := flow/honeybee/eco_common.tcl $(KIT) constraints/honeybee.sdc
 
 $(TOP_DIR)/eco_setup.md5: $(TOP_DIR)/5_eco.odb FORCE
@@ -178,12 +181,26 @@ $(TOP_DIR)/5_setup.odb: $(TOP_DIR)/eco_setup.md5
 	ECO_INPUT=5_eco CORNER=SS PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
 	  $(call pnr_stage,flow/honeybee/eco_setup.tcl,$(TOP_DIR)/5_setup.log)
 
-$(TOP_DIR)/eco_hold.md5: $(TOP_DIR)/5_setup.odb FORCE
+$(TOP_DIR)/eco_hold_ss.md5: $(TOP_DIR)/5_setup.odb FORCE
 	$(call sums,$< $(TOP_DIR)/5_setup_tight.txt flow/honeybee/eco_hold.tcl $(ECO_SCRIPTS))
 
-$(TOP_DIR)/5_timing.odb: $(TOP_DIR)/eco_hold.md5
-	ECO_INPUT=5_setup CORNER=FF PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
-	  $(call pnr_stage,flow/honeybee/eco_hold.tcl,$(TOP_DIR)/5_hold.log)
+$(TOP_DIR)/5_hold_ss.odb: $(TOP_DIR)/eco_hold_ss.md5
+	ECO_INPUT=5_setup ECO_OUTPUT=5_hold_ss CORNER=SS PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) \
+	  VAULT_VIEWS=$(abspath $(VIEWS_DIR)) $(call pnr_stage,flow/honeybee/eco_hold.tcl,$(TOP_DIR)/5_hold_ss.log)
+
+$(TOP_DIR)/eco_hold_tt.md5: $(TOP_DIR)/5_hold_ss.odb FORCE
+	$(call sums,$< $(TOP_DIR)/5_setup_tight.txt flow/honeybee/eco_hold.tcl $(ECO_SCRIPTS))
+
+$(TOP_DIR)/5_hold_tt.odb: $(TOP_DIR)/eco_hold_tt.md5
+	ECO_INPUT=5_hold_ss ECO_OUTPUT=5_hold_tt CORNER=TT PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) \
+	  VAULT_VIEWS=$(abspath $(VIEWS_DIR)) $(call pnr_stage,flow/honeybee/eco_hold.tcl,$(TOP_DIR)/5_hold_tt.log)
+
+$(TOP_DIR)/eco_hold_ff.md5: $(TOP_DIR)/5_hold_tt.odb FORCE
+	$(call sums,$< $(TOP_DIR)/5_setup_tight.txt flow/honeybee/eco_hold.tcl $(ECO_SCRIPTS))
+
+$(TOP_DIR)/5_timing.odb: $(TOP_DIR)/eco_hold_ff.md5
+	ECO_INPUT=5_hold_tt ECO_OUTPUT=5_timing CORNER=FF PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) \
+	  VAULT_VIEWS=$(abspath $(VIEWS_DIR)) $(call pnr_stage,flow/honeybee/eco_hold.tcl,$(TOP_DIR)/5_hold_ff.log)
 
 $(TOP_DIR)/finish.md5: $(TOP_DIR)/5_timing.odb FORCE
 	$(call sums,$< flow/honeybee/finish.tcl $(KIT) constraints/honeybee.sdc)

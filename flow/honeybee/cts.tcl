@@ -23,10 +23,13 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7
   -sink_clustering_size 30 -sink_clustering_max_diameter 60
 
 # Port budgets against the built tree
+# The budgets count from the register nearest the mean clock arrival, which
+# the SDC picks as it is read, so it is read again once the wires have
+# parasitics. Read ahead of them, it took a register 50 ps from the mean.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(PROJECT)/constraints/honeybee.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Vault clock entry
 # The tree balances each vault's clock pin against the vault's latest
@@ -74,6 +77,8 @@ for {set v 0} {$v < 8} {incr v} {
 }
 detailed_placement
 estimate_parasitics -placement
+read_sdc $::env(PROJECT)/constraints/honeybee.sdc
+set_propagated_clock [all_clocks]
 report_clock_skew -digits 1
 report_clock_latency -digits 1 -include_internal_latency
 

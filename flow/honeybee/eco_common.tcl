@@ -15,10 +15,14 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read, so it is read again on each extraction.
 proc extract {name} {
   extract_wires $::platform/rcx_patterns.rules
   write_spef $::env(RUN_DIR)/$name.spef
   read_spef $::env(RUN_DIR)/$name.spef
+  read_sdc $::env(PROJECT)/constraints/honeybee.sdc
+  set_propagated_clock [all_clocks]
 }
 
 # Fill as the finish stage lays it. Slack is judged with the fill in, as

@@ -1,4 +1,4 @@
-# Top timing ECO, hold at FF: delay buffers at the ends that miss
+# Top timing ECO, hold at one corner: delay buffers at the ends that miss
 source $::env(PROJECT)/flow/honeybee/eco_common.tcl
 
 set file [open $::env(RUN_DIR)/5_setup_tight.txt]
@@ -8,7 +8,7 @@ foreach name [split [string trim [read $file]] "\n"] {
 close $file
 
 fill
-extract 5_hold_before
+extract $::env(ECO_OUTPUT)_before
 report_slack "after the setup stage"
 
 # Hold
@@ -94,7 +94,7 @@ for {set round 1} {$round <= 4} {incr round} {
   route_details $::env(RUN_DIR)/timing_drc.rpt 20
 
   fill
-  extract 5_timing
+  extract $::env(ECO_OUTPUT)
   report_slack "after hold round $round"
 }
 puts "hold buffers: $hold_count"
@@ -102,4 +102,4 @@ puts "hold buffers: $hold_count"
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
-write_db $::env(RUN_DIR)/5_timing.odb
+write_db $::env(RUN_DIR)/$::env(ECO_OUTPUT).odb

@@ -74,13 +74,13 @@ write_verilog -remove_cells $physical_cells $::env(RUN_DIR)/6_final.v
 # Timing on extracted wires, slow corner
 set sdc_mode func
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT)/constraints/honeybee.sdc
-set_propagated_clock [all_clocks]
 # The top's route does not close yet, and its shorts would stop the
 # extraction; the figures below then rest on a layout with faults.
 extract_wires $platform/rcx_patterns.rules
 write_spef $::env(RUN_DIR)/6_final.spef
 read_spef $::env(RUN_DIR)/6_final.spef
+read_sdc $::env(PROJECT)/constraints/honeybee.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

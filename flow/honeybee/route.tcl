@@ -24,7 +24,11 @@ set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $::env(RUN_DIR)/congestion.rpt -allow_congestion
 
 # Repair on global routes
+# The SDC is read again on these wires, so that the port budgets count from
+# the register nearest the mean arrival on them.
 estimate_parasitics -global_routing
+read_sdc $::env(PROJECT)/constraints/honeybee.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
