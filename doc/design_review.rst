@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
 plan or the interface specification. R25 to R27 are
-still open, R40, R44 and R47 are partly fixed, and the fix of R38 waits
-for the top's next sign-off run. Rows
+still open, R40 and R47 are partly fixed, and the fix of R38 waits for the
+top's next whole sign-off run. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
 lock-table models, the review of the clock, reset and spine structure, and
@@ -446,11 +446,11 @@ to R47 from the top's whole sign-off runs.
        where they have none, and left every filler in the netlist; they
        now name the masters.
      - Run 21: the static timing runs finished, the functional ones in
-       about 80 minutes a corner side by side, and slack, electrical,
-       parasitics and corners have verdicts. The command's audit of those
-       runs for the clocks, sdc, constrained and exceptions checks went port
-       by port: in shift it took about 170 minutes, and in the functional
-       mode it stopped at the 180-minute time-out.
+       about 80 minutes a corner side by side. The command's audit of those
+       runs for the clocks, sdc, constrained and exceptions checks goes port
+       by port, about 2 s for each input port: in the functional mode it
+       stopped at the 180-minute time-out. With ``patience = 6`` (run 22)
+       it ended after about 3 h 20 min, and all four checks have verdicts.
    * - R45
      - The top's IR drop at the workload's 191 mW is 5.85% on VDD and
        6.79% on VSS, against 2.5%. The drop is at the head by the west

@@ -6,9 +6,11 @@ bus register into the lane inputs of vaults 5, 1 and 0, and its audit of
 the functional constraints stopped at the 180-minute time-out, so the
 clocks, sdc, constrained and exceptions checks had no verdict. This run
 made one RTL change for the requests, gave the top a whole sign-off run
-with a longer time-out, and, beside that run, made a second RTL change and
-a timing ECO stage, which were judged by the flow's own timing. Every
-layout used 8 threads and the vault of run 20, whose views are unchanged.
+with a longer time-out, and, beside that run, made two more RTL changes, a
+timing ECO for the routed top and a change to how the flow reads the
+constraints, which were judged by the flow's own timing and by sign-off
+timing runs of two of the builds. Every layout used 8 threads and the vault
+of run 20, whose views are unchanged.
 
 Changes
 -------
@@ -30,11 +32,22 @@ Changes
 * RTL (``b50880d``, R38): the receive port registers run on ``clk_core``
   ahead of the slice's gate, so the gate's enable comes from registers
   alone. Testbench figures are unchanged.
-* Timing ECO stage (``4200da7``, ``fba8474``): after the routing ECO, on
-  extracted wires at SS and FF, the cells on paths under 15 ps take their
-  SLVT twins, the tool's routed repair sizes and buffers what still
-  misses, and each hold miss under 10 ps at FF gets a delay buffer where
-  its setup keeps 40 ps.
+* Timing ECO (``4200da7``, ``fba8474``, then ``7c6c1a5`` and
+  ``6bf4c7d``): after the routing ECO, on extracted wires with the fill
+  in, the cells on paths under 20 ps at SS take their SLVT twins and the
+  tool's routed repair sizes and buffers what still misses; then, at SS,
+  TT and FF in turn, each hold miss under 10 ps gets delay buffers where
+  its setup at SS keeps 40 ps. Each stage loads one corner, as sign-off
+  does.
+* RTL (``1221267``, R47): a clock gate for each link's flit registers at
+  the head and at the column 2 relay, which synthesis had left with a
+  multiplexer on each of their 1,024 bits. The top's synthesis counts
+  48,214 cells (from 48,695); testbench figures are unchanged.
+* Flow (``6bf4c7d``): the tree, route, ECO and finish stages read the SDC
+  again once the wires have parasitics. The port budgets count from the
+  register nearest the mean clock arrival, which the SDC picks as it is
+  read; read ahead of the parasitics, it took a register 50 ps from the
+  mean on J's layout.
 
 Top builds
 ----------
@@ -116,34 +129,112 @@ Timing ECO
      - +2.3 (SS), +11.6 (TT), -0.1 (FF)
 
 D left the two link gates' enables (-20.2 ps) and nothing else; J, with
-the link change, meets setup everywhere. J's one hold miss,
-``link0_tx_ready`` into ``u_link_tx0.count[0]`` at -0.1 ps at FF, keeps
-16.5 ps of setup, less than the 40 ps that the stage asks before it adds a
-delay cell. Two other versions were tried on E and dropped: repair on
-global-route parasitics of the failing paths alone read them 64 ps worse
-than extraction and gained little (-22.0 ps, 126 hold buffers), and the
-tool's routed repair with its electrical pass rebuffered 10,869 nets and
-was stopped.
+the link change, met setup in the flow's timer. Two other versions were
+tried on E and dropped: repair on global-route parasitics of the failing
+paths alone read them 64 ps worse than extraction and gained little
+(-22.0 ps, 126 hold buffers), and the tool's routed repair with its
+electrical pass rebuffered 10,869 nets and was stopped.
+
+J then went through the sign-off command's timing checks alone
+(``--only slack,electrical``): setup met at every corner (+17.6 ps at SS),
+but hold missed by 28.4 to 28.5 ps at SS, TT and FF on the link ports
+(``link3_rx_data`` into ``u_link_rx3.port_data``, ``link3_tx_ready`` into
+``u_link_tx3.tx_valid``; 295 to 649 endpoints). The flow's timer had read
+these ends +2 ps or more: it read the SDC ahead of the parasitics, so the
+port budgets counted from a register 50 ps from the mean arrival, and its
+ECO loaded both corners in one session, where the budgets took yet another
+register. Read as sign-off reads it, J's layout gives -23.1 ps of hold at
+SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - ECO stage
+     - setup SS
+     - hold SS / TT / FF
+   * - K: flit gates (``1221267``)
+     - as J, two corners in one session
+     - -1.1
+     - +10.7 / -- / -1.6
+   * - M: K
+     - as K, with the fill in
+     - +2.7
+     - +10.7 / +12.0 / -1.6
+   * - O: K
+     - one corner a session, hold at FF in rounds
+     - +10.7
+     - +10.7 / +12.0 / +5.4
+   * - Q: K with the SDC read after the parasitics (``6bf4c7d``)
+     - hold at SS, TT and FF
+     - +14.2
+     - +11.3 / +12.4 / +10.1
+
+K to O read the SDC ahead of the parasitics; Q's figures are read as
+sign-off reads them. Q's setup at TT and FF is +142.2 and +209.4 ps, and
+its shift hold +10.1 ps or more; the ECO added 31 hold buffers and the
+router ended with no violation. Q's idle power was not measured; O's, from
+the same RTL, is 16.7% (13.58 of 81.17 mW at TT) against 18.1% for A.
 
 Sign-off run of A
 -----------------
 
-Run 22 is the whole sign-off run of top A at commit ``91226f3``, with the
-vault's whole run of the same commit (SIGNOFF PASS, 27 checks, recorded).
-It started at 08:10 and was still in the audit of the functional
-constraints when this record was written. The static timing runs had
-finished:
+Run 22 is the whole sign-off run of top A at commit ``91226f3``, beside
+the vault's whole run of the same commit (SIGNOFF PASS, 27 checks). With
+``patience = 6`` every check ended, the functional audit after about
+3 h 20 min. The top's run ends in SIGNOFF FAIL with 19 checks passed,
+among them DRC, LVS, routing, crossings, the gate-level runs, IR drop
+(1.02% on VDD and 1.06% on VSS) and corners. The checks that failed:
 
 ::
 
-    setup/func/SS  -0.0317 ns  u_clock_reset.u_link_gate1.u_icg/ENA  from link1_rx_valid
-                   -0.0301 ns  u_clock_reset.u_link_gate3.u_icg/ENA  from link3_rx_valid
-                   -0.0139 ns  u_spine.g_column[2].g_pending[0].pending[6]  from u_vault2/rsp_sop[0]
-                   -0.0050 ns  u_clock_reset.u_link_gate0.u_icg/ENA  from link0_rx_valid
-    hold/func/FF   -0.0011 ns  u_vault0/scan_in[0]  from scan_in[0] (the same in shift)
+    slack        setup/func/SS -0.0317 ns, link1_rx_valid to u_clock_reset.u_link_gate1.u_icg/ENA; 6 of 43700 endpoints
+                 hold/func/FF and hold/shift/FF -0.0011 ns, scan_in[0] to u_vault0/scan_in[0]
+    clocks       nothing fails under the pending row: remove the row
+    exceptions   nothing fails under the pending row: remove the row
+    sdc          input_delay/func: tsv0_rd_data[0] and 2311 more: [-1.043, -0.2432] ns against the mean clock
+                 arrival at SS (min at most 0, max at least 0.8)
+    constrained  port_hold: 2312 ports are timed against a clock for setup, with hold cut
+    electrical   port_buffers: 5664 ports meet logic with no buffer or pad between
+    levels       vault: no run of its own has judged this GDS
+    size         48654 cells (at most 48000); mutants 24 of 30; goal 496.3
 
-These are the classes that the link change and the ECO stage take on (J
-above). Sign-off has not been run on J.
+The clock tree check passes: port registers within 34.1 ps of the mean
+arrival (50 allowed) and clock-pin slew 39.1 ps at TT (60 allowed). The
+sdc and constrained misses are the TSV read ports, whose budgets the top
+counts from the divided clock that a vault's model exports and whose hold
+it cuts (R34, R43); neither check had run before. The levels check looks
+for the vault's report when the top's run starts, and the vault's run,
+started beside it, wrote its report 35 minutes later. For the same reason
+the power check took each vault's power from its Liberty alone: 80.7 mW
+against run 21's 191.9 mW, which counted each vault's own run, so the IR
+figures here rest on the lower power (run 21 read 1.02% and 1.07% at the
+full figure).
+
+Sign-off timing of J and Q
+--------------------------
+
+J (commit ``b50880d`` with the first ECO) and Q (commit ``6bf4c7d``, the
+head's layout) went through ``signoff run --only slack,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup SS / TT / FF, func
+     - hold SS / TT / FF, func
+     - shift
+   * - J
+     - +17.6 / +164.5 / met
+     - -28.4 / -27.6 / -28.5 (295 to 649 ends)
+     - hold as in func
+   * - Q
+     - +4.8 / +142.4 / +210.1
+     - +13.0 / +13.9 / +8.6
+     - setup +390.5 ps or more, hold +8.6 ps or more
+
+Q passes slack in both modes at every corner; the electrical check fails
+only on the TSV ports' buffers.
 
 Own checks on A
 ---------------
@@ -177,8 +268,9 @@ have less time there than in the top's sign-off.
 Not run
 -------
 
-Sign-off of the committed head (E's RTL with the ECO stage) was not run,
-nor the vault's whole run at that commit, which the top's levels check
-needs since ``rtl/top/link_rx.sv`` changed. The scan shift simulation on
-A's layouts and the IR target script, which needs both sign-off reports,
-had not finished when this record was written.
+No whole sign-off run judged the head (Q). The vault's whole run at the
+head's commit was not made, and the top's levels check will need it
+before the top's run starts. Q's own checks (flat timing, clock tree,
+scan shift, idle power) were not run; O's idle power stands for its RTL.
+On A's layouts the scan shift passed (8 chains, 0 wrong bits) and the IR
+target script reads 1.349% added (vault 0.286%, top 1.063%, PASS).

@@ -271,7 +271,7 @@ Area is the placed cell and macro area the tool reports.
      - routed with the decoded request targets (commit ``980d2fc``),
        whole sign-off run of ``91226f3``
      - -31.7 (sign-off, SS)
-     - see record
+     - -89 (sign-off)
      - -1.1 (FF)
      - 4,362 gcell edges, all with free tracks
      - 0
@@ -308,6 +308,18 @@ Area is the placed cell and macro area the tool reports.
      - 2,745 gcell edges, all with free tracks
      - 0
      - 189,984 (65%)
+     - ``022_request_targets_and_timing_eco.rst``
+   * - 22Q
+     - honeybee
+     - flit gates (``1221267``), SDC read after the parasitics and the
+       hold ECO at three corners (``6bf4c7d``), sign-off timing checks
+       alone
+     - +4.8 (sign-off, SS)
+     - 0 (sign-off)
+     - +8.6 (FF)
+     -
+     - 0
+     -
      - ``022_request_targets_and_timing_eco.rst``
 
 Function runs
@@ -406,3 +418,7 @@ Function runs
        and skew 412.7 ps at SS (fail); flat timing func SS -126.2 ps
        (fail); idle power 18.1% (fail); utilization 52.4%, aspect 1.979,
        channels 10.03 um, SLVT 12.6% at the top (pass)
+   * - F22
+     - the whole CI test from a clean clone, commits ``d971cac`` and
+       ``f882ed5``
+     - passes in 22 and 27 minutes, beside the top's sign-off run
