@@ -268,9 +268,9 @@ have less time there than in the top's sign-off.
 Not run
 -------
 
-No whole sign-off run judged the head (Q). The vault's whole run at the
-head's commit was not made, and the top's levels check will need it
-before the top's run starts. Q's own checks (flat timing, clock tree,
+No whole sign-off run judged the head (Q). The vault's whole run at
+commit ``03b2a80``, whose RTL is the head's, ends in SIGNOFF PASS with 27
+checks (recorded); the top's next run has to start after such a run. Q's own checks (flat timing, clock tree,
 scan shift, idle power) were not run; O's idle power stands for its RTL.
 On A's layouts the scan shift passed (8 chains, 0 wrong bits) and the IR
 target script reads 1.349% added (vault 0.286%, top 1.063%, PASS).
