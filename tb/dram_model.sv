@@ -181,9 +181,14 @@ module dram_model #(
   end
 
   // clock shape: no runt pulse, whole cycles only
+  // A vault stops its divided clocks just after a wrap edge, with both high, so a stop or a
+  // restart may stretch a high level but never a low one.
   always @(posedge clk_d2) begin
     if (armed && !test_mode && !model.clock_checks_off && d2_fall >= 0.0 && $realtime - d2_fall < 0.99 * core_period()) begin
       fail($sformatf("tsv_clk_d2 low for only %0.3f ns", $realtime - d2_fall));
+    end
+    if (armed && !test_mode && !model.clock_checks_off && d2_fall >= 0.0 && $realtime - d2_fall > 1.01 * core_period()) begin
+      fail($sformatf("tsv_clk_d2 low for %0.3f ns, longer than one clk_core cycle", $realtime - d2_fall));
     end
     d2_rise = $realtime;
   end
@@ -205,6 +210,9 @@ module dram_model #(
   always @(posedge clk_d4) begin
     if (armed && !test_mode && !model.clock_checks_off && d4_fall >= 0.0 && $realtime - d4_fall < 1.98 * core_period()) begin
       fail($sformatf("tsv_clk_d4 low for only %0.3f ns", $realtime - d4_fall));
+    end
+    if (armed && !test_mode && !model.clock_checks_off && d4_fall >= 0.0 && $realtime - d4_fall > 2.02 * core_period()) begin
+      fail($sformatf("tsv_clk_d4 low for %0.3f ns, longer than two clk_core cycles", $realtime - d4_fall));
     end
     d4_rise = $realtime;
     d4_time = $realtime;
