@@ -82,9 +82,11 @@ The DRAM model checks, at every edge:
   its read beat (checked when the write is matched)
 * bits ``[24:17]`` of every slot zero, no opcode 7, no unknown command or
   write valid after reset
-* no runt pulse on either exported clock, ``clk_d4`` rising only with
-  ``clk_d2``, and ``clk_d4`` edges a whole number of cycles apart outside a
-  reset (clocks stop and restart in phase)
+* no runt pulse on either exported clock, no low level longer than
+  nominal (a vault stops both clocks just after a wrap edge, so only a high
+  level is stretched), ``clk_d4`` rising only with ``clk_d2``, and
+  ``clk_d4`` edges a whole number of cycles apart outside a reset (clocks
+  stop and restart in phase)
 * with row chaining off, at most one operation for each activate
 
 The link agents check that ``linkN_rx_ready`` and ``linkN_tx_valid`` are
@@ -207,9 +209,8 @@ Cases added for the lock-table models and the mutant runs
 Mutants without a test
 ----------------------
 
-Six mutants of the current draw survive every run. None of them changes
-what a port shows, so a testbench that works only at the ports can't catch
-them.
+Five mutants of the current draw survive every run. None of them changes
+what a port shows under any input that the interface allows.
 
 .. list-table::
    :header-rows: 1
@@ -219,32 +220,28 @@ them.
      - why no port shows it
    * - ``req_xbar``: the credit check of vault 2 lane 1 for a seven-flit
        packet, inverted
-     - No command has seven flits, so the arbiter never reads this bit.
+     - Packets have one, two, three or five flits, and reserved commands
+       are dropped at the port, so the arbiter never reads this bit.
    * - vault 4 ring node: ``take_read`` set after a header of kind 0
      - A node takes only write and read frames, and ``take_read`` acts only
        on a frame that the node takes. The ``ring`` run already sends kind 0
        frames at every hop count and checks that they leave unchanged.
    * - ``link_tx`` of link 1: bit 3 of the count less one stuck at 0
-     - The landing buffer holds 7 flits, so the count with an arriving
-       flit is at most 8 and the count less one at most 7. The bit is
-       always 0; the mutant is equivalent, but the design is too large for
-       the sign-off command to prove it.
+     - The response crossbar reserves a landing slot for every flit, so the
+       count with an arriving flit is at most 7. The count less one is used
+       only while the buffer holds a flit, and is then at most 6.
    * - vault 3 ring node: first stage of its reset synchronizer never reset
-     - The node leaves a ring reset one ``clk_ring`` edge early. The nodes
-       ahead of it are still in reset at that edge, so no word reaches it.
+     - The node leaves a ring reset one ``clk_ring`` edge early. The node
+       ahead of it is still in reset at that edge, so no word reaches it,
+       and its ``clk_core`` copies keep their reset values until a write.
    * - vault 6 ingress: test pin of the flit buffer's clock gate stuck at 1
      - It only keeps the buffer clock running. The buffer registers change
        only with a valid flit, and the data register is read only then.
-   * - vault 2 clocks: the entry gate's enable sampled when the free phase
-       is 2 rather than 3
-     - A stop or a restart moves by one ``clk_core`` cycle. The dividers
-       and the gated logic's copy of the phase follow the free counter, so
-       no divided clock gets a short pulse and every operation still meets
-       its slot; the DRAM models check both and see nothing.
 
-Checks of clock enables or of a synchronizer's release edge would need the
-testbench to read signals inside ``dut``, which the sign-off rules for the
-bench do not allow.
+The entry gate's enable sampled at phase 2 rather than 3 survived the
+earlier bench: the divided clocks then stop just before a wrap edge, with
+both low. The DRAM models now fail a low level longer than nominal, and
+every run catches it.
 
 Netlist benches
 ---------------
