@@ -460,11 +460,17 @@ module vault_ingress (
   end
 
   // data flits
-  // The last flit of a packet leaves its operand write in a posted register, so the lane can take the
-  // next packet while the write waits for a free port cycle. The write goes ahead of every later
-  // ingress write and lands long before the scheduler reads the entry.
+  // The last flit's operand write goes into the lane's spare register and on to the posted register,
+  // where it waits for a free port cycle while the lane takes the next packet. The port has no cycle to
+  // spare at the peak rate, and with one register a lane the lanes stalled behind egress reads. The
+  // write goes ahead of every later ingress write and lands long before the scheduler reads the entry.
   logic [1:0] port_request;
   logic [1:0] port_grant;
+  logic [1:0]        spare_valid;
+  logic [1:0][5:0]   spare_slot;
+  logic [1:0][255:0] spare_data;
+  logic [1:0]        post_push;
+  logic [1:0]        post_move;
   logic [1:0]        post_valid;
   logic [1:0][5:0]   post_slot;
   logic [1:0][255:0] post_data;
@@ -496,7 +502,8 @@ module vault_ingress (
   assign post_pick = post_valid[1] && (!post_valid[0] || lane_priority);
   assign post_grant[0] = post_free && post_valid[0] && !post_pick;
   assign post_grant[1] = post_free && post_pick;
-  assign lane_port_free = !sched_rd_en && !rsp_wr_en && !egress_rd_req && post_valid == '0;
+  assign lane_port_free = !sched_rd_en && !rsp_wr_en && !egress_rd_req && post_valid == '0 &&
+                          spare_valid == '0;
   assign egress_rd_grant = !sched_rd_en && !rsp_wr_en && egress_rd_req;
   assign lane_pick = port_request[1] && (!port_request[0] || lane_priority);
   assign port_grant[0] = lane_port_free && port_request[0] && !lane_pick;
@@ -506,7 +513,7 @@ module vault_ingress (
     for (int l = 0; l < 2; l++) begin
       if (flit_last[l]) begin
         data_go[l] = lane_busy[l] && head_valid[l] && ready_free[l] &&
-                     (!flit_writes[l] || !post_valid[l] || post_grant[l]);
+                     (!flit_writes[l] || !spare_valid[l] || post_move[l]);
       end else begin
         data_go[l] = lane_busy[l] && head_valid[l] && (!flit_writes[l] || port_grant[l]);
       end
@@ -557,15 +564,25 @@ module vault_ingress (
     end
   end
 
+  // spare and posted registers
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      post_push[l] = data_go[l] && flit_last[l] && flit_writes[l];
+      post_move[l] = !post_valid[l] || post_grant[l];
+    end
+  end
+
   always_ff @(posedge clk_gated) begin
     if (core_reset) begin
+      spare_valid <= '0;
       post_valid <= '0;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        if (data_go[l] && flit_last[l] && flit_writes[l]) begin
-          post_valid[l] <= 1'b1;
-        end else if (post_grant[l]) begin
-          post_valid[l] <= 1'b0;
+        if (post_move[l]) begin
+          post_valid[l] <= spare_valid[l];
+          spare_valid[l] <= post_push[l];
+        end else if (post_push[l]) begin
+          spare_valid[l] <= 1'b1;
         end
       end
     end
@@ -573,9 +590,13 @@ module vault_ingress (
 
   always_ff @(posedge clk_gated) begin
     for (int l = 0; l < 2; l++) begin
-      if (data_go[l] && flit_last[l] && flit_writes[l]) begin
-        post_slot[l] <= (lane_kind[l] == KIND_BITWRITE) ? lane_partner[l] : lane_slot[l];
-        post_data[l] <= (lane_kind[l] == KIND_ADD) ? {head[l], head[l]} : {head[l], lane_stage[l]};
+      if (post_push[l]) begin
+        spare_slot[l] <= (lane_kind[l] == KIND_BITWRITE) ? lane_partner[l] : lane_slot[l];
+        spare_data[l] <= (lane_kind[l] == KIND_ADD) ? {head[l], head[l]} : {head[l], lane_stage[l]};
+      end
+      if (post_move[l] && spare_valid[l]) begin
+        post_slot[l] <= spare_slot[l];
+        post_data[l] <= spare_data[l];
       end
     end
   end
@@ -795,6 +816,7 @@ module vault_ingress (
       assert (!(sched_rd_en && rsp_wr_en));
       for (int l = 0; l < 2; l++) begin
         assert (!(sched_rd_en && post_valid[l] && sched_rd_slot == post_slot[l]));
+        assert (!(sched_rd_en && spare_valid[l] && sched_rd_slot == spare_slot[l]));
       end
       assert (!free_valid || !free_vector[free_slot]);
     end
