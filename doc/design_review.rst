@@ -12,8 +12,9 @@ lock-table models, the review of the clock, reset and spine structure, and
 the first synthesis and placement of both levels, R29 to R34 from the
 first clock trees, routes and netlist runs, R35 to R40 from the top's
 first clean route, the gate-level runs and the top's sign-off run, R41
-and R42 from flat timing and the clock check of the routed levels, and R43
-to R47 from the top's whole sign-off runs.
+and R42 from flat timing and the clock check of the routed levels, R43
+to R47 from the top's whole sign-off runs, and R48 from a cycle trace of
+the sustained workload.
 
 .. list-table::
    :header-rows: 1
@@ -497,6 +498,29 @@ to R47 from the top's whole sign-off runs.
        cells with the multiplexers. The clock network up to the gates
        still runs in idle, so the target is still missed.
      - Run 22O: 16.7% (13.58 of 81.17 mW at TT).
+   * - R48
+     - The sustained workload read 496.3 in vault 1, whose scheduler
+       found the 16-entry response queue full at two commits. A trace of
+       the vault shows why: a plain read held its entry 31 cycles from
+       issue to free instead of 29, since its block read waited three
+       cycles for the operand port behind scheduler reads and another
+       read's write-back. That port is needed in every cycle at the peak
+       rate, and it had idled twice 44 to 60 cycles before each loss,
+       just after both lanes had drained posted writes that they had
+       stood behind for four cycles while egress reads took the free
+       cycles. A room flag that counts the entry freed at the same edge,
+       or a queue of 32 entries, moved the loss to the request side:
+       491.4, with the chains empty while the lanes held 5 to 10 flits.
+     - minor
+     - A spare register ahead of each lane's posted operand write, so a
+       lane takes its next packet while two writes wait for the port.
+       526 registers, 793 cells in synthesis.
+     - The sustained workload: 500.0, every vault 397 or 398 cycles for
+       200 operations (was 397 to 401). A copy of the bench with the
+       pairs' starts delayed by 0 to 7 and 0 to 3 cycles read 473.8 to
+       496.3 before and 500.0 in all 32 cases after. The assertion that
+       the scheduler reads no entry with a write still waiting covers the
+       spare registers.
 
 Review runs
 -----------

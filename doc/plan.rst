@@ -213,14 +213,21 @@ rate. The operand SRAM is a single-port macro, so the bit-write limit is a
 property of the design, and the interface states it.
 
 The four links together bring at most four flits a cycle, so no workload
-drives all eight vaults at their peak at once. Measured on the RTL, the
-sustained mix runs at 496 operations per 1,000 cycles for the slowest
-vault (vaults 1 and 3; the other six reach 500), and bit-writes at 250.
-The last few cycles are lost where a vault's request lanes run empty and,
-once, where all 16 response entries were taken. The sustained workload of
+drives all eight vaults at their peak at once. The sustained workload of
 the testbench therefore drives each measured vault from two links, measures
 the vaults two at a time through all eight, and reports the slowest vault
-as ``FIGURE vault_ops_per_kcycle`` against the target of 500.
+as ``FIGURE vault_ops_per_kcycle`` against the target of 500. Measured on
+the RTL, every vault runs the sustained mix at 500 operations per 1,000
+cycles (200 operations in 397 or 398 cycles), and bit-writes at 250.
+
+Because the operand port is needed in every cycle at that rate, a cycle in
+which it idles is lost for good, and two such cycles cost an operation.
+With one posted write a lane the slowest vault reached only 496.3: a lane
+stood behind its posted write while egress reads took the free cycles, the
+port idled later while both lanes refilled, and the reads that followed
+came close together, so a read's block waited for the port and its
+response entry was still held when the queue was full (R48). Each lane
+therefore keeps two posted writes (see Operand SRAM port).
 
 Vault control
 -------------
@@ -288,11 +295,12 @@ Operand SRAM port
 
 The single port serves, in this order, the scheduler's reads, the write of
 a plain read's data, egress reads of that data, the ingress operand writes
-posted by each lane, and a bit-write's first data write. Each lane posts
-the operand write of its last flit into a register of its own (256 bits),
-so the lane and the acquire go on while the write waits for a free cycle;
-the write always lands before the scheduler reads that entry, which an
-assertion checks. The scheduler reads an operation's entry at edge E and a
+posted by each lane, and a bit-write's first data write. Each lane puts
+the operand write of its last flit into a spare register, which hands it to
+the lane's posted register once that is free (two registers of 256 bits
+a lane), so the lane and the acquire go on while two writes wait for free
+cycles; the write always lands before the scheduler reads that entry,
+which an assertion checks for both registers. The scheduler reads an operation's entry at edge E and a
 bit-write's mask entry at E-1, and the halves reach ``rmw_pipe`` from
 registers at E+1 and E+2. A plain read's corrected data is written back
 into its own entry at E+7, which is E-1 of the pair four later, so a
@@ -360,9 +368,9 @@ since. The vault as it stands, after the throughput changes, counts:
    * - figure
      - value
    * - cells
-     - 36,503 (planned 24,000; the sign-off bound is 1.5 times 48,000)
+     - 37,476 (planned 24,000; the sign-off bound is 1.5 times 48,000)
    * - registers
-     - 14,380
+     - 14,908
    * - placed standard-cell area after scan
      - about 8,200 um\ :sup:`2`, against 3,300 planned
    * - placement in the 203.0 x 101.5 um outline
@@ -384,8 +392,14 @@ since. The vault as it stands, after the throughput changes, counts:
      - next-slot arrays of the lock table and of the row chains (each)
    * - 1,152
      - TSV beat registers of the two converters
+   * - 1,052
+     - spare and posted operand writes of the two lanes (256 data bits and
+       a 6-bit slot each)
 
-By unit the registers are about 5,600 in ingress, 1,750 in ``rmw_pipe``,
+The spare registers (R48) added 526 registers and 793 cells to the 36,683
+cells that the same synthesis counts without them; the area and placement
+rows above are from before them. By unit the registers
+are about 6,100 in ingress, 1,750 in ``rmw_pipe``,
 1,550 in egress, 1,500 in the scheduler and 1,450 in the row chains. The
 size is an open finding of the design review, taken up under Vault
 outline.
