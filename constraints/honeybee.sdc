@@ -124,68 +124,44 @@ set_output_delay {*}$outside -max 500 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # TSV ports, over each vault's outer edge
-# In shift the divided clocks are bypassed, so the same budgets count from
-# clk_core.
+# The PHY takes its clocks from the exported clock ports, so the budgets count
+# from the forwarded clocks there. In shift these carry clk_core through the
+# vaults' bypass.
 foreach n $vaults {
   set tsv_read [get_ports [list tsv${n}_rd_valid tsv${n}_rd_data*]]
   set tsv_write [get_ports [list tsv${n}_wr_valid tsv${n}_wr_data*]]
   set tsv_command [get_ports tsv${n}_cmd*]
 
-  if {$sdc_mode eq "func"} {
-    set outside [at_mean_arrival clk_d2_v$n]
-  } else {
-    set outside $core_outside
-  }
-  set_input_delay {*}$outside -max 800 $tsv_read
-  set_input_delay {*}$outside -min 0 $tsv_read
-  set_output_delay {*}$outside -max 900 $tsv_write
-  set_output_delay {*}$outside -min 0 $tsv_write
-
-  if {$sdc_mode eq "func"} {
-    set outside [at_mean_arrival clk_d4_v$n]
-  }
-  set_output_delay {*}$outside -max 1600 $tsv_command
-  set_output_delay {*}$outside -min 0 $tsv_command
+  set_input_delay -clock clk_d2_v${n}_tsv -max 800 $tsv_read
+  set_input_delay -clock clk_d2_v${n}_tsv -min 0 $tsv_read
+  set_output_delay -clock clk_d2_v${n}_tsv -max 900 $tsv_write
+  set_output_delay -clock clk_d2_v${n}_tsv -min 0 $tsv_write
+  set_output_delay -clock clk_d4_v${n}_tsv -max 1600 $tsv_command
+  set_output_delay -clock clk_d4_v${n}_tsv -min 0 $tsv_command
 }
 
 # TSV ports through a vault's timing model
 # A vault's Liberty model hangs every TSV arc on its clk_core pin, although
-# the registers behind these pins run on clk_d2 or clk_d4 and are timed to
-# the same budgets inside the vault. While the vaults are timed by their
-# models, each TSV path gets the divided clock's period from the clk_core
-# edge at which that clock rises, and hold stays on that edge. Flat timing
-# sees the dividers' registers and takes none of these exceptions.
-if {!$sdc_flat} {
+# the registers behind these pins run on clk_d2 or clk_d4. The model's
+# exported clock pins carry the vault's own latency, so the forwarded clocks
+# arrive as they do in the layout, and only the edges need moving. Each TSV
+# path gets the divided clock's period from the clk_core edge at which that
+# clock rises, and hold stays on that edge. The vault's registers behind
+# these pins run on clk_d2 and clk_d4, and the vault's own sign-off and the
+# project's flat timing time the same paths on those clocks with no
+# exception, which is what shows these multicycles to be true.
+if {!$sdc_flat && $sdc_mode eq "func"} {
   foreach n $vaults {
     set tsv_read [get_ports [list tsv${n}_rd_valid tsv${n}_rd_data*]]
     set tsv_write [get_ports [list tsv${n}_wr_valid tsv${n}_wr_data*]]
     set tsv_command [get_ports tsv${n}_cmd*]
 
-    if {$sdc_mode eq "func"} {
-      set_multicycle_path 2 -setup -end -from $tsv_read -to [get_clocks clk_core]
-      set_multicycle_path 1 -hold -end -from $tsv_read -to [get_clocks clk_core]
-      set_multicycle_path 2 -setup -start -from [get_clocks clk_core] -to $tsv_write
-      set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to $tsv_write
-      set_multicycle_path 4 -setup -start -from [get_clocks clk_core] -to $tsv_command
-      set_multicycle_path 3 -hold -start -from [get_clocks clk_core] -to $tsv_command
-    }
-
-    # The model's arcs carry the routed vault's own tree (about 400 ps from
-    # its clk_core pin), while the divided clocks at the top's ports, which
-    # start on the model's exported clock pins, have no latency at all. The
-    # read ports' hold and the write and command ports' setup are then off
-    # by the whole tree, so the top leaves them to the vault's sign-off,
-    # which times them on the vault's own divided clocks, and to flat
-    # timing, which times them across both levels. The top adds only a port
-    # buffer and a few um of wire to each. In shift the model is the same,
-    # and the read ports' hold read -187 ps at SS through it, while the
-    # vault's own sign-off in shift passes; the write and command ports keep
-    # their setup there, since in shift they meet it through the model.
-    set_false_path -hold -from $tsv_read
-    if {$sdc_mode eq "func"} {
-      set_false_path -setup -to $tsv_write
-      set_false_path -setup -to $tsv_command
-    }
+    set_multicycle_path 2 -setup -end -from $tsv_read -to [get_clocks clk_core]
+    set_multicycle_path 1 -hold -end -from $tsv_read -to [get_clocks clk_core]
+    set_multicycle_path 2 -setup -start -from [get_clocks clk_core] -to $tsv_write
+    set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -to $tsv_write
+    set_multicycle_path 4 -setup -start -from [get_clocks clk_core] -to $tsv_command
+    set_multicycle_path 3 -hold -start -from [get_clocks clk_core] -to $tsv_command
   }
 }
 

@@ -42,6 +42,14 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0, test_mode = 0 }
 reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low"
 
+# In shift the forwarded clocks at the TSV clock ports carry clk_core
+# through each vault's bypass, and the TSV budgets count from them.
+[[timing.clock]]
+name = "clk_d*_v*_tsv"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # Port drivers and loads, and the scan ports, in both modes
 [[timing.port]]
 name = "*"
