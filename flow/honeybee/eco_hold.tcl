@@ -22,6 +22,10 @@ for {set round 1} {$round <= 4} {incr round} {
   set hold_ends {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
+    if {[$end is_top_level_port]} {
+      puts "hold: [get_full_name $end] left, a port"
+      continue
+    }
     if {[info exists tight([get_full_name $end])]} {
       puts "hold: [get_full_name $end] left, under 40 ps of setup"
       continue

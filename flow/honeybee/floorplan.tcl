@@ -10,9 +10,13 @@ read_sdc $::env(PROJECT)/constraints/honeybee.sdc
 # Two rows of four vaults with 10 um channels about a spine of 100 um, and a
 # head region of 100 um at the west end. The vault's size comes from its
 # abstract (203.0 x 101.5 um of core, 205.2 x 103.7 um in all), which gives a
-# die of about 953 x 310 um. The spine's height is set by its horizontal
+# die of about 953 x 326 um. The spine's height is set by its horizontal
 # tracks: about 2,500 nets cross it after repair, and M4 and M6 give about 29
 # tracks a micron once the M6 straps and the routing margin are taken off.
+# Between each vault row and its die edge a strip of 20 rows holds the TSV
+# ports' buffers, each under its pin. The pins stand 96 nm apart in long
+# runs, so a buffer 270 nm wide needs a row of its own for every third pin,
+# and the strip's height leaves the wires room to reach the rows.
 set margin 1.08
 set vault_master [[ord::get_db] findMaster vault]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -21,10 +25,11 @@ set vault_height [expr {double([$vault_master getHeight]) / $dbu}]
 set channel 10.0
 set spine 100.0
 set head 100.0
+set strip 6.48
 set site_width 0.054
 set row_height 0.27
 set die_width [expr {$site_width * ceil((2 * $margin + $head + 4 * $vault_width + 3 * $channel) / $site_width)}]
-set die_height [expr {$row_height * ceil((2 * $margin + 2 * $vault_height + $spine) / $row_height)}]
+set die_height [expr {$row_height * ceil((2 * $margin + 2 * $strip + 2 * $vault_height + $spine) / $row_height)}]
 puts [format "die %.2f x %.2f um" $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -47,13 +52,13 @@ set row_x [expr {$die_width - $margin - 4 * $vault_width - 3 * $channel}]
 for {set n 0} {$n < 8} {incr n} {
   set x [expr {$row_x + ($n % 4) * ($vault_width + $channel)}]
   if {$n < 4} {
-    place_macro -macro_name u_vault$n -location [list $x [expr {$die_height - $margin - $vault_height}]] -orientation R0
+    place_macro -macro_name u_vault$n -location [list $x [expr {$die_height - $margin - $strip - $vault_height}]] -orientation R0
   } else {
-    place_macro -macro_name u_vault$n -location [list $x $margin] -orientation MX
+    place_macro -macro_name u_vault$n -location [list $x [expr {$margin + $strip}]] -orientation MX
   }
 }
-set spine_low [expr {$margin + $vault_height}]
-set spine_high [expr {$die_height - $margin - $vault_height}]
+set spine_low [expr {$margin + $strip + $vault_height}]
+set spine_high [expr {$die_height - $margin - $strip - $vault_height}]
 puts [format "spine %.1f um high, head %.1f um wide" [expr {$spine_high - $spine_low}] [expr {$row_x - $margin}]]
 
 # Request buffers

@@ -12,18 +12,54 @@ source $platform/setRC.tcl
 # The platform's clock wire value (51 ohm/um) is far above M5's, where the tree runs.
 set_wire_rc -clock -layer M5
 
+# Strips between each vault row and its die edge: the rows that run the
+# core's whole width beyond the vaults' outer edges
+proc strip_rows {side} {
+  set block [ord::get_db_block]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_vault* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend edges [expr {$side eq "north" ? [$box yMax] : [$box yMin]}]
+    }
+  }
+  set edge [expr {$side eq "north" ? [tcl::mathfunc::max {*}$edges] : [tcl::mathfunc::min {*}$edges]}]
+  set core [$block getCoreArea]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [$core xMin] || [$box xMax] < [$core xMax]} {
+      continue
+    }
+    if {($side eq "north" && [$box yMin] >= $edge) || ($side eq "south" && [$box yMax] <= $edge)} {
+      lappend rows $row
+    }
+  }
+  return [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
+}
+
 # Global placement
 # The target density follows the cells' share of the free rows, with room for
-# the tree, hold buffers and repair.
+# the tree, hold buffers and repair. The TSV buffer strips don't count.
+set block [ord::get_db_block]
+array unset in_strip
+foreach side {north south} {
+  foreach row [strip_rows $side] {
+    set in_strip($row) 1
+  }
+}
 set cell_area 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
   }
 }
 set row_area 0
-foreach row [[ord::get_db_block] getRows] {
+foreach row [$block getRows] {
+  if {[info exists in_strip($row)]} {
+    continue
+  }
   set box [$row getBBox]
   set row_area [expr {$row_area + [$box getDX] * [$box getDY]}]
 }
@@ -93,13 +129,8 @@ set port_net [[$block findBTerm scan_out\[7\]] getNet]
 stitch_chain 7 [scan_order $ring] [vault_tail $vault7 7] [list port $port_net]
 
 # Port buffers and repair
+# The TSV ports get their buffers in the strips once repair is done.
 estimate_parasitics -placement
-# TSV ports
-# A TSV port lies on the die edge straight over its vault's pin, and the
-# vault buffers the pin just inside its edge, so the port takes no buffer of
-# its own and joins the pin by a short M5 wire. Buffered, the ports' cells
-# crowded the edge and their nets overflowed the few horizontal tracks
-# there.
 set_dont_touch [get_nets -of_objects [get_ports tsv*]]
 buffer_ports
 
@@ -118,6 +149,124 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+
+# TSV port buffers
+# Each TSV port gets a buffer in the strip between its vault row and the die
+# edge, right under its pin, the pins dealt over the strip's rows in order
+# along the edge. The port, its buffer and the vault's pin then join almost
+# straight on M5. The buffers are held FIRM and their nets are left alone by
+# repair, which would otherwise put its own buffers outside the strip.
+# Write data and commands leave through a hold buffer: through the vault's
+# model the top sees their hold against the exported clocks with the
+# vault's whole tree derated and no common path taken off, and a plain
+# buffer left them 19 ps short at the slow corner.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [expr {round(0.054 * $dbu)}]
+set plain_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_buffer [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+
+# Free spot nearest x in a row, clear of the cells that stand there
+proc free_spot {row x width} {
+  global taken site_width
+  set box [$row getBBox]
+  set origin [$box xMin]
+  set x [expr {$origin + round(double($x - $origin) / $site_width) * $site_width}]
+  for {set step 0} {$step < 400} {incr step} {
+    foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
+      if {$candidate < $origin || $candidate + $width > [$box xMax]} {
+        continue
+      }
+      set clear 1
+      foreach span $taken($row) {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend taken($row) [list $candidate [expr {$candidate + $width}]]
+        return $candidate
+      }
+    }
+  }
+  error "no room in row [$row getName] near $x"
+}
+
+# Taps and a few cells may already stand in the strips' rows.
+array unset taken
+array unset row_at
+foreach side {north south} {
+  foreach row [strip_rows $side] {
+    set taken($row) {}
+    set row_at([[$row getBBox] yMin]) $row
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set inst_box [$inst getBBox]
+    if {[info exists row_at([$inst_box yMin])]} {
+      lappend taken($row_at([$inst_box yMin])) [list [$inst_box xMin] [$inst_box xMax]]
+    }
+  }
+}
+
+unset_dont_touch [get_nets -of_objects [get_ports tsv*]]
+set tsv_nets {}
+foreach side {north south} {
+  set rows [strip_rows $side]
+  set ports {}
+  foreach term [$block getBTerms] {
+    if {![string match tsv* [$term getName]]} {
+      continue
+    }
+    lassign [$term getFirstPinLocation] found pin_x pin_y
+    if {($side eq "north") == ($pin_y > [[$block getDieArea] yMax] / 2)} {
+      lappend ports [list $pin_x $term]
+    }
+  }
+  set index 0
+  foreach port [lsort -integer -index 0 $ports] {
+    lassign $port pin_x term
+    set port_net [$term getNet]
+    if {[llength [$port_net getITerms]] != 1} {
+      error "[$term getName] meets [llength [$port_net getITerms]] pins, not its vault's alone"
+    }
+    set vault_pin [lindex [$port_net getITerms] 0]
+    set name [string map {[ _ ] {}} [$term getName]]_buffer
+    if {[string match tsv*_wr_* [$term getName]] || [string match tsv*_cmd* [$term getName]]} {
+      set buffer_master $hold_buffer
+    } else {
+      set buffer_master $plain_buffer
+    }
+    set buffer_width [$buffer_master getWidth]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set inner_net [odb::dbNet_create $block ${name}_net]
+    $vault_pin disconnect
+    $vault_pin connect $inner_net
+    if {[$term getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $port_net
+    }
+    set row [lindex $rows [expr {$index % [llength $rows]}]]
+    set x [free_spot $row [expr {$pin_x - $buffer_width / 2}] $buffer_width]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [[$row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    lappend tsv_nets $port_net $inner_net
+    incr index
+  }
+  puts "TSV port buffers in the $side strip: $index over [llength $rows] rows"
+}
+foreach net $tsv_nets {
+  $net setDoNotTouch 1
+}
+check_placement
+
 
 # Timing at the slow corner, ideal clocks
 estimate_parasitics -placement
