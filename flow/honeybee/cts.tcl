@@ -37,17 +37,19 @@ set_propagated_clock [all_clocks]
 # captures its requests on the ungated branch, about 50 ps in, and sends
 # its responses from the gated tree (clock to output 440 to 500 ps). The
 # top's registers then launched requests about 360 ps after the vault's
-# clock pin. A chain of buffers ahead of each pin brings it to 275 ps
+# clock pin. A chain of buffers ahead of each pin brings it to 200 ps
 # before the top's registers that feed it. The requests want the pin later
 # and the notices from the east columns to the head want it earlier; at
 # 100 ps the notices missed by 278 ps, at 360 ps the requests by 177 ps.
+# With the head's capture registers 100 ps late (below), the requests of
+# run 24 missed by 326 ps at 275 ps and by 117 ps at 200 ps.
 proc early_arrival {pin} {
   set scene [expr {[llength $::corners] > 1 ? [list -scene [lindex $::corners 0]] : {}}]
   sta::with_output_to_variable text { report_arrival {*}$scene -digits 1 $pin }
   regexp {\(clk_core \^\) r ([-0-9.]+):} $text -> early
   return $early
 }
-set entry_lead 275.0
+set entry_lead 200.0
 for {set v 0} {$v < 8} {incr v} {
   set pin u_vault$v/clk_core
   set starts {}
@@ -75,6 +77,60 @@ for {set v 0} {$v < 8} {incr v} {
   puts [format "vault %d clock pin at %.1f ps for %.1f ps, %d entry buffers" \
     $v [early_arrival $pin] $target $count]
 }
+
+# Late capture at the head
+# The response buses and the notices come to the head from the columns,
+# whose registers run about 130 ps behind the head's, with the vaults that
+# they face. The head registers that take them, the link slices' landing
+# slots and the notice registers, get their clock about 100 ps later through
+# a chain of buffers; what they feed in the head has over 200 ps to spare.
+# A register behind a clock gate is delayed at the gate's clock pin.
+set block [ord::get_db_block]
+array unset late_loads
+foreach register [get_cells {u_link_tx*.slots* u_spine.notify_*}] {
+  set inst [$block findInst [get_full_name $register]]
+  if {[$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set owner [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$owner getMaster] getName]]} {
+    set owner $inst
+  }
+  set net [[[$owner findITerm CLK] getNet] getName]
+  if {![info exists late_loads($net)] || [$owner getName] ni $late_loads($net)} {
+    lappend late_loads($net) [$owner getName]
+  }
+}
+proc late_pins {net} {
+  get_pins [lmap name $::late_loads($net) {string cat $name /CLK}]
+}
+set late_count 0
+array unset late_target
+foreach net [array names late_loads] {
+  set late_target($net) [expr {[early_arrival [lindex [late_pins $net] 0]] + 100.0}]
+}
+for {set round 0} {$round < 6} {incr round} {
+  set added 0
+  foreach net [lsort [array names late_loads]] {
+    set loads [late_pins $net]
+    if {[early_arrival [lindex $loads 0]] >= $late_target($net)} {
+      continue
+    }
+    set location [[$block findInst [lindex $late_loads($net) 0]] getLocation]
+    set x [expr {[lindex $location 0] / double($dbu)}]
+    set y [expr {[lindex $location 1] / double($dbu)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+      -buffer_name late_capture -net_name late_capture
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  incr late_count $added
+  estimate_parasitics -placement
+}
+puts "late capture: [array size late_loads] clock nets, $late_count buffers"
+
 detailed_placement
 estimate_parasitics -placement
 read_sdc $::env(PROJECT)/constraints/honeybee.sdc
