@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
 plan or the interface specification. R25 to R27 are
-still open, R40 and R47 are partly fixed, and the fix of R38 waits for the
-top's next whole sign-off run. Rows
+still open, R40, R47 and R50 are partly fixed, and the fixes of R34, R38,
+R43 and R49 wait for the top's next whole sign-off run. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
 lock-table models, the review of the clock, reset and spine structure, and
@@ -13,8 +13,8 @@ the first synthesis and placement of both levels, R29 to R34 from the
 first clock trees, routes and netlist runs, R35 to R40 from the top's
 first clean route, the gate-level runs and the top's sign-off run, R41
 and R42 from flat timing and the clock check of the routed levels, R43
-to R47 from the top's whole sign-off runs, and R48 from a cycle trace of
-the sustained workload.
+to R47 from the top's whole sign-off runs, R48 from a cycle trace of
+the sustained workload, and R49 and R50 from the top's runs 22 to 24.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +316,17 @@ the sustained workload.
        so the top read about 5,000 hold misses of 900 ps at the TSV read
        pins, which repair would have padded.
      - serious
-     - The top leaves TSV read hold and write and command setup to the
-       vault's sign-off and to flat timing, with the reason in the SDC.
-     - The vault's sign-off and flat timing.
+     - At first the top left TSV read hold and write and command setup to
+       the vault's sign-off and to flat timing, which the sign-off's sdc
+       and constrained checks failed (run 22). The vault's timing views now
+       carry each exported clock's latency as a clock-to-output arc, early
+       and late, measured on the routed vault at that corner; the timing
+       model that the tool writes has none. The top's TSV budgets count
+       from the forwarded clocks at its ports, and it times read hold and
+       write and command setup through the models.
+     - Run 24 (the flow's timer): read hold +198 ps and write setup
+       +845 ps at SS; the early sign-off run passes constrained; the top's
+       next whole sign-off run.
    * - R35
      - The top's first detailed route left 534,589 violations. The spine
        was 60 um high and the 6,221 nets over 100 um were held to M4 to
@@ -426,12 +434,11 @@ the sustained workload.
        own tree, which the top's ports do not see. The top's constraints
        take the read hold out only in the functional mode.
      - serious
-     - The top's constraints take the read ports' hold out in shift too,
-       and leave it to the vault's sign-off in shift, which passes, and to
-       flat timing.
-     - Static timing of run 18's layout in shift at SS with the new
-       constraints (the flow's timer, not the sign-off command): hold
-       +22.6 ps; the top's next sign-off run.
+     - As for R34: in shift too the top's TSV budgets count from the
+       forwarded clocks, which carry ``clk_core`` through each vault's
+       bypass, and the read hold is timed at the top.
+     - Run 24 in shift (the flow's timer); the top's next whole sign-off
+       run.
    * - R44
      - The top's whole sign-off run took 4 h 50 min, and each static timing
        run of the functional mode reached the command's 60-minute time-out,
@@ -521,6 +528,35 @@ the sustained workload.
        496.3 before and 500.0 in all 32 cases after. The assertion that
        the scheduler reads no entry with a write still waiting covers the
        spare registers.
+   * - R49
+     - The top's sign-off run found no buffer at any of the 5,664 TSV
+       ports (run 22, electrical). Each port met its vault's pin straight
+       across the 1.08 um edge margin; buffers placed in the channels, or
+       in a fenced strip of 3.24 um (runs 12 and 13), overflowed the global
+       route or moved the spine's paths.
+     - serious
+     - A strip of 20 rows (6.48 um) between each vault row and its die
+       edge, left empty by the placer, with each port's buffer placed FIRM
+       under its pin after placement repair. Write data and commands leave
+       through a hold buffer (HB4xp67): through the model the top sees
+       their hold against the exported clocks without the vault's common
+       clock path, 18.6 ps short with a plain buffer (run 23).
+     - Run 24: hold +14.0 ps at SS with the hold buffers; the sign-off's
+       electrical check.
+   * - R50
+     - The column registers run with their vaults about 130 ps behind the
+       head's registers, so the response buses into the link slices'
+       landing slots and the notices from the east columns lose that skew
+       at the head: -115.7 and -34.7 ps at SS in run 23. Moving the vault
+       pins later for the requests makes it worse.
+     - serious
+     - The head registers that take them (the landing slots, behind their
+       clock gates, and the notice registers) get their clock about
+       100 ps late through chains of BUFx4, and the vault pins come 200 ps
+       rather than 275 ps ahead of the head's registers.
+     - Run 24: at the tree stage -116.6 ps against -325.5 ps without
+       either change; the routed top ends at -54.9 ps on one request end
+       into vault 0.
 
 Review runs
 -----------

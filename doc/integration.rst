@@ -14,7 +14,10 @@ Views
 ``make handoff`` collects the views of both levels from their routed
 layouts into ``build/handoff/``. The vault's abstract and timing views are
 written one corner a session from the routed vault, from constraints without
-a driving cell on the ports.
+a driving cell on the ports. The timing model that the tool writes has no
+arc on the exported clock pins, so the views add one on ``tsv_clk_d2`` and
+``tsv_clk_d4``: the latency from ``clk_core`` measured on the routed vault
+at that corner, early and late, over the clock pin's transition.
 
 .. list-table::
    :header-rows: 1
@@ -44,11 +47,12 @@ of the whole block is written yet.
 Placement and pins
 ------------------
 
-The block is a rectangle of 952.99 x 309.69 um. The link ports, the ring,
+The block is a rectangle of 952.99 x 322.65 um. The link ports, the ring,
 the clock and reset pins and the test pins sit on the west edge. Each
 vault's TSV pins sit above its outer long edge: vaults 0 to 3 on the north
-edge from west to east, vaults 4 to 7 on the south edge. The TSV PHY of
-vault N must be placed opposite those pins.
+edge from west to east, vaults 4 to 7 on the south edge. Each TSV port has
+a buffer of its own in a strip of rows between the vault and the die edge.
+The TSV PHY of vault N must be placed opposite those pins.
 
 Clocks
 ------

@@ -433,7 +433,11 @@ slot s in bits ``[32s+31:32s]``, which the DRAM takes in the order 0 to 3.
      - 0
 
 ``clk_d2`` and ``clk_d4`` rise together at every ``clk_d4`` edge, so clk_d4
-edge n is clk_d2 edge 2n. A command word launched at clk_d4 edge n is taken
+edge n is clk_d2 edge 2n. An idle vault stops ``tsv_clk_d2`` and
+``tsv_clk_d4`` together, both high, just after a ``clk_d4`` rising edge, for
+a whole number of ``clk_d4`` cycles, and restarts them in phase. A stop
+stretches a high level only: a low level always lasts its nominal time (one
+``clk_core`` cycle for ``clk_d2``, two for ``clk_d4``). A command word launched at clk_d4 edge n is taken
 by the DRAM at edge n+1, and slot s is then due at clk_d2 edge
 ``e = 2n + 2 + floor(s/2)``.
 

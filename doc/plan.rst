@@ -1258,9 +1258,14 @@ The outline adds up as follows:
 * width: four vaults of 205.2 um (203 um of core and the row margins) and
   three channels of 10 um make 851 um, and with the head region of 100 um
   and the edge margins the block is 953 um wide.
-* height: two vaults of 103.7 um and the 100 um spine make 307 um, and with
-  the edge margins of 1.08 um the block is 309.7 um high. The TSV ports
-  take no buffers, so no strip is kept along the die edges.
+* height: two vaults of 103.7 um and the 100 um spine make 307 um. Between
+  each vault row and its die edge a strip of 6.48 um holds the TSV ports'
+  buffers, 20 rows once the vault's keep-out of 1.08 um is taken off. The
+  pins stand 96 nm apart in long runs, and a buffer is 270 or 378 nm wide,
+  so every third or fourth pin needs a row of its own; dealt over 20 rows,
+  each buffer stands under its pin with 1.9 um to the next in its row.
+  With the strips and the edge margins of 1.08 um the block is 322.65 um
+  high.
 
 The floorplan script reads the vault's size from its abstract, so these
 figures follow the vault.
@@ -1270,7 +1275,7 @@ vault signal leaves through its inner or outer edge. Their width covers the
 placement halo on both sides and the top's straps, 10 um against a limit
 of 12 um.
 
-The west edge of 310 um carries about 1,100 pins (four links of 260,
+The west edge of 323 um carries about 1,100 pins (four links of 260,
 the ring, clocks, resets and test), on M4 and M6.
 
 Timing budgets
@@ -1327,10 +1332,15 @@ its pin, but sends its responses from the gated tree, with a clock to
 output of 440 to 500 ps. Balanced against the vault's latest register, the
 pin came about 360 ps ahead of the top's registers that feed it, and the
 requests from the relay missed by 177 ps. After the tree is built, a chain
-of buffers ahead of each vault's pin brings it to 275 ps before those
-registers (three or four BUFx4 cells). A later pin would help the requests
-and hurt the notices from the east columns to the head, which run over
-800 um after the vault's clock to output.
+of buffers ahead of each vault's pin brings it to 200 ps before those
+registers (four to nine BUFx4 cells). A later pin helps the requests and
+hurts what comes back to the head from the columns, whose registers run
+with the vaults about 130 ps behind the head's: the response buses into
+the link slices' landing slots and the notices from the east columns,
+which run over 800 um. Those head registers therefore get their clock
+about 100 ps late, through a chain of buffers at each of their clock
+gates or clock pins, since what they feed in the head has over 200 ps to
+spare (design review R50).
 
 The crossing registers set the skew aim. About 700 paths in each vault go
 from ``clk_core`` registers to ``clk_d2`` or ``clk_d4`` registers (the 288
@@ -1343,7 +1353,10 @@ register.
 Port budgets
 ~~~~~~~~~~~~
 
-Port delays count from the mean clock arrival at the port registers.
+Port delays count from the mean clock arrival at the port registers,
+except at the TSV ports. The PHY takes its data with the exported clocks,
+so the TSV budgets count from the forwarded clocks at ``tsvN_clk_d2`` and
+``tsvN_clk_d4``.
 
 .. list-table:: Block ports
    :header-rows: 1
@@ -1358,15 +1371,15 @@ Port delays count from the mean clock arrival at the port registers.
      - 500 ps in, 500 ps out
      - 470 ps after uncertainty, for the pin buffer and the port register
    * - ``tsvN_rd_*``
-     - ``clk_d2_vN``
+     - ``clk_d2_vN`` at ``tsvN_clk_d2``
      - 0.8 ns in
      - 1.14 ns
    * - ``tsvN_wr_*``
-     - ``clk_d2_vN``
+     - ``clk_d2_vN`` at ``tsvN_clk_d2``
      - 0.9 ns out
      - 1.04 ns
    * - ``tsvN_cmd``
-     - ``clk_d4_vN``
+     - ``clk_d4_vN`` at ``tsvN_clk_d4``
      - 1.6 ns out
      - 2.28 ns
    * - ring
@@ -1374,9 +1387,16 @@ Port delays count from the mean clock arrival at the port registers.
      - 5 ns in, 5 ns out
      - 4.7 ns
 
-The vault's budgets follow from these. Its outer edge lies on the block's
-edge, so the top adds only a few micrometres of wire to a TSV port, and the
-vault takes the block's budgets unchanged. Hold on the read data is
+The vault's budgets follow from these. Between its outer edge and the
+block's edge the top adds only a port buffer and about 7 um of wire to a
+TSV port, so the vault takes the block's budgets unchanged, counted from
+the mean arrival of its own divided clocks. Its exported clocks leave it
+about 40 ps (SS) after that mean, which the top, timing the ports from the
+forwarded clocks, sees as it is. The vault's timing views carry that
+latency as a clock-to-output arc on ``tsv_clk_d2`` and ``tsv_clk_d4``,
+measured on the routed vault at each corner, early and late; the timing
+model that the tool writes has no arc there, and without one the top saw
+the exported clocks leave the vault with no latency at all. Hold on the read data is
 budgeted from 60 ps before the mean arrival, though. At the top the read
 registers sit at the end of a clock tree about 1.1 ns long, where 5% of
 variation moves their clock by about 55 ps, against some 25 ps on the
@@ -1509,7 +1529,7 @@ commit names it. The outline of both levels is frozen with it: the vault's
 die is 205.2 x 103.68 um (21,275 um2) and the top's 952.992 x 309.69 um
 (295,132 um2).
 
-Seven changes came after the freeze, each for a report. The top's first
+Ten changes came after the freeze, each for a report. The top's first
 detailed route left 534,589 violations with a 60 um spine and a 73 um head,
 so the spine was raised to 100 um and the head widened to 100 um (the top
 was 925.992 x 269.73 um before). The assertions of both levels wait for
@@ -1537,6 +1557,15 @@ registers alone. Run 22's idle power, 18.1% of full load, counted the
 cycle: synthesis had taken their enables for late and kept a multiplexer
 on each bit, although they had over 300 ps to spare (R47). Each link's flit
 registers at the head and at the relay now have a clock gate of their own.
+The workload's slowest vault read 496.3 operations per 1,000 cycles, short
+of 500, because the operand port idled while a lane stood behind its one
+posted write (R48), so each lane now has a spare register ahead of it.
+Run 22's sign-off run also failed the TSV ports' budgets and hold at the
+top, which the top's constraints had left to the vault (R34, R43), and found
+no buffer at any of the 5,664 TSV ports (R49). The vault's timing views now
+carry its exported clocks' latency, the top times its TSV ports from the
+forwarded clocks, and each TSV port has a buffer in a strip along its die
+edge, which makes the top 952.992 x 322.65 um (307,483 um2).
 
 Verification
 ------------

@@ -321,6 +321,40 @@ Area is the placed cell and macro area the tool reports.
      - 0
      -
      - ``022_request_targets_and_timing_eco.rst``
+   * - 23
+     - honeybee
+     - routed; views with the exported clocks' arcs, TSV budgets from
+       the forwarded clocks, fenced TSV buffer strips
+     - -115.7
+     - -688.5
+     - -18.6 (SS, TSV write ports)
+     - 0 over
+     - 0
+     - 187,026 placed (routed figure not kept)
+     - ``023_tsv_ports_and_head_capture.rst``
+   * - 24V
+     - vault
+     - whole sign-off run with the lanes' spare registers (R48),
+       SIGNOFF PASS, recorded
+     - +65.8
+     - 0
+     - +3.3 (sign-off)
+     -
+     - 0
+     - 9,071.9 cells
+     - ``023_tsv_ports_and_head_capture.rst``
+   * - 24
+     - honeybee
+     - routed; new vault, strips unfenced with the buffers placed after
+       repair, hold buffers at write and command ports, late capture at
+       the head, vault pins 200 ps ahead
+     - -54.9 (flow), -76.1 (sign-off, SS)
+     - -54.9 (flow)
+     - +10.7 / +10.3 / +8.2 (sign-off, SS / TT / FF)
+     - 0 over
+     - 0
+     - 190,158 (62%)
+     - ``023_tsv_ports_and_head_capture.rst``
 
 Function runs
 -------------

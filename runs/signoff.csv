@@ -18,17 +18,17 @@ honeybee,timed_endpoints,91826
 honeybee,wire_length_um,2.97628e+06
 vault,bench_bitwrite_ops_per_kcycle,250
 vault,bench_cycles,2924
-vault,bench_vault_ops_per_kcycle,496.3
-vault,cell_area_um2,8804.29
+vault,bench_vault_ops_per_kcycle,500
+vault,cell_area_um2,9071.87
 vault,core_area_um2,20612.6
 vault,die_area_um2,21275.1
 vault,excepted_endpoints,352
 vault,exceptions,12
-vault,hold_slack_ns,0.004318
+vault,hold_slack_ns,0.003254
 vault,max_delays_ns,1
 vault,period_ns,1
-vault,power_mw,13.5703
-vault,setup_slack_ns,0.018803
-vault,synth_cells,36680
-vault,timed_endpoints,63244
-vault,wire_length_um,323803
+vault,power_mw,13.2815
+vault,setup_slack_ns,0.06581
+vault,synth_cells,37473
+vault,timed_endpoints,65524
+vault,wire_length_um,318703
