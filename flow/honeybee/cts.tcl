@@ -143,6 +143,48 @@ repair_timing -setup -hold -hold_margin 10
 detailed_placement
 check_placement
 
+# Vault pins against both sides
+# After repair, a vault whose requests still miss while its outputs have
+# more to spare gets its pin later by one entry buffer at a time, which
+# moves slack from what it sends to what it takes (vault 0 of run 24:
+# requests -116.6 ps, outputs +30.8 ps). Repair then runs again.
+proc worst_setup {args} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {![llength $paths]} {
+    return 1.0e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+estimate_parasitics -placement
+set moved 0
+for {set v 0} {$v < 8} {incr v} {
+  set pin u_vault$v/clk_core
+  set location [[[ord::get_db_block] findITerm $pin] getAvgXY]
+  set x [expr {[lindex $location 1] / double($dbu)}]
+  set y [expr {[lindex $location 2] / double($dbu)}]
+  set count 0
+  while {$count < 6} {
+    set taken [worst_setup -to [get_pins "u_vault$v/req_* u_vault$v/rsp_credit*"]]
+    set sent [worst_setup -through [get_pins "u_vault$v/rsp_* u_vault$v/req_credit*"]]
+    if {$taken >= 0.0 || $sent - $taken < 40.0} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin] \
+      -location [list $x $y] -buffer_name vault${v}_clock_entry -net_name vault${v}_clock_entry
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "vault %d: requests %.1f ps, outputs %.1f ps, %d more entry buffers" $v $taken $sent $count]
+  incr moved $count
+}
+if {$moved} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -hold -hold_margin 10
+  detailed_placement
+  check_placement
+}
+
 # Timing at the slow corner, propagated clocks
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
