@@ -266,8 +266,9 @@ foreach delay {max min} check {setup hold} {
 }
 
 # TSV ports against each vault's own clocks
-# Each TSV interface must be timed, and against the divided clock of its
-# vault in func (clk_core through the bypass in shift).
+# Each TSV interface must be timed, at the vault's registers against the
+# divided clock of its vault in func (clk_core through the bypass in shift),
+# and at the port against the forwarded clock there.
 puts ""
 puts [format "%-8s %-8s %-12s %10s %10s" vault tsv clock setup hold]
 foreach n $vaults {
@@ -277,8 +278,14 @@ foreach n $vaults {
       wr  { set ports [get_ports [list tsv${n}_wr_valid tsv${n}_wr_data*]]; set side -to; set clock clk_d2_v$n }
       cmd { set ports [get_ports tsv${n}_cmd*]; set side -to; set clock clk_d4_v$n }
     }
+    set forwarded ${clock}_tsv
     if {$mode eq "shift"} {
       set clock clk_core
+    }
+    if {$tsv eq "rd"} {
+      set expected [dict create startpoint_clock $forwarded endpoint_clock $clock]
+    } else {
+      set expected [dict create startpoint_clock $clock endpoint_clock $forwarded]
     }
     set slacks {}
     foreach delay {max min} {
@@ -290,8 +297,8 @@ foreach n $vaults {
       }
       foreach side_clock {startpoint_clock endpoint_clock} {
         set found [get_name [get_property $end $side_clock]]
-        if {$found ne $clock} {
-          fail "tsv$n $tsv: $delay path timed on $found, not $clock"
+        if {$found ne [dict get $expected $side_clock]} {
+          fail "tsv$n $tsv: $delay path timed on $found, not [dict get $expected $side_clock]"
         }
       }
       lappend slacks [format %.1f [get_property $end slack]]
