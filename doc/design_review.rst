@@ -553,10 +553,12 @@ the sustained workload, and R49 and R50 from the top's runs 22 to 24.
      - The head registers that take them (the landing slots, behind their
        clock gates, and the notice registers) get their clock about
        100 ps late through chains of BUFx4, and the vault pins come 200 ps
-       rather than 275 ps ahead of the head's registers.
+       rather than 275 ps ahead of the head's registers. After the tree
+       stage's repair a vault whose requests still miss while its outputs
+       have more to spare gets its pin later by an entry buffer at a time.
      - Run 24: at the tree stage -116.6 ps against -325.5 ps without
-       either change; the routed top ends at -54.9 ps on one request end
-       into vault 0.
+       either change, and -54.9 ps routed on one request end into
+       vault 0. Run 25: +21.0 ps setup at SS routed (the flow's timer).
 
 Review runs
 -----------

@@ -99,6 +99,40 @@ setup::
 The late capture takes 724 BUFx4 cells on 181 clock nets, since synthesis
 gives every six landing-slot bits a clock gate of their own.
 
+Run 25 keeps run 24's netlist and placement and, after the tree stage's
+repair, moves a vault's pin later by one more entry buffer while its
+requests miss and its outputs have 40 ps more to spare, then repairs
+again. Vault 0 (requests -116.6 ps, outputs +30.8 ps) took two buffers
+and vault 4 (-41.9 and +25.2 ps) one; the tree stage ends at -27.0 ps on
+a few ends, and the routed top meets setup and hold at every corner by
+the flow's timer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 25, func
+     - SS
+     - TT
+     - FF
+   * - setup (the flow's timer)
+     - +21.0
+     - +148.7
+     - +220.7
+   * - hold (the flow's timer)
+     - +10.8
+     - +8.1
+     - +7.9
+
+The project's own checks on run 25's layouts: idle power 14.8% of full
+load (pass, from 16.7%), clock latency 1,212.5 ps and skew 337.3 ps at SS
+(fail, as before), crossing skew 115.3 ps at func SS in every vault
+(fail: the relaid vault puts the write converter's ``beat_kind``
+registers that far from ``d2_toggle``; 12.8 to 30.6 ps on the vault
+before), flat timing -79.6 ps setup at func SS and hold down to -58.4 ps
+at shift SS at link 3's transmit ports (fail, as before), SLVT 5.6%,
+channels 10.03 um. The four-state and scan shift runs on run 24's
+netlists pass.
+
 Not run
 -------
 

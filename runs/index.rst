@@ -355,6 +355,17 @@ Area is the placed cell and macro area the tool reports.
      - 0
      - 190,158 (62%)
      - ``023_tsv_ports_and_head_capture.rst``
+   * - 25
+     - honeybee
+     - routed; run 24 with the vault pins moved by their slack after the
+       tree stage's repair
+     - +21.0 (flow)
+     - 0 (flow)
+     - +10.8 (SS), +7.9 (FF) (flow)
+     - 0 over
+     - 0
+     - 190,077 (62%)
+     - ``023_tsv_ports_and_head_capture.rst``
 
 Function runs
 -------------
