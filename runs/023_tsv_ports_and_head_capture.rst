@@ -96,6 +96,15 @@ setup::
     u_spine.bus_flit[130] -> u_vault0/req_data[130]   -54.9
     launch clock 1084.0, vault pin clock 756.7, path 881.8
 
+The sign-off command's slack and electrical checks on run 24's layout
+(``--only slack,electrical``) agree, and find every port buffered::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row honeybee:electrical: remove the row
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.076127 ns (at least 0), u_spine.bus_flit[130]$_DFF_P_/QN to
+            u_vault0/req_data[130]; 1 of 43708 endpoints miss, by 0.07613 ns in all
+
 The late capture takes 724 BUFx4 cells on 181 clock nets, since synthesis
 gives every six landing-slot bits a clock gate of their own.
 
