@@ -132,6 +132,36 @@ the flow's timer:
      - +8.1
      - +7.9
 
+The sign-off command's slack and electrical checks on run 25's layout
+pass, but for the pending row that the electrical check no longer needs::
+
+    PASS  slack        42 of 42 items passed, 5035 s
+    figures: period_ns=1 setup_slack_ns=0.023379 hold_slack_ns=0.007402
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 25, sign-off
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +23.4
+     - +152.0
+     - +222.2
+   * - func hold
+     - +12.0
+     - +11.4
+     - +7.4
+   * - shift setup
+     - +358.4
+     - +470.0
+     - +533.6
+   * - shift hold
+     - +12.0
+     - +11.4
+     - +7.4
+
 The project's own checks on run 25's layouts: idle power 14.8% of full
 load (pass, from 16.7%), clock latency 1,212.5 ps and skew 337.3 ps at SS
 (fail, as before), crossing skew 115.3 ps at func SS in every vault

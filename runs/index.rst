@@ -359,9 +359,9 @@ Area is the placed cell and macro area the tool reports.
      - honeybee
      - routed; run 24 with the vault pins moved by their slack after the
        tree stage's repair
-     - +21.0 (flow)
-     - 0 (flow)
-     - +10.8 (SS), +7.9 (FF) (flow)
+     - +23.4 (sign-off, SS)
+     - 0 (sign-off)
+     - +7.4 (sign-off, FF)
      - 0 over
      - 0
      - 190,077 (62%)
