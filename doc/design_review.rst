@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
 plan or the interface specification. R25 to R27 are
-still open, R40, R47 and R50 are partly fixed, and the fixes of R34, R38,
-R43 and R49 wait for the top's next whole sign-off run. Rows
+still open, R40 and R47 are partly fixed, and the fixes of R34, R38 and
+R43 wait for the top's next whole sign-off run. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
 lock-table models, the review of the clock, reset and spine structure, and
@@ -542,7 +542,7 @@ the sustained workload, and R49 and R50 from the top's runs 22 to 24.
        their hold against the exported clocks without the vault's common
        clock path, 18.6 ps short with a plain buffer (run 23).
      - Run 24: hold +14.0 ps at SS with the hold buffers; the sign-off's
-       electrical check.
+       electrical check finds every port buffered on runs 24 and 25.
    * - R50
      - The column registers run with their vaults about 130 ps behind the
        head's registers, so the response buses into the link slices'
@@ -558,7 +558,8 @@ the sustained workload, and R49 and R50 from the top's runs 22 to 24.
        have more to spare gets its pin later by an entry buffer at a time.
      - Run 24: at the tree stage -116.6 ps against -325.5 ps without
        either change, and -54.9 ps routed on one request end into
-       vault 0. Run 25: +21.0 ps setup at SS routed (the flow's timer).
+       vault 0. Run 25: the sign-off's slack check passes, setup
+       +23.4 ps at SS and hold +7.4 ps at FF.
 
 Review runs
 -----------
