@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below has a failing case. Every fix is in the
 plan or the interface specification. R25 to R27 are
-still open, R40 and R47 are partly fixed, and the fixes of R34, R38 and
+still open, R40 is partly fixed, and the fixes of R34, R38 and
 R43 wait for the top's next whole sign-off run. Rows
 R1 to R14 come from the review of the architecture, R15 to R19 from the
 review of its clocking, reset and ordering rules, and R20 to R27 from the
@@ -503,8 +503,10 @@ the sustained workload, and R49 and R50 from the top's runs 22 to 24.
      - Each link's flit registers at the head and at the relay have a
        clock gate of their own in the RTL. The top's synthesis loses 481
        cells with the multiplexers. The clock network up to the gates
-       still runs in idle, so the target is still missed.
-     - Run 22O: 16.7% (13.58 of 81.17 mW at TT).
+       still runs in idle.
+     - Run 22O: 16.7% (13.58 of 81.17 mW at TT). Run 25, with the vault
+       of R48 and the top's clock tree of R50: 14.8% (11.83 of
+       79.91 mW), within the target by 0.2 points.
    * - R48
      - The sustained workload read 496.3 in vault 1, whose scheduler
        found the 16-entry response queue full at two commits. A trace of
