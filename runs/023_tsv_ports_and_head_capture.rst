@@ -33,6 +33,24 @@ Changes
   registers clocked about 100 ps late, and the vault pins 200 ps (from
   275 ps) ahead of the head's registers.
 
+Builds
+------
+
+Run 23 was built from the first form of the strip scripts, with fenced
+strips, which was never committed; ``e9fb969`` holds the form that
+replaced it. Run 24V is the vault of ``8b64015``, run 24 the top of
+``77cafad`` (its synthesis read the SDC of ``77febb3`` before a comment in
+it was reworded), and run 25 the top of ``76b35f0``.
+
+The vault's whole run (24V)::
+
+    PASS  slack        42 of 42 items passed, 388 s
+    PASS  lvs          7 of 7 items passed, 166 s
+    PASS  drc          3 of 3 items passed, 1800 s
+    PASS  ir           2 of 2 items passed, 1749 s
+    PASS  mutants      2 of 2 items passed, 1984 s
+    SIGNOFF PASS vault: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 Runs
 ----
 
