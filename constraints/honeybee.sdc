@@ -149,7 +149,9 @@ foreach n $vaults {
 # clock rises, and hold stays on that edge. The vault's registers behind
 # these pins run on clk_d2 and clk_d4, and the vault's own sign-off and the
 # project's flat timing time the same paths on those clocks with no
-# exception, which is what shows these multicycles to be true.
+# exception, which is what shows these multicycles to be true. The top
+# testbench's DRAM models assert that each of these ports changes only in the
+# clk_core cycle after a rising edge of its own exported clock.
 if {!$sdc_flat && $sdc_mode eq "func"} {
   foreach n $vaults {
     set tsv_read [get_ports [list tsv${n}_rd_valid tsv${n}_rd_data*]]

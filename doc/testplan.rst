@@ -89,6 +89,14 @@ The DRAM model checks, at every edge:
   stop and restart in phase)
 * with row chaining off, at most one operation for each activate
 
+At every ``clk_core`` edge the DRAM model also checks that the write valid
+and data, and its own read valid and data, differ from their values at the
+previous edge only if ``tsv_clk_d2`` rose at that edge, and the command only
+if ``tsv_clk_d4`` rose there. These checks back the multicycle paths that
+the top's constraints put on the TSV ports (2 cycles on read and write data,
+4 on commands). Like the clock checks, they are off in scan test mode and
+through the core reset that follows it.
+
 The link agents check that ``linkN_rx_ready`` and ``linkN_tx_valid`` are
 low from the third ``clk_core`` edge of a core reset on, that a response
 flit stays unchanged until taken, and that outputs are known after reset.

@@ -89,6 +89,15 @@ module dram_model #(
   realtime d4_rise = -1.0;
   realtime d4_fall = -1.0;
 
+  // ports at the last clk_core edge
+  bit d2_rose = 0;
+  bit d4_rose = 0;
+  logic wr_valid_before = 1'b0;
+  logic [287:0] wr_data_before = '0;
+  logic [127:0] cmd_before = '0;
+  logic rd_valid_before = 1'b0;
+  logic [287:0] rd_data_before = '0;
+
   initial begin
     rd_valid = 1'b0;
     rd_data = '0;
@@ -221,6 +230,33 @@ module dram_model #(
     if (armed && d2_rise >= 0.0 && !test_mode && !model.clock_checks_off && d2_rise != d4_time) begin
       fail("tsv_clk_d4 rose without tsv_clk_d2");
     end
+  end
+
+  // port changes, seen from clk_core
+  // Each TSV port may change only in the clk_core cycle after its own divided clock rises, which
+  // the TSV multicycle paths of the top's constraints rely on. The divided clocks rise in the time
+  // step of their clk_core edge but after its sampling, so the rises are noted a little after each
+  // edge and judged at the next one.
+  always @(posedge clk_core) begin
+    if (armed && !test_mode && !model.clock_checks_off) begin
+      if (!d2_rose && (wr_valid !== wr_valid_before || wr_data !== wr_data_before)) begin
+        fail("tsv_wr_valid or tsv_wr_data changed in a clk_core cycle not started by tsv_clk_d2");
+      end
+      if (!d4_rose && cmd !== cmd_before) begin
+        fail("tsv_cmd changed in a clk_core cycle not started by tsv_clk_d4");
+      end
+      if (!d2_rose && (rd_valid !== rd_valid_before || rd_data !== rd_data_before)) begin
+        fail("tsv_rd_valid or tsv_rd_data changed in a clk_core cycle not started by tsv_clk_d2");
+      end
+    end
+    wr_valid_before = wr_valid;
+    wr_data_before = wr_data;
+    cmd_before = cmd;
+    rd_valid_before = rd_valid;
+    rd_data_before = rd_data;
+    #(SETTLE);
+    d2_rose = d2_rise >= 0.0 && $realtime - d2_rise < 0.5 * core_period();
+    d4_rose = d4_rise >= 0.0 && $realtime - d4_rise < 0.5 * core_period();
   end
 
   always @(posedge clk_d2) begin
