@@ -56,7 +56,7 @@ flow-vault: $(VAULT_DIR)/3_place.odb
 
 # Vault clock trees, routing and finish; repair sees the slow and fast corners
 $(VAULT_DIR)/cts.md5: $(VAULT_DIR)/3_place.odb FORCE
-	$(call sums,$< flow/vault/cts.tcl $(KIT) constraints/vault.sdc)
+	$(call sums,$< flow/vault/cts.tcl flow/clock_balance.tcl $(KIT) constraints/vault.sdc)
 
 $(VAULT_DIR)/4_cts.odb: $(VAULT_DIR)/cts.md5
 	CORNERS="SS FF" PROJECT=$(CURDIR) RUN_DIR=$(abspath $(VAULT_DIR)) \
@@ -123,8 +123,10 @@ $(TOP_DIR)/synth.md5: $(PLACED_VIEWS_DIR)/vault_SS.lib FORCE
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5
 	$(call synthesize,honeybee,$(abspath $(TOP_DIR)),$(abspath $(PLACED_VIEWS_DIR)/vault_SS.lib))
 
+# Every later stage reads the vault's timing views too, so they count here.
 $(TOP_DIR)/floorplan.md5: $(TOP_DIR)/synth.v $(VIEWS_DIR)/vault.lef FORCE
-	$(call sums,$< $(VIEWS_DIR)/vault.lef flow/honeybee/floorplan.tcl flow/scan.tcl $(KIT) constraints/honeybee.sdc)
+	$(call sums,$< $(VIEWS_DIR)/vault.lef $(VIEWS_DIR)/vault_SS.lib $(VIEWS_DIR)/vault_TT.lib \
+	  $(VIEWS_DIR)/vault_FF.lib flow/honeybee/floorplan.tcl flow/scan.tcl $(KIT) constraints/honeybee.sdc)
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan.md5
 	PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) NETLIST=$(abspath $(TOP_DIR)/synth.v) \
@@ -148,7 +150,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.md5
 flow-honeybee: $(TOP_DIR)/3_place.odb
 
 $(TOP_DIR)/cts.md5: $(TOP_DIR)/3_place.odb FORCE
-	$(call sums,$< flow/honeybee/cts.tcl $(KIT) constraints/honeybee.sdc)
+	$(call sums,$< flow/honeybee/cts.tcl flow/clock_balance.tcl $(KIT) constraints/honeybee.sdc)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.md5
 	CORNERS="SS FF" PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \

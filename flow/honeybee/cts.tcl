@@ -30,6 +30,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(PROJECT)/constraints/honeybee.sdc
 set_propagated_clock [all_clocks]
+source $::env(PROJECT)/flow/clock_balance.tcl
 
 # Vault clock entry
 # The tree balances each vault's clock pin against the vault's latest
@@ -43,11 +44,15 @@ set_propagated_clock [all_clocks]
 # 100 ps the notices missed by 278 ps, at 360 ps the requests by 177 ps.
 # With the head's capture registers 100 ps late (below), the requests of
 # run 24 missed by 326 ps at 275 ps and by 117 ps at 200 ps.
-proc early_arrival {pin} {
-  set scene [expr {[llength $::corners] > 1 ? [list -scene [lindex $::corners 0]] : {}}]
-  sta::with_output_to_variable text { report_arrival {*}$scene -digits 1 $pin }
-  regexp {\(clk_core \^\) r ([-0-9.]+):} $text -> early
-  return $early
+proc add_entry_buffer {v} {
+  set pin u_vault$v/clk_core
+  set location [[[ord::get_db_block] findITerm $pin] getAvgXY]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {[lindex $location 1] / double($dbu)}]
+  set y [expr {[lindex $location 2] / double($dbu)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin] \
+    -location [list $x $y] -buffer_name vault${v}_clock_entry -net_name vault${v}_clock_entry
+  estimate_parasitics -placement
 }
 set entry_lead 200.0
 for {set v 0} {$v < 8} {incr v} {
@@ -63,15 +68,9 @@ for {set v 0} {$v < 8} {incr v} {
   }
   set starts [lsort -real $starts]
   set target [expr {[lindex $starts [expr {[llength $starts] / 2}]] - $entry_lead}]
-  set location [[[ord::get_db_block] findITerm $pin] getAvgXY]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set x [expr {[lindex $location 1] / double($dbu)}]
-  set y [expr {[lindex $location 2] / double($dbu)}]
   set count 0
   while {[early_arrival $pin] < $target && $count < 40} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin] \
-      -location [list $x $y] -buffer_name vault${v}_clock_entry -net_name vault${v}_clock_entry
-    estimate_parasitics -placement
+    add_entry_buffer $v
     incr count
   }
   puts [format "vault %d clock pin at %.1f ps for %.1f ps, %d entry buffers" \
@@ -85,51 +84,13 @@ for {set v 0} {$v < 8} {incr v} {
 # slots and the notice registers, get their clock about 100 ps later through
 # a chain of buffers; what they feed in the head has over 200 ps to spare.
 # A register behind a clock gate is delayed at the gate's clock pin.
-set block [ord::get_db_block]
-array unset late_loads
-foreach register [get_cells {u_link_tx*.slots* u_spine.notify_*}] {
-  set inst [$block findInst [get_full_name $register]]
-  if {[$inst findITerm CLK] eq "NULL"} {
-    continue
-  }
-  set owner [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
-  if {![string match ICG* [[$owner getMaster] getName]]} {
-    set owner $inst
-  }
-  set net [[[$owner findITerm CLK] getNet] getName]
-  if {![info exists late_loads($net)] || [$owner getName] ni $late_loads($net)} {
-    lappend late_loads($net) [$owner getName]
-  }
+set late_loads [clock_loads [get_cells {u_link_tx*.slots* u_spine.notify_*}]]
+set late_target [dict create]
+dict for {net names} $late_loads {
+  dict set late_target $net [expr {[early_arrival [lindex [load_pins $names] 0]] + 100.0}]
 }
-proc late_pins {net} {
-  get_pins [lmap name $::late_loads($net) {string cat $name /CLK}]
-}
-set late_count 0
-array unset late_target
-foreach net [array names late_loads] {
-  set late_target($net) [expr {[early_arrival [lindex [late_pins $net] 0]] + 100.0}]
-}
-for {set round 0} {$round < 6} {incr round} {
-  set added 0
-  foreach net [lsort [array names late_loads]] {
-    set loads [late_pins $net]
-    if {[early_arrival [lindex $loads 0]] >= $late_target($net)} {
-      continue
-    }
-    set location [[$block findInst [lindex $late_loads($net) 0]] getLocation]
-    set x [expr {[lindex $location 0] / double($dbu)}]
-    set y [expr {[lindex $location 1] / double($dbu)}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
-      -buffer_name late_capture -net_name late_capture
-    incr added
-  }
-  if {!$added} {
-    break
-  }
-  incr late_count $added
-  estimate_parasitics -placement
-}
-puts "late capture: [array size late_loads] clock nets, $late_count buffers"
+set late_count [delay_clock_loads $late_loads $late_target late_capture]
+puts "late capture: [dict size $late_loads] clock nets, $late_count buffers"
 
 detailed_placement
 estimate_parasitics -placement
@@ -158,10 +119,6 @@ proc worst_setup {args} {
 estimate_parasitics -placement
 set moved 0
 for {set v 0} {$v < 8} {incr v} {
-  set pin u_vault$v/clk_core
-  set location [[[ord::get_db_block] findITerm $pin] getAvgXY]
-  set x [expr {[lindex $location 1] / double($dbu)}]
-  set y [expr {[lindex $location 2] / double($dbu)}]
   set count 0
   while {$count < 6} {
     set taken [worst_setup -to [get_pins "u_vault$v/req_* u_vault$v/rsp_credit*"]]
@@ -169,9 +126,7 @@ for {set v 0} {$v < 8} {incr v} {
     if {$taken >= 0.0 || $sent - $taken < 40.0} {
       break
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin] \
-      -location [list $x $y] -buffer_name vault${v}_clock_entry -net_name vault${v}_clock_entry
-    estimate_parasitics -placement
+    add_entry_buffer $v
     incr count
   }
   puts [format "vault %d: requests %.1f ps, outputs %.1f ps, %d more entry buffers" $v $taken $sent $count]

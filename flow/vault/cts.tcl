@@ -66,6 +66,79 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT)/constraints/vault.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(PROJECT)/flow/clock_balance.tcl
+
+# Crossing balance
+# The divided trees start behind a divider and its bypass mux, about 170 ps
+# after the entry gate, and their registers in the converters and the
+# command scheduler came up to 120 ps after the clk_core registers that they
+# exchange data with (run 24V: clk_d2 at 455 ps, clk_d4 at 412 ps, those
+# clk_core registers at 334 to 369 ps, SS). Those clk_core registers get
+# their clock later through a chain of buffers, to within about 20 ps before
+# the mean of the divided registers of their kind; a register behind a clock
+# gate is delayed at the gate's clock pin. The tree then holds the crossing
+# skew that the review table allows (R14).
+proc register_clocks {cell} {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin eq ""} {
+    return {}
+  }
+  lmap clock [get_property $pin clocks] {get_full_name $clock}
+}
+set divided_arrivals [dict create clk_d2 {} clk_d4 {}]
+set crossing_partners [dict create clk_d2 {} clk_d4 {}]
+foreach cell [get_cells {u_rd_convert.* u_wr_convert.* u_sched.*}] {
+  set clocks [register_clocks $cell]
+  set clock [lindex $clocks 0]
+  if {[llength $clocks] != 1 || $clock ni {clk_d2 clk_d4}} {
+    continue
+  }
+  if {[string match u_sched.* [get_full_name $cell]] && $clock ne "clk_d4"} {
+    continue
+  }
+  dict lappend divided_arrivals $clock [early_arrival [get_pins [get_full_name $cell]/CLK] $clock]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -glob [lmap pin $inputs {get_full_name $pin}] */CLK]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set neighbours [concat [get_fanin -to [get_pins $inputs] -startpoints_only] \
+                    [get_fanout -from $outputs -endpoints_only]]
+  foreach pin $neighbours {
+    set other [get_cells -quiet -of_objects $pin]
+    if {$other ne "" && [register_clocks $other] eq "clk_core"} {
+      dict lappend crossing_partners $clock [get_full_name $other]
+    }
+  }
+}
+set crossing_target [dict create]
+set crossing_loads [dict create]
+foreach clock {clk_d4 clk_d2} {
+  set arrivals [dict get $divided_arrivals $clock]
+  if {![llength $arrivals]} {
+    error "crossing balance: no $clock registers in the converters or the scheduler"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set partners [lsort -unique [dict get $crossing_partners $clock]]
+  puts [format "crossing balance: %d %s registers at %.1f ps on average, %d clk_core partners" \
+    [llength $arrivals] $clock $mean [llength $partners]]
+  dict for {net names} [clock_loads [get_cells $partners]] {
+    set target [expr {$mean - 20.0}]
+    if {[dict exists $crossing_target $net]} {
+      set target [expr {min($target, [dict get $crossing_target $net])}]
+    }
+    dict set crossing_target $net $target
+    foreach name $names {
+      if {![dict exists $crossing_loads $net] || $name ni [dict get $crossing_loads $net]} {
+        dict lappend crossing_loads $net $name
+      }
+    }
+  }
+}
+set crossing_count [delay_clock_loads $crossing_loads $crossing_target crossing_balance]
+puts "crossing balance: [dict size $crossing_loads] clock nets, $crossing_count buffers"
+detailed_placement
+estimate_parasitics -placement
+read_sdc $::env(PROJECT)/constraints/vault.sdc
+set_propagated_clock [all_clocks]
 report_clock_skew -digits 1
 report_clock_latency -digits 1 -include_internal_latency
 
