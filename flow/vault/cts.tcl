@@ -68,6 +68,28 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(PROJECT)/flow/clock_balance.tcl
 
+# Scan bypass
+# In shift the bypass muxes pass the gated clk_core straight to the divided
+# trees, about 120 ps sooner than the dividers do in use, which would put
+# the divided registers that far ahead of the clk_core registers that the
+# crossing balance below moves. Each bypass input gets the divider's delay
+# through buffers, so the crossings line up in both modes. The muxes are
+# kept as placed, so they are freed for the edit alone.
+foreach mux {u_clocks.u_d2_mux.u_mux u_clocks.u_d4_mux.u_mux} {
+  set bypass [get_pins $mux/B1]
+  set divided [get_property [get_pins $mux/A1] arrival_max_rise]
+  unset_dont_touch [get_cells $mux]
+  set count 0
+  while {[get_property $bypass arrival_max_rise] < $divided - 20.0 && $count < 6} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $bypass -buffer_name scan_bypass -net_name scan_bypass
+    estimate_parasitics -placement
+    incr count
+  }
+  set_dont_touch [get_cells $mux]
+  puts [format "%s: bypass input at %.1f ps for %.1f ps, %d buffers" \
+    $mux [get_property $bypass arrival_max_rise] $divided $count]
+}
+
 # Crossing balance
 # The divided trees start behind a divider and its bypass mux, about 170 ps
 # after the entry gate, and their registers in the converters and the
