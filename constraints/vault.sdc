@@ -160,13 +160,17 @@ if {$sdc_mode eq "func"} {
     set_false_path -to $core_scan_out
   }
 } else {
+  # In shift the TSV registers stay on the divided trees, whose bypass
+  # inputs carry the dividers' delay, about 100 ps after the clk_core mean.
+  # Their budgets count from the clocks forwarded to the PHY, as at the top.
+  set_input_delay -clock clk_d2_tsv -max 800 $tsv_read
+  set_input_delay -clock clk_d2_tsv -min $tsv_read_early $tsv_read
+  set_output_delay -clock clk_d2_tsv -max 900 $tsv_write
+  set_output_delay -clock clk_d2_tsv -min 0 $tsv_write
+  set_output_delay -clock clk_d4_tsv -max 1600 $tsv_command
+  set_output_delay -clock clk_d4_tsv -min 0 $tsv_command
+
   set outside [at_mean_arrival clk_core]
-  set_input_delay {*}$outside -max 800 $tsv_read
-  set_input_delay {*}$outside -min $tsv_read_early $tsv_read
-  set_output_delay {*}$outside -max 900 $tsv_write
-  set_output_delay {*}$outside -min 0 $tsv_write
-  set_output_delay {*}$outside -max 1600 $tsv_command
-  set_output_delay {*}$outside -min 0 $tsv_command
   set_input_delay {*}$outside -max 5000 $core_scan_in
   set_input_delay {*}$outside -min 0 $core_scan_in
   set_output_delay {*}$outside -max 4000 $core_scan_out
