@@ -51,3 +51,55 @@ proc report_slack {label} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
 }
+
+# New cells placed and routed
+# Cells that were not in the list of names taken before the edit are
+# legalized alone, with every other cell locked, and every signal or clock
+# net on their pins is routed again from the global route that the caller
+# started.
+proc place_and_route_new {before_names drc_report} {
+  set block [ord::get_db_block]
+  foreach name $before_names {
+    set before($name) 1
+  }
+  set new_cells {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])]} {
+      lappend new_cells [$inst getName]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+
+  set names {}
+  foreach name $new_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_details $drc_report 20
+  return [list [llength $new_cells] [llength $names]]
+}
+
+proc instance_names {} {
+  lmap inst [[ord::get_db_block] getInsts] {$inst getName}
+}

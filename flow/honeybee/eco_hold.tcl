@@ -42,10 +42,7 @@ for {set round 1} {$round <= 4} {incr round} {
   # cell.
   unfill
   global_route -start_incremental
-  array unset before
-  foreach inst [$block getInsts] {
-    set before([$inst getName]) 1
-  }
+  set before [instance_names]
   foreach end $hold_ends {
     set owner [$block findInst [get_full_name [get_cells -of_objects $end]]]
     set box [[$owner findITerm [get_property $end lib_pin_name]] getBBox]
@@ -56,46 +53,8 @@ for {set round 1} {$round <= 4} {incr round} {
       -buffer_name $label -net_name $label
   }
 
-  # Legalize the new cells alone
-  # insert_buffer numbers the names that it is given, so the new cells are
-  # those that were not there before.
-  set new_cells {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![info exists before([$inst getName])]} {
-      lappend new_cells [$inst getName]
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  global_connect
-
-  # Route the new cells' nets again
-  set names {}
-  foreach name $new_cells {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend names [$net getName]
-      }
-    }
-  }
-  set names [lsort -unique $names]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "hold round $round: [llength $new_cells] buffers, [llength $names] nets routed again"
-  global_route -end_incremental
-  route_details $::env(RUN_DIR)/timing_drc.rpt 20
+  lassign [place_and_route_new $before $::env(RUN_DIR)/timing_drc.rpt] cells nets
+  puts "hold round $round: $cells buffers, $nets nets routed again"
 
   fill
   extract $::env(ECO_OUTPUT)

@@ -21,15 +21,95 @@ proc output_net {inst} {
   return NULL
 }
 
+proc pin_xy {pin} {
+  set iterm [$::block findITerm [get_full_name $pin]]
+  lassign [$iterm getAvgXY] found x y
+  list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
 fill
 extract 5_setup_before
 report_slack "after routing"
+
+# Setup: loads at the end of a detour
+# Repair can string a net's buffers out towards its far loads and back, and
+# leave a near load at the end of the string (run 26: a vault's response bit
+# ran through six buffers and some 400 um to the pending count beside its
+# pin). On a late path, a load within 60 um of the string's start, whose
+# string is over 100 um longer than that, takes the start's net instead.
+set setup_margin 20.0
+set dbu [$block getDbUnitsPerMicron]
+set moves {}
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
+  set start ""
+  set length 0.0
+  set last ""
+  set buffers 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    set cell [get_cells -of_objects $pin]
+    set output [expr {[get_property $pin direction] eq "output"}]
+    if {$start eq ""} {
+      if {$output} {
+        set start $pin
+        set last [pin_xy $pin]
+      }
+      continue
+    }
+    set here [pin_xy $pin]
+    set length [expr {$length + [distance $last $here]}]
+    set last $here
+    if {$output} {
+      continue
+    }
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      incr buffers
+      continue
+    }
+    set direct [distance [pin_xy $start] $here]
+    if {$buffers >= 2 && $direct < 60.0 && $length - $direct > 100.0} {
+      dict set moves [get_full_name $pin] [get_full_name $start]
+    }
+    break
+  }
+}
+if {[dict size $moves]} {
+  unfill
+  global_route -start_incremental
+  set names {}
+  dict for {load driver} $moves {
+    set iterm [$block findITerm $load]
+    set old_net [$iterm getNet]
+    set new_net [[$block findITerm $driver] getNet]
+    $iterm disconnect
+    $iterm connect $new_net
+    lappend names [$old_net getName] [$new_net getName]
+    puts "detour: $load from [$old_net getName] to [$new_net getName]"
+  }
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_details $::env(RUN_DIR)/timing_drc.rpt 20
+  fill
+  extract 5_setup_detour
+  report_slack "after [dict size $moves] loads off detours"
+}
 
 # Setup: SLVT twins
 # Each cell on a path under the margin takes its SLVT twin, which has the
 # same footprint, so no wire moves and the extraction stays valid. Flops,
 # clock gates and the clock tree keep their cells.
-set setup_margin 20.0
 for {set round 1} {$round <= 3} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1]
   set swapped 0
@@ -64,6 +144,54 @@ repair_routed_setup $::platform/rcx_patterns.rules $setup_margin 20
 fill
 extract 5_setup
 report_slack "after setup repair"
+
+# Setup: late capture
+# A register that still misses setup, while every path that it launches has
+# 30 ps more than the miss to spare, gets its clock later through a buffer
+# ahead of its clock pin, about 35 ps a round at SS. Run 26's pending counts of
+# the responses needed it, since a vault's clock to output (515 ps) and the
+# count's adder fill the cycle.
+proc worst_from {cell} {
+  set paths [find_timing_paths -from $cell -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return 1.0e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set late {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[$end is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $end]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set miss [expr {-[get_property $path slack]}]
+    set spare [worst_from $cell]
+    puts [format "late capture: %s misses by %.1f ps, launches with %.1f ps" [get_full_name $end] $miss $spare]
+    if {$spare > $miss + 30.0} {
+      lappend late [get_pins [get_full_name $cell]/CLK]
+    }
+  }
+  if {![llength $late]} {
+    break
+  }
+  unfill
+  global_route -start_incremental
+  set before [instance_names]
+  foreach pin $late {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location [pin_xy $pin] \
+      -buffer_name late_capture_eco -net_name late_capture_eco
+  }
+  lassign [place_and_route_new $before $::env(RUN_DIR)/timing_drc.rpt] cells nets
+  puts "late capture round $round: $cells buffers, $nets nets routed again"
+  fill
+  extract 5_setup_late
+  report_slack "after late capture round $round"
+}
 
 # Ends that the hold stage may not slow down
 set tight [open $::env(RUN_DIR)/5_setup_tight.txt w]
