@@ -106,10 +106,37 @@ if {!$sdc_views} {
 set_load 2 [all_outputs]
 
 # Port budgets
-# clk_core's mean arrival is found once, since flat it takes every register
-# of the block.
+# The budgets count from the register nearest the clock's mean arrival. Flat,
+# the vaults' registers would join that mean and move it about 100 ps later
+# than at the top level, although no vault register meets a link, scan or
+# ring port. There the reference is taken from the top's own registers, as
+# the top level takes it.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
+proc top_reference {clock} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set pins {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {![string match u_vault* [get_full_name $pin]] && ![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend pins $pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  set nearest ""
+  dict for {pin time} $pins {
+    if {$nearest eq "" || abs($time - $mean) < $gap} {
+      set nearest $pin
+      set gap [expr {abs($time - $mean)}]
+    }
+  }
+  list -clock $clock -reference_pin $nearest
+}
+if {$sdc_flat} {
+  set core_outside [top_reference clk_core]
+} else {
+  set core_outside [at_mean_arrival clk_core]
+}
 
 set link_inputs [get_ports {link*_rx_valid link*_rx_data* link*_tx_ready}]
 set link_outputs [get_ports {link*_rx_ready link*_tx_valid link*_tx_data*}]
@@ -203,7 +230,11 @@ if {$sdc_mode eq "func"} {
 }
 
 # Ring, west edge
-set outside [at_mean_arrival clk_ring]
+if {$sdc_flat} {
+  set outside [top_reference clk_ring]
+} else {
+  set outside [at_mean_arrival clk_ring]
+}
 set_input_delay {*}$outside -max 5000 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
 set_output_delay {*}$outside -max 5000 $ring_outputs

@@ -14,7 +14,8 @@ first clock trees, routes and netlist runs, R35 to R40 from the top's
 first clean route, the gate-level runs and the top's sign-off run, R41
 and R42 from flat timing and the clock check of the routed levels, R43
 to R47 from the top's whole sign-off runs, R48 from a cycle trace of
-the sustained workload, and R49 and R50 from the top's runs 22 to 24.
+the sustained workload, R49 and R50 from the top's runs 22 to 24, and
+R51 from the flat clock check of run 25.
 
 .. list-table::
    :header-rows: 1
@@ -562,6 +563,32 @@ the sustained workload, and R49 and R50 from the top's runs 22 to 24.
        either change, and -54.9 ps routed on one request end into
        vault 0. Run 25: the sign-off's slack check passes, setup
        +23.4 ps at SS and hold +7.4 ps at FF.
+   * - R51
+     - On the vault of R48 the divided trees reached their registers
+       about 120 ps after the ``clk_core`` registers that they exchange
+       data with (run 24V at SS: ``clk_d2`` at 455 ps, the write
+       converter's ``beat_kind`` at 334 ps), and the flat clock check of
+       run 25 read 115.3 ps of crossing skew at SS against 100 ps. The
+       divider register and the bypass mux add about 170 ps ahead of the
+       divided trees, and the tree builder balances each clock on its
+       own.
+     - serious
+     - After the tree, the ``clk_core`` registers that feed or take a
+       ``clk_d2`` or ``clk_d4`` register in the converters and the
+       scheduler get their clock later through chains of BUFx4, to within
+       20 ps of the divided registers' mean (130 buffers on 45 clock
+       nets). Each bypass mux's ``clk_core`` input gets the dividers'
+       delay through buffers as well, so that the crossings line up in
+       shift, and the vault's shift budgets on the TSV ports count from
+       the forwarded clocks. The vault's latest ``clk_core`` registers
+       come about 100 ps later, and the block's ``clk_core`` latency with
+       them.
+     - Run 26: the flat clock check reads 62.6, 43.4 and 33.3 ps of
+       crossing skew at SS, TT and FF in func (55.8 to 35.8 ps in shift),
+       the worst between the core reset register, which is balanced to
+       the ``clk_d4`` registers, and the read converter's valid. The
+       block's ``clk_core`` latency rises from 1,212.5 to 1,345.8 ps at
+       SS.
 
 Review runs
 -----------

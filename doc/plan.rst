@@ -1319,8 +1319,17 @@ As built, the vault's ``clk_core`` tree reaches its registers 337 to
 368 ps after the pin at the slow corner, ten levels deep behind the entry
 gate and the 1,836 clock gates that synthesis infers, rather than the 150
 to 250 ps planned. The dividers take the entry gate's output ahead of the
-gated tree, so the divided trees end level with ``clk_core`` at the
-crossing registers. At the top the tree builder balances the top's
+gated tree, but the divider register and the bypass mux still add about
+170 ps, so the divided trees reach their registers about 120 ps after the
+gated tree (455 against 334 ps on run 24V). After the tree is built, the
+``clk_core`` registers that feed or take a divided-clock register in the
+converters and the scheduler (about 720 of them, the beat, launch and
+command word registers) get their clock later through chains of BUFx4, to
+within about 20 ps of the mean of the divided registers. In shift the
+bypass muxes would hand the divided trees their clock without the
+dividers' delay, so each mux's bypass input gets that delay through
+buffers too, and the crossings line up in both modes (design review R51).
+At the top the tree builder balances the top's
 registers against the vaults' models, and the whole block's ``clk_core``
 latency comes to about 1 ns: the 600 ps target is missed, by the width of
 the block (953 um, its clock pin at the west edge) and the depth of the
@@ -1354,9 +1363,12 @@ Port budgets
 ~~~~~~~~~~~~
 
 Port delays count from the mean clock arrival at the port registers,
-except at the TSV ports. The PHY takes its data with the exported clocks,
-so the TSV budgets count from the forwarded clocks at ``tsvN_clk_d2`` and
-``tsvN_clk_d4``.
+except at the TSV ports. In the project's flat timing the vaults'
+registers would join that mean and move it about 100 ps later than the
+top level sees it, although none of them meets a link, scan or ring port,
+so there the mean is taken over the top's own registers. The PHY takes
+its data with the exported clocks, so the TSV budgets count from the
+forwarded clocks at ``tsvN_clk_d2`` and ``tsvN_clk_d4``.
 
 .. list-table:: Block ports
    :header-rows: 1
@@ -1390,7 +1402,10 @@ so the TSV budgets count from the forwarded clocks at ``tsvN_clk_d2`` and
 The vault's budgets follow from these. Between its outer edge and the
 block's edge the top adds only a port buffer and about 7 um of wire to a
 TSV port, so the vault takes the block's budgets unchanged, counted from
-the mean arrival of its own divided clocks. Its exported clocks leave it
+the mean arrival of its own divided clocks. In shift the bypass hands the
+divided trees ``clk_core`` with the dividers' delay, and there the vault's
+TSV budgets count from the forwarded clocks at ``tsv_clk_d2`` and
+``tsv_clk_d4``, as the top's do. Its exported clocks leave it
 about 40 ps (SS) after that mean, which the top, timing the ports from the
 forwarded clocks, sees as it is. The vault's timing views carry that
 latency as a clock-to-output arc on ``tsv_clk_d2`` and ``tsv_clk_d4``,
