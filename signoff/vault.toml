@@ -31,6 +31,18 @@ ports = ["scan_en", "scan_in*", "scan_out*"]
 hold = { scan_en = 0, test_mode = 0 }
 reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low"
 
+# In shift the forwarded clocks at the TSV clock ports carry clk_core
+# through the bypass, and the TSV budgets count from them.
+[[timing.clock]]
+name = "clk_d*_tsv"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.offset]]
+name = ["u_sched.word_q*"]
+reason = "the scheduler's command word registers feed the clk_d4 command registers and are clocked about 100 ps after the clk_core mean to meet them (crossing balance, design review R51); the one that heads a scan chain takes scan_in, the only port on its paths, and that only in shift"
+
 # Port budgets of the vault, derived in constraints/vault.sdc from the block's
 [[timing.port]]
 name = "*"
