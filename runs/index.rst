@@ -366,6 +366,29 @@ Area is the placed cell and macro area the tool reports.
      - 0
      - 190,077 (62%)
      - ``023_tsv_ports_and_head_capture.rst``
+   * - 26V
+     - vault
+     - whole sign-off run with the crossing registers' ``clk_core`` side
+       clocked to the divided trees and the scan bypass given the
+       dividers' delay (R51), SIGNOFF PASS, recorded
+     - +56.1
+     - 0
+     - +7.9 (sign-off)
+     -
+     - 0
+     - 9,125 cells (54.0%)
+     - ``024_vault_crossing_balance.rst``
+   * - 26
+     - honeybee
+     - routed on run 26V's views; loads off buffer detours and late
+       capture of the pending counts in the setup ECO
+     - +11.8 (ECO, SS)
+     - 0
+     - +9.6 (ECO)
+     - 0 over
+     - 0
+     - 191,962 (63%)
+     - ``024_vault_crossing_balance.rst``
 
 Function runs
 -------------
@@ -467,3 +490,12 @@ Function runs
      - the whole CI test from a clean clone, commits ``d971cac`` and
        ``f882ed5``
      - passes in 22 and 27 minutes, beside the top's sign-off run
+   * - F23
+     - own checks on run 26's layouts
+     - scan shift through every chain of the top with its eight vaults
+       (8 chains of 1,570 to 19,377 flops, 0 wrong bits, 2,189 s) and of
+       the vault; four-state reset passes at both levels; crossing skew
+       62.6 ps at SS (pass); clock latency 1,345.8 ps and skew 456.5 ps at
+       SS (fail); flat timing func SS -16.8 ps on 3 scan-only ends (fail),
+       func FF and shift pass; idle power 14.3%, utilization 54.0%,
+       aspect 1.979, channels 10.03 um, SLVT 4.3% at the top (pass)

@@ -19,16 +19,16 @@ honeybee,wire_length_um,2.97628e+06
 vault,bench_bitwrite_ops_per_kcycle,250
 vault,bench_cycles,2924
 vault,bench_vault_ops_per_kcycle,500
-vault,cell_area_um2,9071.87
+vault,cell_area_um2,9124.63
 vault,core_area_um2,20612.6
 vault,die_area_um2,21275.1
 vault,excepted_endpoints,352
 vault,exceptions,12
-vault,hold_slack_ns,0.003254
+vault,hold_slack_ns,0.007917
 vault,max_delays_ns,1
 vault,period_ns,1
-vault,power_mw,13.2815
-vault,setup_slack_ns,0.06581
+vault,power_mw,13.3416
+vault,setup_slack_ns,0.056066
 vault,synth_cells,37473
 vault,timed_endpoints,65524
-vault,wire_length_um,318703
+vault,wire_length_um,318794
