@@ -594,7 +594,8 @@ Review runs
 -----------
 
 The runs that the table names for R10 to R14 were made on the routed
-layouts of both levels (runs 17 to 19, and run 21 for R13).
+layouts of both levels (runs 17 to 19, run 21 for R13, and runs 25 and 26
+for R14).
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +628,11 @@ layouts of both levels (runs 17 to 19, and run 21 for R13).
        script adds the two levels to 1.356%, within 3%
    * - R14
      - skew at every crossing register, flat across the levels
-     - 12.8 to 34.4 ps over the corners and modes, within the 40 ps aim
+     - 12.8 to 34.4 ps over the corners and modes on runs 17 to 19,
+       within the 40 ps aim; 115.3 ps at SS on run 25 (R51); with the
+       crossing balance of run 26, 62.6, 43.4 and 33.3 ps at SS, TT and
+       FF in func and 55.8 to 35.8 ps in shift, within the 100 ps limit
+       and over the aim at SS and TT
 
 The plan was found sound on pin counts of every edge, the port budgets at
 the slow corner, the lock-table loop and the ECC stages, the 10 ns from

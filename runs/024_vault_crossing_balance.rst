@@ -111,6 +111,49 @@ output (515 ps) and the count's 7-bit adder fill the rest of the cycle::
 The hold stages then added 2, 12 and 91 delay buffers at SS, TT and FF.
 The routed top holds 191,962 um2 of cells and macros (63%).
 
+The top's sign-off run on this layout left DRC out, and ran after the
+vault's whole run in the same build. A first attempt, beside the top's DRC
+and the netlist runs, was stopped by the kernel's out-of-memory killer;
+the second ran alone with 5 cores::
+
+    OPEN  size         1 of 2 items passed, 43 s
+    PASS  gatesim      24 of 24 items passed, 1313 s
+    OPEN  mutants      1 of 2 items passed, 1952 s
+    PASS  power        4 of 4 items passed, 5310 s
+    PASS  electrical   13 of 13 items passed, 5808 s
+    PASS  slack        42 of 42 items passed, 5813 s
+    PASS  ir           2 of 2 items passed, 6380 s
+    PASS  levels       1 of 1 items passed, 24 s      (a run of its own)
+
+.. list-table:: Run 26's top in the sign-off command's timing (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - func
+     - +10.4 / +143.1 / +212.5
+     - +10.5 / +13.7 / +6.4
+   * - shift
+     - +349.2 / +458.2 / +521.5
+     - +10.5 / +13.7 / +6.4
+
+IR drop reads 1.14% on VDD and 0.95% on VSS. The lock, design, bench,
+coverage, structure, placement, RTL, equivalence, grid, crossings, macros,
+parasitics and corners checks pass too.
+
+Not run
+-------
+
+The top's DRC, which takes over three hours at this size; the last top DRC
+that passed was run 22's. The target script that adds the two levels' IR
+drops reads both sign-off reports, and the top's report is written only at
+the end of its run.The routing, LVS, clocks, sdc, constrained
+and exceptions checks of the top's run had not ended when this record was
+written, after two hours and twenty minutes; the constraint audits of both
+modes at SS were still running. The early run on the synthesized top at
+``dd6ec29`` passes sdc, constrained and exceptions.
+
 Project checks on run 26
 ------------------------
 
