@@ -61,7 +61,7 @@ Builds
 
 Run 26V is the vault of ``41dadbb`` (its layout is the same under
 ``75f82df``, whose change lies in the shift branch that the flow does not
-read). Run 26 is the top of ``8d61a0e`` on run 26V's views.
+read). Run 26 is the top of ``f054808`` on run 26V's views.
 
 The vault's whole run (26V), from commit ``dd6ec29``::
 
