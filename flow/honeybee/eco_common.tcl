@@ -89,6 +89,15 @@ proc place_and_route_new {before_names drc_report} {
     }
   }
   set names [lsort -unique $names]
+  route_again $names $drc_report
+  return [list [llength $new_cells] [llength $names]]
+}
+
+# Nets routed again
+# The named nets lose their wires and are routed again, closing the global
+# route that the caller started.
+proc route_again {names drc_report} {
+  set block [ord::get_db_block]
   foreach name $names {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -97,7 +106,6 @@ proc place_and_route_new {before_names drc_report} {
   }
   global_route -end_incremental
   route_details $drc_report 20
-  return [list [llength $new_cells] [llength $names]]
 }
 
 proc instance_names {} {

@@ -93,14 +93,7 @@ if {[dict size $moves]} {
     lappend names [$old_net getName] [$new_net getName]
     puts "detour: $load from [$old_net getName] to [$new_net getName]"
   }
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  route_details $::env(RUN_DIR)/timing_drc.rpt 20
+  route_again [lsort -unique $names] $::env(RUN_DIR)/timing_drc.rpt
   fill
   extract 5_setup_detour
   report_slack "after [dict size $moves] loads off detours"
