@@ -33,7 +33,7 @@ help:
 	@echo "make flow-honeybee    the same for the top, with the vault's views"
 	@echo "make model            Murphi models of the lock table (outside CI)"
 	@echo "make signoff          both levels to GDS, the sign-off command on each, and the project's own checks"
-	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff          GDS, netlist, SPEF and SDC of both levels, the vault's LEF and Liberty, in build/handoff"
 
 test: lock function-checks flow-vault flow-check flow-check-placed vault-equivalence early-checks
 
@@ -76,7 +76,7 @@ signoff: flow-vault-final flow-views flow-honeybee-final
 	done; \
 	exit $$status
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Hand-off views: GDS, netlist, SPEF and SDC of both levels, LEF and Liberty of the vault
 HANDOFF_DIR := build/handoff
 
 handoff: flow-vault-final flow-views flow-honeybee-final

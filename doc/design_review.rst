@@ -200,7 +200,7 @@ R51 from the flat clock check of run 25.
        ``rst_ring_n`` rises reaches a node still in reset. The dropped
        header turns the data word into a header.
      - serious
-     - The interface states that the ring takes a frame from the fifth
+     - The interface asks a host to send no ring word before the fifth
        edge.
      - Ring reset of minimum length at random offsets, then a frame at the
        fifth edge.

@@ -305,7 +305,9 @@ data. Every other command returns one completion flit. The flits of one
 response follow each other on the link with no other flits between them.
 
 Status is 1 when at least one of the block's codewords had a single-bit
-error that was corrected, and no other status applies. Status 2 means that
+error that was corrected, and no other status applies. A corrected
+codeword counts for status 1 even where the operation overwrites it
+wholly. Status 2 means that
 a codeword that the operation does not wholly overwrite holds an
 uncorrectable error:
 
@@ -372,7 +374,8 @@ the same way.
    * - case
      - outcome
    * - one link, one address
-     - run in the link's order; each sees the results of all earlier ones
+     - run in the link's order; each sees the results of all earlier ones;
+       responses in any order
    * - one link, two addresses in one vault
      - acquire in the link's order; may complete and respond in any order
    * - one link, two vaults
@@ -452,7 +455,9 @@ by the DRAM at edge n+1, and slot s is then due at clk_d2 edge
 * An activate needs its bank precharged; a read or write needs a row open
   in its bank and at least two slots after the activate; an activate comes
   at least two slots after a precharge of its bank; a refresh needs every
-  bank precharged, and no activate follows it for eight slots.
+  bank precharged, and no activate comes in the eight slots after it.
+* The DRAM binds a write to the row open at its command, so a precharge of
+  that bank may follow two slots after the write, before its beat.
 * For a read-modify-write, the write beat is sampled by the DRAM at most
   six clk_d2 edges (12 ns) after the vault sampled the read beat of the same
   block. The vault reserves that write slot when it issues the read.
@@ -505,6 +510,9 @@ whole frames.
    * - ``[13:10]``
      - hops
      - 0 is the top's node, 1 to 8 are vaults 0 to 7
+   * - ``[9:8]``
+     - reserved
+     - passed on unchanged, in a reply too
    * - ``[7:0]``
      - register
      - register address in the node
@@ -531,7 +539,7 @@ returns 0.
      - ``LINK_ENABLE``
      - rw
      - 0x000F
-     - bit N set lets link N take requests
+     - bit N set lets link N take requests; bits ``[15:4]`` read as 0
    * - 0x01 to 0x04
      - ``DISCARD_COUNT0`` to ``3``
      - ro
@@ -552,12 +560,13 @@ returns 0.
      - rw
      - 0x0003
      - bit 0 keeps rows open between operations (row chaining); bit 1
-       enables refresh
+       enables refresh; bits ``[15:2]`` read as 0
    * - 0x01
      - ``REFRESH_INTERVAL``
      - rw
      - 3900
-     - ``clk_core`` cycles between refresh commands; values under 64 act as 64
+     - ``clk_core`` cycles between refresh commands; values under 64 act
+       as 64. A new value takes effect at the timer's next expiry.
    * - 0x02, 0x03
      - ``CORRECTED_COUNT0``, ``1``
      - ro
@@ -571,18 +580,25 @@ returns 0.
      - uncorrectable codewords of lanes 0 and 1, modulo 2^16
 
 The counters count every codeword that a vault decodes, on ``clk_core``.
+A codeword counts at most six ``clk_core`` cycles after the edge at which
+the vault samples its beat.
 The rw registers sit on ``clk_ring``. Each is copied into the ``clk_core``
 logic within 4 ``clk_ring`` and 6 ``clk_core`` cycles of the write. A read
 of a counter returns a value that the counter held at some time in the six
-``clk_ring`` cycles before the reply leaves the node.
+``clk_ring`` cycles before the reply leaves the node. A read that overlaps
+a core reset returns an undefined value.
 
 Resets
 ------
 
 Both reset pins assert asynchronously and are released in step with their
 clock inside each level. ``rst_core_n`` must be low for at least 8
-``clk_core`` cycles and ``rst_ring_n`` for at least 4 ``clk_ring`` cycles,
-with both clocks running.
+``clk_core`` cycles, and for at least 9 the first time after power-up.
+``rst_ring_n`` must be low for at least 4 ``clk_ring`` cycles. Both clocks
+run throughout. While the first core reset after power-up is applied, the
+TSV outputs are undefined and the DRAM must ignore them. From the rise of
+``rst_core_n`` every command slot is 0 (none) and ``tsv_wr_valid`` is low
+until the vault sends its first command.
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -611,5 +627,5 @@ with both clocks running.
 A vault's core reset ends 17 or 18 ``clk_core`` cycles after the top's,
 which is why the top waits for the vault's initial credits. The first link
 transfer after the core reset is the first cycle in which
-``linkN_rx_ready`` is high. The ring takes a frame from the fifth
-``clk_ring`` edge after ``rst_ring_n`` rises.
+``linkN_rx_ready`` is high. A host sends no valid ring word before
+the fifth ``clk_ring`` edge after ``rst_ring_n`` rises.

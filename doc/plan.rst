@@ -1054,11 +1054,30 @@ top's ``core_reset`` covers L + 2 edges for a pin held low for L cycles.
 L + 2 must reach 5 plus one edge of synchronizer uncertainty, so L = 4, and
 the interface's minimum of 8 ``clk_core`` cycles doubles it.
 
+The first core reset after power-up is longer, because it must also clear
+registers that start with random values, and the TSV command register is
+one that the DRAM reads. Its clock may not be running at power-up. Take a
+vault whose entry gate enable and gate request start at 0, whose
+``divide4`` starts at 1 and whose phase counter wraps at edge 1, with the
+pin falling just after edge 0. The synchronizer's first flop raises the
+gate request at edge 1, too late for that wrap, so the enable loads at the
+next wrap, edge 5, and gated edges begin at edge 6. ``divide4`` stays high
+through edge 6 and first rises at edge 9, the fourth gated edge, which
+loads the reset value into the command register. The DRAM samples the
+power-up contents at that same edge, so the pin must still be low there:
+the first core reset lasts at least 9 ``clk_core`` cycles, and the DRAM
+ignores the TSV outputs until the pin rises. From the next ``clk_d4`` edge
+(edge 13 at the latest) it sees the reset values. ``tsv_wr_valid`` is
+cleared earlier, at the first rise of ``clk_d2`` (edge 7 at the latest).
+Later resets find the dividers in step with the phase counter, so 8
+cycles serve them.
+
 The ring's nodes all enter reset on the second ``clk_ring`` edge after the
 pin falls, so one cycle clears every frame, and the ``clk_core`` side needs
 the synchronized ring reset for two ``clk_core`` cycles. Two ``clk_ring``
-cycles would do, and the interface's 4 leave margin. A node takes words
-again from the fifth ``clk_ring`` edge after the pin rises.
+cycles would do, and the interface's 4 leave margin. A node can take a
+word at the fourth ``clk_ring`` edge after the pin rises, so the interface
+asks the host to send none before the fifth.
 
 Configuration across both resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -286,14 +286,6 @@ Readings of the specification
 These points are not spelled out in the specification, and the bench
 takes them as follows.
 
-* A completion's status is 1 when any codeword had a single-bit error,
-  even one that the operation overwrites. An uncorrectable codeword that
-  the operation wholly overwrites gives status 0 unless another codeword
-  was corrected.
-* A refresh forbids an activate in the eight slots after it (the first
-  allowed activate is nine slots later).
-* A new ``REFRESH_INTERVAL`` may take effect only after the refresh that
-  is already counting.
 * After a core reset the refresh deadline counts from the release.
 * A port may still take a transfer at the first two ``clk_core`` edges
   after ``rst_core_n`` falls. Such a transfer is lost.

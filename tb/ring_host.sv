@@ -15,7 +15,7 @@ module ring_host (
   import honeybee_tb_pkg::*;
   import reference_model_pkg::*;
 
-  // The ring takes a frame from the fifth clk_ring edge after rst_ring_n rises.
+  // A host sends no valid word before the fifth clk_ring edge after rst_ring_n rises.
   localparam int FIRST_EDGE = 5;
 
   longint edge_count = 0;

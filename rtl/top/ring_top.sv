@@ -70,8 +70,9 @@ module ring_top (
   end
 
   // discard counts into clk_ring
-  // The counters step at most once per clk_core cycle and change one bit a step, so a clk_ring
-  // edge sees each bit either before or after its change and the word is a count that was held.
+  // Between core resets the counters step at most once per clk_core cycle and change one bit a
+  // step, so a clk_ring edge sees each bit either before or after its change and the word is a
+  // count that was held. A core reset clears several bits at once, so a read across it is undefined.
   logic [3:0][15:0] count_gray;
   logic [3:0][15:0] count_gray_ring;
   logic [3:0][15:0] count_ring;
