@@ -2,8 +2,7 @@
 // The scheduler reserves a queue entry as it issues each operation, so results that arrive at their
 // fixed latency always have a place. Read data is written back into the operation's own operand SRAM
 // entry and read out again when a lane sends it. Each completed entry sends its lock release at once,
-// goes out on the lane that holds its link (or on an empty lane), and returns its slots when both
-// have happened.
+// goes out on whichever lane is free first, and returns its slots when both have happened.
 module vault_egress (
   input  logic          clk_free,
   input  logic          clk_gated,
@@ -69,10 +68,18 @@ module vault_egress (
 
   import honeybee_pkg::*;
 
-  localparam int QUEUE_DEPTH = 16;
+  // A read's lane waits for its credits and for a free operand port cycle, so dispatch can trail
+  // issue by several pairs more than the pipeline's 25 cycles. With 16 entries the queue filled
+  // and the scheduler lost issue slots at the peak rate.
+  localparam int QUEUE_DEPTH = 24;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   localparam logic [2:0] KIND_READ     = CMD_READ[2:0];
   localparam logic [2:0] KIND_BITWRITE = CMD_BITWRITE[2:0];
+
+  function automatic logic [QUEUE_BITS-1:0] next_entry(input logic [QUEUE_BITS-1:0] entry);
+    return (entry == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : entry + QUEUE_BITS'(1);
+  endfunction
 
   // credit input register on the ungated clock
   logic [1:0] credit_pulse;
@@ -94,22 +101,22 @@ module vault_egress (
   logic [1:0] entry_status [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] entry_sent;
 
-  logic [3:0] alloc_ptr;
-  logic [3:0] done_ptr;
-  logic [3:0] release_ptr;
-  logic [3:0] send_ptr;
-  logic [3:0] free_ptr;
-  logic [4:0] queue_count;
-  logic [4:0] done_count;
-  logic [4:0] release_count;
-  logic [4:0] unsent_count;
+  logic [QUEUE_BITS-1:0] alloc_ptr;
+  logic [QUEUE_BITS-1:0] done_ptr;
+  logic [QUEUE_BITS-1:0] release_ptr;
+  logic [QUEUE_BITS-1:0] send_ptr;
+  logic [QUEUE_BITS-1:0] free_ptr;
+  logic [QUEUE_BITS:0] queue_count;
+  logic [QUEUE_BITS:0] done_count;
+  logic [QUEUE_BITS:0] release_count;
+  logic [QUEUE_BITS:0] unsent_count;
 
   // The count is checked in the scheduler's commit cycle and one entry at most is taken a pair.
   always_ff @(posedge clk_gated) begin
     if (core_reset) begin
       rsp_room <= 1'b0;
     end else begin
-      rsp_room <= queue_count + {4'd0, issue_valid} < 5'(QUEUE_DEPTH);
+      rsp_room <= queue_count + (QUEUE_BITS+1)'(issue_valid) < (QUEUE_BITS+1)'(QUEUE_DEPTH);
     end
   end
 
@@ -178,7 +185,7 @@ module vault_egress (
   } lane_state_t;
 
   lane_state_t       lane_state [2];
-  logic [1:0][3:0]   lane_entry;
+  logic [1:0][QUEUE_BITS-1:0] lane_entry;
   logic [1:0][5:0]   lane_slot;
   logic [1:0][7:0]   lane_tag;
   logic [1:0][1:0]   lane_link;
@@ -193,7 +200,6 @@ module vault_egress (
   logic [1:0]        send;
   logic [1:0]        finish;
   logic [1:0]        lane_free;
-  logic [1:0]        lane_holds;
   logic [1:0]        fetch_request;
   logic              fetch_lane;
   logic              fetch_pending;
@@ -214,7 +220,6 @@ module vault_egress (
       endcase
       finish[l] = send[l] && (lane_state[l] == LANE_DATA_HIGH || (lane_state[l] == LANE_HEADER && !lane_read[l]));
       lane_free[l] = lane_state[l] == LANE_IDLE || finish[l];
-      lane_holds[l] = lane_state[l] != LANE_IDLE || credits[l] != 3'(RSP_LANE_DEPTH);
       fetch_request[l] = lane_read[l] && !lane_fetched[l] &&
                          ((lane_state[l] == LANE_HEADER && usable[l] != 3'd0) || lane_state[l] == LANE_DATA_LOW);
     end
@@ -224,34 +229,28 @@ module vault_egress (
   // The oldest completed entry is staged with its tag and link one cycle before it is steered, so the
   // slot field lookup stays out of the lane enables.
   logic       stage_valid;
-  logic [3:0] stage_entry;
+  logic [QUEUE_BITS-1:0] stage_entry;
   logic [5:0] stage_slot;
   logic [7:0] stage_tag;
   logic [1:0] stage_link;
   logic [1:0] stage_status;
   logic       stage_read;
   logic       stage_load;
-  logic [1:0] link_match;
   logic       dispatch;
   logic       dispatch_lane;
 
-  // A lane keeps the link it holds until its last credit is home. A response goes to the lane that
-  // holds its link, else to a lane that holds nothing, so one link never takes both lanes while
-  // another waits behind it.
+  // A response takes any free lane, whatever its link. Where both are free it takes the one with
+  // more credits in hand, so a read is not parked behind a lane whose credits are still away.
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      link_match[l] = lane_holds[l] && lane_link[l] == stage_link;
-    end
-    if (|link_match) begin
-      dispatch_lane = !link_match[0];
-      dispatch = stage_valid && lane_free[dispatch_lane];
+    if (lane_free[0] && lane_free[1]) begin
+      dispatch_lane = credits[1] > credits[0];
     end else begin
-      dispatch_lane = lane_holds[0];
-      dispatch = stage_valid && !(lane_holds[0] && lane_holds[1]);
+      dispatch_lane = !lane_free[0];
     end
+    dispatch = stage_valid && (|lane_free);
   end
 
-  assign stage_load = unsent_count != 5'd0 && (!stage_valid || dispatch);
+  assign stage_load = unsent_count != '0 && (!stage_valid || dispatch);
   assign tag_lookup_slot = entry_slot[send_ptr];
 
   always_ff @(posedge clk_gated) begin
@@ -388,7 +387,7 @@ module vault_egress (
   // queue pointers
   logic free_go;
 
-  assign free_go = release_count != 5'd0 && entry_sent[free_ptr];
+  assign free_go = release_count != '0 && entry_sent[free_ptr];
 
   always_ff @(posedge clk_gated) begin
     if (core_reset) begin
@@ -404,17 +403,17 @@ module vault_egress (
       entry_sent <= '0;
     end else begin
       if (issue_valid) begin
-        alloc_ptr <= alloc_ptr + 4'd1;
+        alloc_ptr <= next_entry(alloc_ptr);
         entry_sent[alloc_ptr] <= 1'b0;
       end
       if (complete) begin
-        done_ptr <= done_ptr + 4'd1;
+        done_ptr <= next_entry(done_ptr);
       end
       if (rel_valid && rel_ready) begin
-        release_ptr <= release_ptr + 4'd1;
+        release_ptr <= next_entry(release_ptr);
       end
       if (stage_load) begin
-        send_ptr <= send_ptr + 4'd1;
+        send_ptr <= next_entry(send_ptr);
       end
       for (int l = 0; l < 2; l++) begin
         if (finish[l]) begin
@@ -422,12 +421,12 @@ module vault_egress (
         end
       end
       if (free_go) begin
-        free_ptr <= free_ptr + 4'd1;
+        free_ptr <= next_entry(free_ptr);
       end
-      queue_count <= queue_count + 5'(issue_valid) - 5'(free_go);
-      done_count <= done_count + 5'(complete) - 5'(free_go);
-      release_count <= release_count + 5'(rel_valid && rel_ready) - 5'(free_go);
-      unsent_count <= unsent_count + 5'(complete) - 5'(stage_load);
+      queue_count <= queue_count + (QUEUE_BITS+1)'(issue_valid) - (QUEUE_BITS+1)'(free_go);
+      done_count <= done_count + (QUEUE_BITS+1)'(complete) - (QUEUE_BITS+1)'(free_go);
+      release_count <= release_count + (QUEUE_BITS+1)'(rel_valid && rel_ready) - (QUEUE_BITS+1)'(free_go);
+      unsent_count <= unsent_count + (QUEUE_BITS+1)'(complete) - (QUEUE_BITS+1)'(stage_load);
     end
   end
 
@@ -435,7 +434,7 @@ module vault_egress (
   assign free_slot = entry_slot[free_ptr];
   assign free_pair = entry_kind[free_ptr] == KIND_BITWRITE;
 
-  assign idle = queue_count == 5'd0 && lane_state[0] == LANE_IDLE && lane_state[1] == LANE_IDLE &&
+  assign idle = queue_count == '0 && lane_state[0] == LANE_IDLE && lane_state[1] == LANE_IDLE &&
                 credits[0] == 3'(RSP_LANE_DEPTH) && credits[1] == 3'(RSP_LANE_DEPTH);
 
   // checks armed
@@ -461,7 +460,7 @@ module vault_egress (
       assert (!write_done || beat_slot == entry_slot[done_ptr]);
       assert (!(read_done && write_done));
       assert (!write_done || beat_cancelled == beat_uncorrect);
-      assert (!issue_valid || queue_count != 5'(QUEUE_DEPTH));
+      assert (!issue_valid || queue_count != (QUEUE_BITS+1)'(QUEUE_DEPTH));
       for (int l = 0; l < 2; l++) begin
         assert (credits[l] <= 3'(RSP_LANE_DEPTH));
         assert (!arriving[l] || (lane_state[l] == LANE_DATA_LOW && !lane_staged[l]));
