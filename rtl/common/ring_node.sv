@@ -10,6 +10,7 @@ module ring_node
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_sync_n,
   input  logic        in_valid,
   input  logic [15:0] in_data,
   output logic        out_valid,
@@ -54,6 +55,8 @@ module ring_node
   assign reg_write_data = in_data;
 
   // frame state and output register
+  // out_valid also clears on the synchronizer's output, so no word leaves at the edge at which the
+  // node first takes the reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       expect_data <= 1'b0;
@@ -63,7 +66,7 @@ module ring_node
       out_valid <= 1'b0;
       out_data <= '0;
     end else begin
-      out_valid <= in_valid;
+      out_valid <= in_valid && reset_sync_n;
       if (in_valid) begin
         expect_data <= !expect_data;
         if (expect_data) begin

@@ -100,16 +100,18 @@ module honeybee (
 
   // clocks and resets
   logic       core_reset;
+  logic       reset_sync_n;
   logic [3:0] clk_link;
   logic [3:0] link_active;
 
   top_clock_reset u_clock_reset (
-    .clk_core    (clk_core),
-    .rst_core_n  (rst_core_n),
-    .test_mode   (test_mode),
-    .link_active (link_active),
-    .core_reset  (core_reset),
-    .clk_link    (clk_link)
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .test_mode    (test_mode),
+    .link_active  (link_active),
+    .core_reset   (core_reset),
+    .reset_sync_n (reset_sync_n),
+    .clk_link     (clk_link)
   );
 
   // ring node
@@ -177,6 +179,7 @@ module honeybee (
     .clk          (clk_link[0]),
     .clk_free     (clk_core),
     .core_reset   (core_reset),
+    .reset_sync_n (reset_sync_n),
     .link_enable  (link_enable[0]),
     .rx_valid     (rx_valid[0]),
     .rx_ready     (rx_ready[0]),
@@ -197,6 +200,7 @@ module honeybee (
     .clk          (clk_link[1]),
     .clk_free     (clk_core),
     .core_reset   (core_reset),
+    .reset_sync_n (reset_sync_n),
     .link_enable  (link_enable[1]),
     .rx_valid     (rx_valid[1]),
     .rx_ready     (rx_ready[1]),
@@ -217,6 +221,7 @@ module honeybee (
     .clk          (clk_link[2]),
     .clk_free     (clk_core),
     .core_reset   (core_reset),
+    .reset_sync_n (reset_sync_n),
     .link_enable  (link_enable[2]),
     .rx_valid     (rx_valid[2]),
     .rx_ready     (rx_ready[2]),
@@ -237,6 +242,7 @@ module honeybee (
     .clk          (clk_link[3]),
     .clk_free     (clk_core),
     .core_reset   (core_reset),
+    .reset_sync_n (reset_sync_n),
     .link_enable  (link_enable[3]),
     .rx_valid     (rx_valid[3]),
     .rx_ready     (rx_ready[3]),
@@ -283,6 +289,7 @@ module honeybee (
   ) u_link_tx0 (
     .clk          (clk_link[0]),
     .core_reset   (core_reset),
+    .reset_sync_n (reset_sync_n),
     .arrive       (arrive[0]),
     .arrive_flit  (arrive_flit[0]),
     .slot_release (tx_release[0]),
@@ -297,6 +304,7 @@ module honeybee (
   ) u_link_tx1 (
     .clk          (clk_link[1]),
     .core_reset   (core_reset),
+    .reset_sync_n (reset_sync_n),
     .arrive       (arrive[1]),
     .arrive_flit  (arrive_flit[1]),
     .slot_release (tx_release[1]),
@@ -311,6 +319,7 @@ module honeybee (
   ) u_link_tx2 (
     .clk          (clk_link[2]),
     .core_reset   (core_reset),
+    .reset_sync_n (reset_sync_n),
     .arrive       (arrive[2]),
     .arrive_flit  (arrive_flit[2]),
     .slot_release (tx_release[2]),
@@ -325,6 +334,7 @@ module honeybee (
   ) u_link_tx3 (
     .clk          (clk_link[3]),
     .core_reset   (core_reset),
+    .reset_sync_n (reset_sync_n),
     .arrive       (arrive[3]),
     .arrive_flit  (arrive_flit[3]),
     .slot_release (tx_release[3]),
@@ -355,6 +365,7 @@ module honeybee (
   spine_stage u_spine (
     .clk              (clk_core),
     .core_reset       (core_reset),
+    .reset_sync_n     (reset_sync_n),
     .test_mode        (test_mode),
     .send             (take),
     .send_sop         (send_sop),

@@ -13,6 +13,7 @@ module link_rx
   input  logic         clk,
   input  logic         clk_free,
   input  logic         core_reset,
+  input  logic         reset_sync_n,
   input  logic         link_enable,
 
   input  logic         rx_valid,
@@ -224,12 +225,14 @@ module link_rx
 
   // receive ready
   // Room is counted for the flit in the port register and for one that may be taken at this
-  // edge, so the ready register never depends on the rx_valid pin.
+  // edge, so the ready register never depends on the rx_valid pin. The synchronizer's output
+  // clears it an edge ahead of core_reset, so no flit is taken at the edge that clears the port
+  // register.
   logic [8:0] committed;
   logic       ready_next;
 
   assign committed = {1'b0, write_pointer - free_pointer} + {8'd0, port_valid} + {8'd0, rx_ready};
-  assign ready_next = ~core_reset & link_enable & (committed < 9'(BUFFER_FLITS));
+  assign ready_next = reset_sync_n & ~core_reset & link_enable & (committed < 9'(BUFFER_FLITS));
 
   always_ff @(posedge clk) begin
     rx_ready <= ready_next;

@@ -7,6 +7,7 @@ module link_tx #(
 ) (
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         reset_sync_n,
 
   input  logic         arrive,
   input  logic [127:0] arrive_flit,
@@ -66,8 +67,10 @@ module link_tx #(
   end
 
   // port registers
+  // tx_valid also clears on the synchronizer's output, so no flit leaves at the edge at which
+  // the slice first takes the reset.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset || !reset_sync_n) begin
       tx_valid <= 1'b0;
     end else begin
       tx_valid <= move | (tx_valid & ~tx_ready);

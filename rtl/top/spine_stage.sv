@@ -12,6 +12,7 @@ module spine_stage
 (
   input  logic                  clk,
   input  logic                  core_reset,
+  input  logic                  reset_sync_n,
   input  logic                  test_mode,
 
   // request flits from the head
@@ -57,7 +58,9 @@ module spine_stage
   // The head end and each column take the core reset from a register of their own, so the
   // reset's long wire from the clock and reset unit ends at one flop each. These registers leave
   // reset a cycle after the rest of the top, which is safe because no credit, notice or pop can
-  // reach the spine until the vaults' own resets end many cycles later.
+  // reach the spine until the vaults' own resets end many cycles later. The request valids and
+  // the response credits that leave for the vaults also clear on the synchronizer's output, so
+  // they are low from the edge at which the top first takes the reset.
   logic head_reset;
 
   always_ff @(posedge clk) begin
@@ -77,7 +80,7 @@ module spine_stage
 
   always_ff @(posedge clk) begin
     for (int link = 0; link < 4; link++) begin
-      if (head_reset || !send[link]) begin
+      if (head_reset || !reset_sync_n || !send[link]) begin
         bus_target[link] <= '0;
         bus_east[link] <= 1'b0;
       end else begin
@@ -213,7 +216,7 @@ module spine_stage
 
       always_ff @(posedge clk) begin
         for (int link = 0; link < 4; link++) begin
-          if (column_reset) begin
+          if (column_reset || !reset_sync_n) begin
             relay_target[link] <= '0;
           end else begin
             relay_target[link] <= bus_target[link] & EAST_LANES;
@@ -348,7 +351,7 @@ module spine_stage
     end
 
     always_ff @(posedge clk) begin
-      if (column_reset) begin
+      if (column_reset || !reset_sync_n) begin
         column_pop <= '0;
       end else begin
         column_pop <= pop_here;

@@ -5,12 +5,14 @@ module top_clock_reset (
   input  logic       test_mode,
   input  logic [3:0] link_active,
   output logic       core_reset,
+  output logic       reset_sync_n,
   output logic [3:0] clk_link
 );
 
   // core reset, asserted and released on clk_core edges
-  logic reset_sync_n;
-
+  // The synchronizer's output is also passed on: it asserts with the pin, an edge ahead of
+  // core_reset, so the port handshake registers can close at the edge at which the logic behind
+  // them first takes the reset.
   reset_sync u_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),

@@ -49,6 +49,7 @@ module vault #(
   logic        clk_d2;
   logic        clk_d4;
   logic        core_reset;
+  logic        reset_sync_n;
   logic [1:0]  phase;
   logic        refresh_due;
   logic        refresh_done;
@@ -78,6 +79,7 @@ module vault #(
     .tsv_clk_d2       (tsv_clk_d2),
     .tsv_clk_d4       (tsv_clk_d4),
     .core_reset       (core_reset),
+    .reset_sync_n     (reset_sync_n),
     .phase            (phase),
     .refresh_due      (refresh_due)
   );
@@ -136,6 +138,7 @@ module vault #(
     .clk_free            (clk_free),
     .clk_gated           (clk_gated),
     .core_reset          (core_reset),
+    .reset_sync_n        (reset_sync_n),
     .test_mode           (test_mode),
     .req_valid           (req_valid),
     .req_sop             (req_sop),
@@ -430,6 +433,7 @@ module vault #(
     .clk_free        (clk_free),
     .clk_gated       (clk_gated),
     .core_reset      (core_reset),
+    .reset_sync_n    (reset_sync_n),
     .rsp_valid       (rsp_valid),
     .rsp_sop         (rsp_sop),
     .rsp_link        (rsp_link),

@@ -21,6 +21,7 @@ module vault_clocks (
   output logic        tsv_clk_d2,
   output logic        tsv_clk_d4,
   output logic        core_reset,
+  output logic        reset_sync_n,
   output logic [1:0]  phase,
   output logic        refresh_due
 );
@@ -33,7 +34,8 @@ module vault_clocks (
   assign clk_free = clk_core;
 
   // pin reset, asserted and released on clk_free edges
-  logic reset_sync_n;
+  // The synchronizer's output goes to the port handshake registers as well: it asserts with the
+  // pin, two edges ahead of core_reset.
   logic pin_reset;
 
   reset_sync u_reset_sync (

@@ -8,6 +8,7 @@ module vault_egress (
   input  logic          clk_free,
   input  logic          clk_gated,
   input  logic          core_reset,
+  input  logic          reset_sync_n,
 
   // spine response lanes
   output logic [1:0]    rsp_valid,
@@ -358,8 +359,10 @@ module vault_egress (
     end
   end
 
+  // rsp_valid also clears on the synchronizer's output, so no flit leaves at an edge at which the
+  // top or the vault first takes the reset.
   always_ff @(posedge clk_gated) begin
-    if (core_reset) begin
+    if (core_reset || !reset_sync_n) begin
       rsp_valid <= '0;
       rsp_sop <= '0;
     end else begin

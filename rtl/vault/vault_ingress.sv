@@ -8,6 +8,7 @@ module vault_ingress (
   input  logic          clk_free,
   input  logic          clk_gated,
   input  logic          core_reset,
+  input  logic          reset_sync_n,
   input  logic          test_mode,
 
   // spine request lanes
@@ -230,7 +231,9 @@ module vault_ingress (
 
   // credit return
   // The return pointer on the ungated clock chases the read pointer of the gated side, so a credit is
-  // returned once for every flit that left, whatever the state of the vault clock.
+  // returned once for every flit that left, whatever the state of the vault clock. The credit register
+  // clears on the synchronizer's output, so no credit leaves at an edge at which the top or the vault
+  // first takes the reset.
   logic [3:0]      initial_left;
   logic [1:0][3:0] return_index;
   logic [1:0]      return_wrap;
@@ -247,6 +250,8 @@ module vault_ingress (
       initial_left <= 4'(DEPTH);
       return_index <= '0;
       return_wrap <= '0;
+      req_credit <= '0;
+    end else if (!reset_sync_n) begin
       req_credit <= '0;
     end else if (initial_left != 4'd0) begin
       initial_left <= initial_left - 4'd1;

@@ -46,6 +46,7 @@ module vault_ring (
   ring_node u_node (
     .clk            (clk_ring),
     .reset          (ring_reset),
+    .reset_sync_n   (ring_reset_n),
     .in_valid       (ring_in_valid),
     .in_data        (ring_in_data),
     .out_valid      (ring_out_valid),
