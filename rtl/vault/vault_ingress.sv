@@ -33,7 +33,7 @@ module vault_ingress (
   output logic [27:0]   hdr_rd_data,
   output logic          hdr_wr_busy,
 
-  // operand SRAM users, in priority order
+  // operand SRAM users
   input  logic          sched_rd_en,
   input  logic [5:0]    sched_rd_slot,
   input  logic          rsp_wr_en,
@@ -362,7 +362,15 @@ module vault_ingress (
   logic [1:0][2:0]   ready_kind;
   logic [1:0][4:0]   ready_stamp;
   logic [1:0]        ready_free;
+  logic [1:0]        ready_writes;
+  logic [1:0]        ready_waits;
+  logic [1:0]        write_left;
   logic [1:0]        commit_fire;
+  logic [4:0]        commit_stamp;
+  logic              commit_lane;
+  logic              commit_lands;
+  logic              commit_waits;
+  logic              commit_ok;
 
   // header pops in stamp order, one a cycle
   logic [4:0]  pop_stamp;
@@ -465,10 +473,11 @@ module vault_ingress (
   end
 
   // data flits
-  // The last flit's operand write goes into the lane's spare register and on to the posted register,
-  // where it waits for a free port cycle while the lane takes the next packet. The port has no cycle to
-  // spare at the peak rate, and with one register a lane the lanes stalled behind egress reads. The
-  // write goes ahead of every later ingress write and lands long before the scheduler reads the entry.
+  // The last flit's operand write goes into the lane's posted register, or into its spare register
+  // while that is full, and waits there for a free port cycle while the lane takes the next packet.
+  // The port has no cycle to spare at the peak rate, and with one register a lane the lanes stalled
+  // behind egress reads. The operation is not acquired before its write has landed (see the ready
+  // registers), so the scheduler never reads an entry ahead of its write, however busy the port is.
   logic [1:0] port_request;
   logic [1:0] port_grant;
   logic [1:0]        spare_valid;
@@ -496,20 +505,39 @@ module vault_ingress (
   end
 
   // operand SRAM port
+  // Priority: scheduler reads, a held read write-back that is two cycles old or is pushed out by the
+  // next one, egress reads, a younger held write-back, the read write-back, the posted writes (the
+  // acquiring lane's first), a bit-write's first data write. A write-back that finds the port taken by
+  // an egress read waits in the back register, so a block fetch loses its header cycle to a write-back
+  // only while an older one is still held. The fetch of the written entry itself comes at least three
+  // cycles after its write-back, by which time a held write-back goes ahead of egress reads.
   logic         operand_en;
   logic         operand_wr;
   logic [5:0]   operand_addr;
   logic [255:0] operand_wr_data;
   logic         lane_port_free;
   logic         lane_pick;
+  logic         back_valid;
+  logic         back_aged;
+  logic [5:0]   back_slot;
+  logic [255:0] back_data;
+  logic         back_first;
+  logic         back_grant;
+  logic         back_load;
+  logic         rsp_direct;
+  logic         post_first;
 
-  assign post_free = !sched_rd_en && !rsp_wr_en && !egress_rd_req;
-  assign post_pick = post_valid[1] && (!post_valid[0] || lane_priority);
+  assign post_first = ready_waits[commit_lane] && post_valid[commit_lane];
+  assign back_first = back_valid && (back_aged || rsp_wr_en);
+  assign egress_rd_grant = !sched_rd_en && !back_first && egress_rd_req;
+  assign back_grant = back_valid && !sched_rd_en && (back_first || !egress_rd_req);
+  assign rsp_direct = rsp_wr_en && !back_valid && !egress_rd_req;
+  assign back_load = rsp_wr_en && !rsp_direct;
+  assign post_free = !sched_rd_en && !back_valid && !rsp_wr_en && !egress_rd_req;
+  assign post_pick = post_first ? commit_lane : post_valid[1] && (!post_valid[0] || lane_priority);
   assign post_grant[0] = post_free && post_valid[0] && !post_pick;
-  assign post_grant[1] = post_free && post_pick;
-  assign lane_port_free = !sched_rd_en && !rsp_wr_en && !egress_rd_req && post_valid == '0 &&
-                          spare_valid == '0;
-  assign egress_rd_grant = !sched_rd_en && !rsp_wr_en && egress_rd_req;
+  assign post_grant[1] = post_free && post_valid[1] && post_pick;
+  assign lane_port_free = post_free && post_valid == '0 && spare_valid == '0;
   assign lane_pick = port_request[1] && (!port_request[0] || lane_priority);
   assign port_grant[0] = lane_port_free && port_request[0] && !lane_pick;
   assign port_grant[1] = lane_port_free && lane_pick;
@@ -532,11 +560,19 @@ module vault_ingress (
     operand_wr_data = rsp_wr_data;
     if (sched_rd_en) begin
       operand_addr = sched_rd_slot;
+    end else if (back_first) begin
+      operand_wr = 1'b1;
+      operand_addr = back_slot;
+      operand_wr_data = back_data;
+    end else if (egress_rd_req) begin
+      operand_addr = egress_rd_slot;
+    end else if (back_valid) begin
+      operand_wr = 1'b1;
+      operand_addr = back_slot;
+      operand_wr_data = back_data;
     end else if (rsp_wr_en) begin
       operand_wr = 1'b1;
       operand_addr = rsp_wr_slot;
-    end else if (egress_rd_req) begin
-      operand_addr = egress_rd_slot;
     end else if (|post_valid) begin
       operand_wr = 1'b1;
       operand_addr = post_slot[post_pick];
@@ -569,11 +605,36 @@ module vault_ingress (
     end
   end
 
+  // back register
+  always_ff @(posedge clk_gated) begin
+    if (core_reset) begin
+      back_valid <= 1'b0;
+      back_aged <= 1'b0;
+    end else begin
+      back_valid <= back_load || (back_valid && !back_grant);
+      back_aged <= !back_load && back_valid && !back_grant;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (back_load) begin
+      back_slot <= rsp_wr_slot;
+      back_data <= rsp_wr_data;
+    end
+  end
+
   // spare and posted registers
+  // A write goes straight into the posted register when that is free and the spare register empty,
+  // so the acquire waits only for the port cycle.
+  logic [1:0][5:0]   push_slot;
+  logic [1:0][255:0] push_data;
+
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       post_push[l] = data_go[l] && flit_last[l] && flit_writes[l];
       post_move[l] = !post_valid[l] || post_grant[l];
+      push_slot[l] = (lane_kind[l] == KIND_BITWRITE) ? lane_partner[l] : lane_slot[l];
+      push_data[l] = (lane_kind[l] == KIND_ADD) ? {head[l], head[l]} : {head[l], lane_stage[l]};
     end
   end
 
@@ -584,8 +645,8 @@ module vault_ingress (
     end else begin
       for (int l = 0; l < 2; l++) begin
         if (post_move[l]) begin
-          post_valid[l] <= spare_valid[l];
-          spare_valid[l] <= post_push[l];
+          post_valid[l] <= spare_valid[l] || post_push[l];
+          spare_valid[l] <= spare_valid[l] && post_push[l];
         end else if (post_push[l]) begin
           spare_valid[l] <= 1'b1;
         end
@@ -595,13 +656,16 @@ module vault_ingress (
 
   always_ff @(posedge clk_gated) begin
     for (int l = 0; l < 2; l++) begin
-      if (post_push[l]) begin
-        spare_slot[l] <= (lane_kind[l] == KIND_BITWRITE) ? lane_partner[l] : lane_slot[l];
-        spare_data[l] <= (lane_kind[l] == KIND_ADD) ? {head[l], head[l]} : {head[l], lane_stage[l]};
+      if (post_push[l] && (spare_valid[l] || !post_move[l])) begin
+        spare_slot[l] <= push_slot[l];
+        spare_data[l] <= push_data[l];
       end
       if (post_move[l] && spare_valid[l]) begin
         post_slot[l] <= spare_slot[l];
         post_data[l] <= spare_data[l];
+      end else if (post_move[l] && post_push[l]) begin
+        post_slot[l] <= push_slot[l];
+        post_data[l] <= push_data[l];
       end
     end
   end
@@ -678,12 +742,49 @@ module vault_ingress (
   end
 
   // ready registers and the acquire in stamp order
-  logic [4:0] commit_stamp;
-  logic       commit_lane;
-  logic       commit_ok;
+  // Each lane keeps two ready operations, the older in the ready register and the younger in the
+  // queued register. An operation with an operand write is acquired only once that write has landed,
+  // and the lane goes on with its next packet while the older one waits for the port. Every write in
+  // the lane's spare and posted registers belongs to one of the two, the older's first, because the
+  // acquire waits for it.
+  logic [1:0]        queued_valid;
+  logic [1:0]        queued_discard;
+  logic [1:0]        queued_writes;
+  logic [1:0][5:0]   queued_slot;
+  logic [1:0][24:0]  queued_addr;
+  logic [1:0][2:0]   queued_kind;
+  logic [1:0][4:0]   queued_stamp;
+  logic [1:0]        push_ready;
+  logic [1:0]        push_header;
+  logic [1:0]        push_discard;
+  logic [1:0]        push_writes;
+  logic [1:0][5:0]   push_ready_slot;
+  logic [1:0][24:0]  push_addr;
+  logic [1:0][2:0]   push_kind;
+  logic [1:0][4:0]   push_stamp;
 
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      push_header[l] = header_go && header_lane == l[0] && head_flits == 3'd0;
+      push_ready[l] = push_header[l] || (data_go[l] && flit_last[l]);
+      push_discard[l] = push_header[l] && head_reserved;
+      push_writes[l] = !push_header[l] && flit_writes[l];
+      push_ready_slot[l] = push_header[l] ? head_slot : lane_slot[l];
+      push_addr[l] = push_header[l] ? head_addr : lane_addr[l];
+      push_kind[l] = push_header[l] ? head_kind : lane_kind[l];
+      push_stamp[l] = push_header[l] ? head_stamp : lane_stamp_held[l];
+      write_left[l] = queued_valid[l] && queued_writes[l];
+      ready_waits[l] = ready_writes[l] && ((spare_valid[l] && post_valid[l]) ||
+                                           ((spare_valid[l] || post_valid[l]) && !write_left[l]));
+    end
+  end
+
+  // The ready operation may go in the cycle in which the posted register lands its write, when the
+  // spare register holds nothing or only the queued operation's write.
   assign commit_lane = ready_valid[1] && ready_stamp[1] == commit_stamp;
-  assign commit_ok = ready_valid[commit_lane] && ready_stamp[commit_lane] == commit_stamp;
+  assign commit_lands = post_first && post_free && (!spare_valid[commit_lane] || write_left[commit_lane]);
+  assign commit_waits = ready_waits[commit_lane] && !commit_lands;
+  assign commit_ok = ready_valid[commit_lane] && ready_stamp[commit_lane] == commit_stamp && !commit_waits;
   assign acq_valid = commit_ok && !ready_discard[commit_lane];
   assign acq_slot = ready_slot[commit_lane];
   assign acq_addr = ready_addr[commit_lane];
@@ -692,7 +793,7 @@ module vault_ingress (
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       commit_fire[l] = commit_ok && commit_lane == l[0] && (ready_discard[l] || acq_ready);
-      ready_free[l] = !ready_valid[l] || commit_fire[l];
+      ready_free[l] = !queued_valid[l] || commit_fire[l];
     end
   end
 
@@ -700,15 +801,18 @@ module vault_ingress (
     if (core_reset) begin
       commit_stamp <= '0;
       ready_valid <= '0;
+      queued_valid <= '0;
     end else begin
       if (|commit_fire) begin
         commit_stamp <= commit_stamp + 5'd1;
       end
       for (int l = 0; l < 2; l++) begin
-        if ((header_go && header_lane == l[0] && head_flits == 3'd0) || (data_go[l] && flit_last[l])) begin
+        if (commit_fire[l]) begin
+          ready_valid[l] <= queued_valid[l] || push_ready[l];
+          queued_valid[l] <= queued_valid[l] && push_ready[l];
+        end else if (push_ready[l]) begin
           ready_valid[l] <= 1'b1;
-        end else if (commit_fire[l]) begin
-          ready_valid[l] <= 1'b0;
+          queued_valid[l] <= ready_valid[l];
         end
       end
     end
@@ -716,18 +820,28 @@ module vault_ingress (
 
   always_ff @(posedge clk_gated) begin
     for (int l = 0; l < 2; l++) begin
-      if (header_go && header_lane == l[0] && head_flits == 3'd0) begin
-        ready_discard[l] <= head_reserved;
-        ready_slot[l] <= head_slot;
-        ready_addr[l] <= head_addr;
-        ready_kind[l] <= head_kind;
-        ready_stamp[l] <= head_stamp;
-      end else if (data_go[l] && flit_last[l]) begin
-        ready_discard[l] <= 1'b0;
-        ready_slot[l] <= lane_slot[l];
-        ready_addr[l] <= lane_addr[l];
-        ready_kind[l] <= lane_kind[l];
-        ready_stamp[l] <= lane_stamp_held[l];
+      if (commit_fire[l] && queued_valid[l]) begin
+        ready_discard[l] <= queued_discard[l];
+        ready_writes[l] <= queued_writes[l];
+        ready_slot[l] <= queued_slot[l];
+        ready_addr[l] <= queued_addr[l];
+        ready_kind[l] <= queued_kind[l];
+        ready_stamp[l] <= queued_stamp[l];
+      end else if (push_ready[l] && (commit_fire[l] || !ready_valid[l])) begin
+        ready_discard[l] <= push_discard[l];
+        ready_writes[l] <= push_writes[l];
+        ready_slot[l] <= push_ready_slot[l];
+        ready_addr[l] <= push_addr[l];
+        ready_kind[l] <= push_kind[l];
+        ready_stamp[l] <= push_stamp[l];
+      end
+      if (push_ready[l] && (commit_fire[l] ? queued_valid[l] : ready_valid[l])) begin
+        queued_discard[l] <= push_discard[l];
+        queued_writes[l] <= push_writes[l];
+        queued_slot[l] <= push_ready_slot[l];
+        queued_addr[l] <= push_addr[l];
+        queued_kind[l] <= push_kind[l];
+        queued_stamp[l] <= push_stamp[l];
       end
     end
   end
@@ -819,6 +933,8 @@ module vault_ingress (
   always_ff @(posedge clk_gated) begin
     if (checks_armed && !core_reset) begin
       assert (!(sched_rd_en && rsp_wr_en));
+      assert (!(egress_rd_grant && back_valid && egress_rd_slot == back_slot));
+      assert (!(sched_rd_en && back_valid && sched_rd_slot == back_slot));
       for (int l = 0; l < 2; l++) begin
         assert (!(sched_rd_en && post_valid[l] && sched_rd_slot == post_slot[l]));
         assert (!(sched_rd_en && spare_valid[l] && sched_rd_slot == spare_slot[l]));
