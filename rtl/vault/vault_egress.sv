@@ -1,8 +1,9 @@
 // Response egress and retirement.
 // The scheduler reserves a queue entry as it issues each operation, so results that arrive at their
 // fixed latency always have a place. Read data is written back into the operation's own operand SRAM
-// entry and read out again when a lane sends it. Each completed entry sends its lock release at once,
-// goes out on whichever lane is free first, and returns its slots when both have happened.
+// entry and read out again when a lane sends it, unless the lane still finds it in the last-read
+// register. Each completed entry sends its lock release at once, goes out on whichever lane is free
+// first, and returns its slots when both have happened.
 module vault_egress (
   input  logic          clk_free,
   input  logic          clk_gated,
@@ -162,6 +163,29 @@ module vault_egress (
     end
   end
 
+  // last read block
+  // The latest plain read's block is kept beside its write-back, and a lane that sends it before the
+  // next read completes takes it from here. Without it the operand port had no cycle to spare in a
+  // mix of reads and writes at the peak rate.
+  logic                  hold_valid;
+  logic [QUEUE_BITS-1:0] hold_entry;
+  logic [255:0]          hold_data;
+
+  always_ff @(posedge clk_gated) begin
+    if (core_reset) begin
+      hold_valid <= 1'b0;
+    end else if (read_done) begin
+      hold_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (read_done) begin
+      hold_entry <= done_ptr;
+      hold_data <= {out_read, read_low};
+    end
+  end
+
   assign rsp_wr_en = read_done;
   assign rsp_wr_slot = out_slot;
   assign rsp_wr_data = {out_read, read_low};
@@ -202,6 +226,10 @@ module vault_egress (
   logic [1:0]        finish;
   logic [1:0]        lane_free;
   logic [1:0]        fetch_request;
+  logic [1:0]        hold_hit;
+  logic [1:0]        port_fetch;
+  logic [1:0]        hold_pending;
+  logic [1:0][255:0] block;
   logic              fetch_lane;
   logic              fetch_pending;
   logic              fetch_pending_lane;
@@ -212,7 +240,8 @@ module vault_egress (
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       usable[l] = credits[l] + 3'(credit_pulse[l]);
-      arriving[l] = fetch_pending && fetch_pending_lane == l[0];
+      arriving[l] = (fetch_pending && fetch_pending_lane == l[0]) || hold_pending[l];
+      block[l] = hold_pending[l] ? hold_data : opr_rd_data;
       case (lane_state[l])
         LANE_HEADER:    send[l] = usable[l] != 3'd0;
         LANE_DATA_LOW:  send[l] = (arriving[l] || lane_staged[l]) && usable[l] != 3'd0;
@@ -223,6 +252,8 @@ module vault_egress (
       lane_free[l] = lane_state[l] == LANE_IDLE || finish[l];
       fetch_request[l] = lane_read[l] && !lane_fetched[l] &&
                          ((lane_state[l] == LANE_HEADER && usable[l] != 3'd0) || lane_state[l] == LANE_DATA_LOW);
+      hold_hit[l] = fetch_request[l] && hold_valid && hold_entry == lane_entry[l] && !read_done;
+      port_fetch[l] = fetch_request[l] && !hold_hit[l];
     end
   end
 
@@ -241,10 +272,10 @@ module vault_egress (
   logic       dispatch_lane;
 
   // A response takes any free lane, whatever its link. Where both are free it takes the one with
-  // more credits in hand, so a read is not parked behind a lane whose credits are still away.
+  // more credits after this cycle, so a read is not parked behind a lane whose credits are away.
   always_comb begin
     if (lane_free[0] && lane_free[1]) begin
-      dispatch_lane = credits[1] > credits[0];
+      dispatch_lane = usable[1] - 3'(send[1]) > usable[0] - 3'(send[0]);
     end else begin
       dispatch_lane = !lane_free[0];
     end
@@ -275,15 +306,17 @@ module vault_egress (
     end
   end
 
-  assign fetch_lane = !fetch_request[0];
-  assign egress_rd_req = |fetch_request;
+  assign fetch_lane = !port_fetch[0];
+  assign egress_rd_req = |port_fetch;
   assign egress_rd_slot = lane_slot[fetch_lane];
 
   always_ff @(posedge clk_gated) begin
     if (core_reset) begin
       fetch_pending <= 1'b0;
+      hold_pending <= '0;
     end else begin
       fetch_pending <= egress_rd_grant;
+      hold_pending <= hold_hit;
     end
   end
 
@@ -314,7 +347,7 @@ module vault_egress (
           end else if (send[l]) begin
             lane_staged[l] <= 1'b0;
           end
-          if (egress_rd_grant && fetch_lane == l[0]) begin
+          if ((egress_rd_grant && fetch_lane == l[0]) || hold_hit[l]) begin
             lane_fetched[l] <= 1'b1;
           end
           if (send[l]) begin
@@ -340,7 +373,7 @@ module vault_egress (
         lane_read[l] <= stage_read;
       end
       if (arriving[l]) begin
-        lane_high[l] <= opr_rd_data[255:128];
+        lane_high[l] <= block[l][255:128];
       end
     end
   end
@@ -378,7 +411,7 @@ module vault_egress (
         rsp_link[2*l +: 2] <= lane_link[l];
       end
       if (arriving[l]) begin
-        rsp_data[128*l +: 128] <= opr_rd_data[127:0];
+        rsp_data[128*l +: 128] <= block[l][127:0];
       end else if (send[l] && lane_state[l] == LANE_HEADER) begin
         rsp_data[128*l +: 128] <= header_flit[l];
       end else if (send[l] && lane_state[l] == LANE_DATA_HIGH) begin
@@ -464,6 +497,7 @@ module vault_egress (
       assert (!(read_done && write_done));
       assert (!write_done || beat_cancelled == beat_uncorrect);
       assert (!issue_valid || queue_count != (QUEUE_BITS+1)'(QUEUE_DEPTH));
+      assert (!(hold_hit[0] && hold_hit[1]));
       for (int l = 0; l < 2; l++) begin
         assert (credits[l] <= 3'(RSP_LANE_DEPTH));
         assert (!arriving[l] || (lane_state[l] == LANE_DATA_LOW && !lane_staged[l]));
