@@ -325,13 +325,15 @@ nothing and always completes with status 0.
 Link ports
 ----------
 
-``linkN_rx_ready`` comes from a register. It is low while the core reset
-is applied, while the link's receive buffer lacks room, and while the link
-is disabled in ``LINK_ENABLE``. The link keeps a packet's flits in order;
+``linkN_rx_ready`` comes from a register. It is low while the link's
+receive buffer lacks room, while the link is disabled in ``LINK_ENABLE``,
+and at every ``clk_core`` edge from the second after ``rst_core_n`` falls
+until the core reset ends. The link keeps a packet's flits in order;
 the link may pause between flits of one packet.
 
 ``linkN_tx_valid`` and ``linkN_tx_data`` come from registers and hold their
-value until the flit is taken. A response header is never followed by
+value until the flit is taken. ``linkN_tx_valid`` is low at every edge from
+the second after ``rst_core_n`` falls until the core reset ends. A response header is never followed by
 another response's flit before the rest of its packet.
 
 Spine lanes of a vault
@@ -345,7 +347,10 @@ the top start at 0 after reset, and the vault returns all 12 credits of
 each lane, one pulse a cycle, once its own core reset has ended. After that
 it returns one credit for each flit that leaves its lane buffer. A flit
 that arrives with no credit is an error that an assertion in the vault
-reports.
+reports. A vault's ``req_credit`` and ``rsp_valid``, and the top's
+``req_valid`` and ``rsp_credit`` toward it, are low from the second
+``clk_core`` edge after ``rst_core_n`` falls until the vault's core reset
+ends.
 
 On the response side the vault starts with ``RSP_LANE_DEPTH`` (4) credits
 a lane and uses one a flit. The top pulses ``rsp_credit[l]`` once for each
@@ -401,7 +406,11 @@ read it for a plain read.
 
 A vault runs at most one operation every two ``clk_core`` cycles, and
 reaches that rate for reads, writes, masked writes and dual adds to open
-rows. A bit-write needs two entries of the operand memory and four
+rows when each response credit comes back within five cycles of its flit.
+In the block a credit comes back six ``clk_core`` cycles after its flit
+(seven in vaults 2, 3, 6 and 7), so plain reads alone reach about 444
+operations per 1,000 cycles (381 in those vaults), while writes of every
+kind and the mix of reads, writes, masked writes and dual adds reach 500. A bit-write needs two entries of the operand memory and four
 accesses of its single port, so bit-writes run at most one every four
 cycles.
 
@@ -612,15 +621,16 @@ until the vault sends its first command.
        reads every entry as free, and the error counters clear. The ring
        keeps running, and the core logic's copies of the rw registers keep
        following them through the reset, so a ring write during a core
-       reset is not lost. ``linkN_rx_ready`` and
-       ``linkN_tx_valid`` are low from the second ``clk_core`` edge after
-       ``rst_core_n`` falls until the reset ends. The divided
+       reset is not lost. The link ports and the
+       spine lanes take and offer no transfer at the second ``clk_core``
+       edge after ``rst_core_n`` falls or later, until the reset ends. The divided
        clocks run while the pin is low, stop for 5 to 9 ``clk_core`` cycles
        after it rises while the vault reloads its phase counter, and
        restart in phase.
    * - ``rst_ring_n``
      - Every ``clk_ring`` register returns to reset: frames in the ring are
-       lost, ``ring_out_valid`` is low, and the rw registers take their
+       lost, ``ring_out_valid`` is low from the second ``clk_ring`` edge
+       after the pin falls, and the rw registers take their
        reset values, which the core logic then uses. Link traffic and the
        counters carry on.
 

@@ -293,14 +293,24 @@ precharged while a write to it is still reserved.
 Operand SRAM port
 ~~~~~~~~~~~~~~~~~
 
-The single port serves, in this order, the scheduler's reads, the write of
-a plain read's data, egress reads of that data, the ingress operand writes
-posted by each lane, and a bit-write's first data write. Each lane puts
-the operand write of its last flit into a spare register, which hands it to
-the lane's posted register once that is free (two registers of 256 bits
-a lane), so the lane and the acquire go on while two writes wait for free
-cycles; the write always lands before the scheduler reads that entry,
-which an assertion checks for both registers. The scheduler reads an operation's entry at edge E and a
+The single port serves, in this order, the scheduler's reads, a held
+write-back of a plain read's data that is two cycles old or is pushed out
+by the next one, egress reads of that data, a younger held write-back, a
+new write-back, the ingress operand writes posted by the lanes (the
+acquiring lane's first), and a bit-write's first data write. A write-back
+that finds the port taken by an egress read waits in a one-entry back
+register, so a read's block fetch is not held up by another read's
+write-back in its header cycle, and an entry's own fetch comes at least
+three cycles after its write-back.
+
+Each lane puts the operand write of its last flit straight into its posted
+register when that is free, and otherwise into a spare register that hands
+it on (two registers of 256 bits a lane). An operation with an operand
+write is acquired only once that write has landed, or in the cycle in
+which it lands, so the write always lands before the scheduler reads the
+entry, whatever the port's load. Assertions check this for both registers.
+So that a lane goes on taking packets meanwhile, each lane keeps two ready
+operations. The scheduler reads an operation's entry at edge E and a
 bit-write's mask entry at E-1, and the halves reach ``rmw_pipe`` from
 registers at E+1 and E+2. A plain read's corrected data is written back
 into its own entry at E+7, which is E-1 of the pair four later, so a
@@ -310,16 +320,21 @@ after another bit-write.
 Responses
 ~~~~~~~~~
 
-An entry of the 16-entry response queue (slot, kind, lock index) is
+An entry of the 24-entry response queue (slot, kind, lock index) is
 reserved when the operation is issued, and the scheduler issues nothing
 while all are taken. From issue to dispatch takes about 25 cycles, so about
-13 entries are busy at the peak rate. Entries complete in issue order, a
+13 entries are busy at the peak rate, and the rest cover reads whose lane
+waits for its credits or for the operand port. With 16 entries a mix of
+reads and writes filled the queue and the scheduler lost issue cycles. Entries complete in issue order, a
 read when its second half leaves ``rmw_pipe`` (E+7), other kinds with the
 write-beat report (E+8). The lock release is sent when the entry completes,
 which is after the write beat has been launched. A free lane takes the
-oldest completed entry, sends the header once it has a credit, and reads
-the block from the operand SRAM once it holds the credits for the flits
-ahead.
+oldest completed entry, whatever its link, and where both lanes are free
+the one with more credits after the cycle takes it. The lane sends the
+header once it has a credit, and reads the block once it holds the credits
+for the flits ahead, from a last-read register that keeps the latest plain
+read's block beside its write-back if the block is still there, and from
+the operand SRAM otherwise.
 
 A stream of plain reads reaches 500 operations per 1,000 cycles only when a
 response credit comes back within about five cycles of its flit. The
@@ -328,7 +343,8 @@ before the bus, so four credits carry 0.67 flits a cycle on a lane and a
 vault doing only plain reads reaches about 444. In columns 2 and 3 the
 notice relay makes it seven cycles and about 381. The specification's mix
 needs 0.75 flits a cycle a vault and is not held back by it. A fifth credit
-a lane would lift plain reads to 500 for about 2,000 flops at the top.
+a lane would lift plain reads to 500 in columns 0 and 1 and to about 476
+in columns 2 and 3, for about 2,000 flops at the top.
 
 Size of the vault
 ~~~~~~~~~~~~~~~~~
@@ -512,12 +528,10 @@ With 4 credits and a loop of 6 cycles a lane carries 0.67 flits a cycle,
 and a vault's two lanes 1.33, short of the 1.5 that reads at the peak rate
 need (three flits every two cycles). In columns 2 and 3 the loop is 7
 cycles and a lane carries 0.57 flits a cycle. The specification's mix
-needs about 0.75 flits a cycle a vault, and the sustained workload read
-496.3 operations per 1,000 cycles in the slowest vault both before and
-after the relay. The rate holds only if the vault spends a credit in the
-cycle after it registers it, and if the two lanes' oldest packets are for
-different links, so that neither lane waits behind the other's link. The egress therefore steers responses so that the two lanes
-begin with different links whenever two links have responses waiting.
+needs about 0.75 flits a cycle a vault. The rate holds only if the vault
+spends a credit in the cycle after it registers it. A lane carries packets
+for any link, so the two lanes' oldest packets can name one link; with
+``linkN_tx_ready`` high that costs no rate in the sustained workload.
 
 Each link's landing buffer holds 7 flits. A slot is reserved at the pop
 decision and freed four cycles later when its flit moves into the port
@@ -996,9 +1010,14 @@ Resets
 Both reset pins assert asynchronously and release through ``reset_sync`` on
 an ungated clock in every level. Each synchronizer is followed by ordinary
 flops, so the reset that reaches the functional registers (``core_reset``
-in each level) asserts and releases on a clock edge. No asynchronous edge
-reaches a synchronously reset register, and no DRAM command can be
-corrupted by a reset that lands mid-cycle. Every other register has a
+in each level) asserts and releases on a clock edge, and no DRAM command
+can be corrupted by a reset that lands mid-cycle. The synchronizer's
+output, which asserts with the pin, also clears the handshake registers of
+the level's ports (ready, valid and credit registers), so every port is
+closed from the second edge after the pin falls, the first at which the
+logic behind it takes the reset. Those registers sample that assertion
+like any asynchronous input, as ``core_reset`` does, and their release
+follows ``core_reset``. Every other register has a
 synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
 reset synchronizers are not scanned.
 
@@ -1047,12 +1066,13 @@ The flop after each synchronizer adds an edge to both the assertion and the
 release, and these edges are counted below. The vault stretches its own
 reset, so the pin length is set by transfers
 between the vaults and the top that are in flight when the reset starts. A
-vault's ``core_reset`` rises on the second edge after the pin falls, so a
-vault can still launch a credit or a response flit at that edge, and with a
-register at each end of the spine it reaches the top by the fifth edge. The
-top's ``core_reset`` covers L + 2 edges for a pin held low for L cycles.
-L + 2 must reach 5 plus one edge of synchronizer uncertainty, so L = 4, and
-the interface's minimum of 8 ``clk_core`` cycles doubles it.
+vault's port registers close at the first edge after the pin falls, so the
+last credit or response flit that a vault launches leaves at edge 0, and
+with a register at each end of the spine it reaches the top by the third
+edge. The top's ``core_reset`` covers L + 2 edges for a pin held low for
+L cycles. L + 2 must reach 3 plus one edge of synchronizer uncertainty, so
+L = 2, and the interface's minimum of 8 ``clk_core`` cycles leaves a wide
+margin.
 
 The first core reset after power-up is longer, because it must also clear
 registers that start with random values, and the TSV command register is
