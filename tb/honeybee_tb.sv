@@ -1384,7 +1384,47 @@ module honeybee_tb;
       void'(issue(3, CMD_READ, colliding));
       wait_quiet();
     end
+    reset_with_ports_open();
     test_mode_check();
+  endtask
+
+  // A core reset that falls just after an edge at which every link is ready for a request and offers a
+  // response flit. The link agents check that both are low from the second edge on.
+  task automatic reset_with_ports_open();
+    for (int round = 0; round < 4; round++) begin
+      bit open;
+      background_stop = 0;
+      set_traffic(100, 0);
+      for (int link = 0; link < 4; link++) begin
+        model.tx_ready_percent[link] = 0;
+      end
+      fork
+        background_traffic();
+        begin
+          cycles(20);
+          open = 0;
+          for (int waited = 0; waited < 300 && !open; waited++) begin
+            @(posedge clk_core);
+            #((0.05 + 0.1 * real'(round)) * period_ns);
+            open = 1;
+            for (int link = 0; link < 4; link++) begin
+              if (link_rx_ready[link] !== 1'b1 || link_tx_valid[link] !== 1'b1) begin
+                open = 0;
+              end
+            end
+          end
+          if (!open) begin
+            model.fail("no clk_core edge found with every link ready and offering a response");
+          end
+          core_reset(8.0 * period_ns + real'(round % 2) * real'(model.rng.below(4000)) / 1000.0 * period_ns);
+          set_traffic(100, 0);
+          wait_links_ready(300);
+          cycles(50);
+          background_stop = 1;
+        end
+      join
+      wait_quiet();
+    end
   endtask
 
   // Scan test mode runs the divided clocks at the clk_core rate; a core reset brings the block back.

@@ -23,6 +23,7 @@ module link_agent #(
   int flit_index = 0;
   int gap_left = 0;
   int edges_in_reset = 0;
+  bit fallen_once = 0;
   bit released_once = 0;
 
   // response assembly
@@ -60,22 +61,26 @@ module link_agent #(
 
     // reset: ports go quiet, and whatever is in flight is lost
     if (!rst_core_n) begin
+      fallen_once = 1;
       edges_in_reset++;
       ready_seen = 0;
-      if (edges_in_reset > RESET_ASSERT_EDGES && released_once) begin
+      if (edges_in_reset > LINK_OPEN_EDGES && released_once) begin
         if (rx_ready !== 1'b0) begin
-          model.fail($sformatf("link%0d_rx_ready is %b during core reset", LINK, rx_ready));
+          model.fail($sformatf("link%0d_rx_ready is %b at clk_core edge %0d of a core reset", LINK, rx_ready,
+                               edges_in_reset));
         end
         if (tx_valid !== 1'b0) begin
-          model.fail($sformatf("link%0d_tx_valid is %b during core reset", LINK, tx_valid));
+          model.fail($sformatf("link%0d_tx_valid is %b at clk_core edge %0d of a core reset", LINK, tx_valid,
+                               edges_in_reset));
         end
       end
-      // Nothing transfers while the core reset is low: in its first edges
-      // the ports still show whatever the logic held, or from the first
-      // reset on, any state a netlist starts from.
-      rx_fire = 0;
-      tx_fire = 0;
-      if (edges_in_reset == RESET_ASSERT_EDGES + 1) begin
+      // A transfer at the first edge of a reset counts, and the reset then
+      // loses it.
+      if (edges_in_reset > LINK_OPEN_EDGES || !released_once) begin
+        rx_fire = 0;
+        tx_fire = 0;
+      end
+      if (edges_in_reset == LINK_OPEN_EDGES + 1) begin
         if (current != null && flit_index > 0) begin
           current = null;
           flit_index = 0;
@@ -85,6 +90,10 @@ module link_agent #(
         response_have = 0;
         tx_stalled = 0;
       end
+    end else if (!fallen_once) begin
+      // before the first core reset the ports show whatever state the block started in
+      rx_fire = 0;
+      tx_fire = 0;
     end else begin
       edges_in_reset = 0;
       released_once = 1;
@@ -102,7 +111,7 @@ module link_agent #(
     if (tx_stalled && edges_in_reset == 0 && (tx_valid !== 1'b1 || tx_data !== tx_stalled_data)) begin
       model.fail($sformatf("link %0d dropped or changed a response flit before it was taken", LINK));
     end
-    tx_stalled = tx_valid === 1'b1 && !tx_fire && edges_in_reset == 0;
+    tx_stalled = released_once && tx_valid === 1'b1 && !tx_fire && edges_in_reset == 0;
     tx_stalled_data = tx_data;
 
     if (rx_fire) begin
