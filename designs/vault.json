@@ -74,18 +74,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=directed",
-      "+test=conflicts",
-      "+test=full",
-      "+test=backpressure",
-      "+test=wake",
-      "+test=ecc",
-      "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=directed +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=conflicts +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=full +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=backpressure +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=wake +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=ecc +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=ring +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "instance": "dut.u_vault0"
   },

@@ -31,11 +31,6 @@ module dram_model #(
   localparam int VAULT_RESET_TAIL = 24;
   localparam int RESET_TAIL = 64;
 
-  // From a random start a vault's TSV registers show their reset values within 14 clk_core edges
-  // of rst_core_n low: the entry gate opens at the first phase wrap, one clk_d4 edge loads the
-  // reset and the next one shows it. The first reset of a run is longer than this.
-  localparam int START_RESET_CYCLES = 24;
-
   typedef struct {
     longint edge_number;
     logic [24:0] address;
@@ -76,9 +71,10 @@ module dram_model #(
   beat_slot_t beats_due [$];
 
   // reset and check state
+  // The TSV outputs mean nothing while the first core reset is applied, since the vault starts from
+  // any state. Every command and write valid counts from the first rise of rst_core_n on.
   bit armed = 0;
   bit reset_reached = 0;
-  int cycles_in_reset = 0;
   bit after_test_mode = 0;
   realtime last_fall = -1.0;
   int cycles_since_release = 0;
@@ -156,14 +152,7 @@ module dram_model #(
     if (!rst_core_n) begin
       cycles_since_release = 0;
       cycles_since_refresh = 0;
-      // The vault's outputs mean nothing until its core reset has acted, because
-      // a netlist starts from any state.
-      cycles_in_reset++;
-      if (cycles_in_reset >= START_RESET_CYCLES) begin
-        reset_reached = 1;
-      end
-    end else begin
-      cycles_in_reset = 0;
+    end else if (last_fall >= 0.0) begin
       if (cycles_since_release == 0) begin
         precharge_all_owed = 1;
         after_test_mode = 0;
@@ -187,6 +176,13 @@ module dram_model #(
 
   always @(negedge rst_core_n) begin
     last_fall = $realtime;
+  end
+
+  // A level at time zero is no rise: the pin must have fallen first.
+  always @(posedge rst_core_n) begin
+    if (last_fall >= 0.0) begin
+      reset_reached = 1;
+    end
   end
 
   // clock shape: no runt pulse, whole cycles only
@@ -283,7 +279,7 @@ module dram_model #(
       return;
     end
 
-    if (armed && ($isunknown(sampled_wr_valid) || (sampled_wr_valid === 1'b1 && $isunknown(sampled_wr_data)))) begin
+    if ($isunknown(sampled_wr_valid) || (sampled_wr_valid === 1'b1 && $isunknown(sampled_wr_data))) begin
       fail("tsv_wr_valid or tsv_wr_data unknown");
     end
 
@@ -346,7 +342,7 @@ module dram_model #(
     d4_reference = d4_time;
     d4_word += step;
 
-    if (armed && $isunknown(d4_command)) begin
+    if ($isunknown(d4_command)) begin
       fail($sformatf("tsv_cmd unknown: %h", d4_command));
       return;
     end

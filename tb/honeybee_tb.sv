@@ -12,6 +12,9 @@ module honeybee_tb;
   localparam realtime WATCHDOG_NS = 400000.0;
   localparam int QUIET_TIMEOUT = 6000;
 
+  // shortest first core reset after power-up, in rising clk_core edges with rst_core_n low
+  localparam int FIRST_RESET_EDGES = 9;
+
   real period_ns = 1.0;
   string test_name = "directed";
   int seed = 1;
@@ -19,8 +22,8 @@ module honeybee_tb;
 
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_ring_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_ring_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = '0;
@@ -47,6 +50,7 @@ module honeybee_tb;
   logic [15:0]  ring_out_data;
 
   bit background_stop = 0;
+  bit core_released = 0;
   logic [27:0] pool [16];
   realtime last_d4 [8];
   longint d2_edges [8];
@@ -238,7 +242,7 @@ module honeybee_tb;
 
   // scan chains are stitched after synthesis, so the RTL drives scan_out low
   always @(posedge clk_core) begin
-    if (rst_core_n && model != null && model.cycle > 64 && scan_out !== 8'h00) begin
+    if (rst_core_n && core_released && model.cycle > 64 && scan_out !== 8'h00) begin
       model.fail($sformatf("scan_out is %b", scan_out));
     end
   end
@@ -425,14 +429,23 @@ module honeybee_tb;
     rst_ring_n = 1'b1;
   endtask
 
+  // Power-up: both pins fall before the first clk_core edge, so the asynchronous assertion sees a fall
+  // whatever state the block starts in. The first core reset lasts exactly its minimum and ends
+  // before the ring reset does.
   task automatic start_up();
+    #(0.1 * period_ns + real'(model.rng.below(300)) / 1000.0 * period_ns);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    model.core_reset_fall();
+    model.ring_reset();
+    repeat (FIRST_RESET_EDGES) @(posedge clk_core);
+    #(0.05 * period_ns + real'(model.rng.below(900)) / 1000.0 * period_ns);
+    rst_core_n = 1'b1;
+    model.core_reset_rise();
+    core_released = 1;
     repeat (6) @(posedge clk_ring);
     #(0.3 * period_ns);
     rst_ring_n = 1'b1;
-    cycles(4);
-    #(0.6 * period_ns);
-    rst_core_n = 1'b1;
-    model.core_reset_rise();
     wait_links_ready(400);
     repeat (4) @(posedge clk_ring);
   endtask
