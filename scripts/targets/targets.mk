@@ -77,7 +77,7 @@ $(POWER_DIR)/bench.f: design.json tb/power/power_dump.sv
 	echo tb/power/power_dump.sv >> $@
 
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/bench.f $(RTL_FILES) $(wildcard tb/*.sv)
-	$(call simulate_with_dump,$<,honeybee_tb,+test=$* +period_ns=$(CORE_PERIOD_NS) +power_vcd=$@,$(POWER_DIR)/$*.log) \
+	$(call simulate_with_dump,$<,honeybee_tb,+test=$* +period_ns=$(CORE_PERIOD_NS) +power_vcd=$@,$(POWER_DIR)/$*.log,honeybee) \
 	  || { tail -n 5 $(POWER_DIR)/$*.log; rm -f $@; exit 1; }
 	grep -q '^BENCH PASS' $(POWER_DIR)/$*.log || { tail -n 5 $(POWER_DIR)/$*.log; rm -f $@; exit 1; }
 
