@@ -1605,38 +1605,149 @@ module honeybee_tb;
     return rate;
   endfunction
 
-  // Row-hit mix into two vaults at a time, each from two links, and a bit-write measure.
+  // steady-state measure
+  localparam int WARM_UP_CYCLES = 800;
+  localparam int WINDOW_CYCLES = 3000;
+
+  bit feed_stop = 0;
+
+  // Keeps a link's queue topped up with row hits into one vault, kinds in random order. The link
+  // takes its own banks (from first_bank, banks of them) of one row, so every block it touches has a
+  // lock entry of its own and is revisited only after all the others.
+  task automatic feed(input int link, input int vault, input int first_bank, input int banks,
+                      input logic [3:0] kinds [$]);
+    int next;
+    next = 0;
+    while (!feed_stop) begin
+      if (model.send_queue[link].size() < 4) begin
+        void'(issue(link, kinds[model.rng.below(kinds.size())],
+                    block_address(vault, first_bank + next % banks, 'h700, (next / banks) % 16)));
+        next++;
+      end else begin
+        @(posedge clk_core);
+      end
+    end
+  endtask
+
+  // Operations that each vault retires in a window after the warm-up, per 1000 cycles. Link l feeds
+  // vault targets[l] from banks first_bank[l] to first_bank[l] + banks - 1.
+  task automatic measure(input int targets [4], input int first_bank [4], input int banks, input logic [3:0] kinds [$],
+                         output real rate [8]);
+    feed_stop = 0;
+    fork
+      feed(0, targets[0], first_bank[0], banks, kinds);
+      feed(1, targets[1], first_bank[1], banks, kinds);
+      feed(2, targets[2], first_bank[2], banks, kinds);
+      feed(3, targets[3], first_bank[3], banks, kinds);
+      begin
+        cycles(WARM_UP_CYCLES);
+        for (int vault = 0; vault < 8; vault++) begin
+          model.retired[vault] = 0;
+        end
+        model.measuring = 1;
+        cycles(WINDOW_CYCLES);
+        model.measuring = 0;
+        feed_stop = 1;
+      end
+    join
+    wait_quiet();
+    for (int vault = 0; vault < 8; vault++) begin
+      rate[vault] = 1000.0 * real'(model.retired[vault]) / real'(WINDOW_CYCLES);
+    end
+  endtask
+
+  // Refresh closes every row, so it is off while the row-hit rates are measured.
+  task automatic refresh_all(input bit enable);
+    if (!enable) begin
+      for (int vault = 0; vault < 8; vault++) begin
+        ring_write(vault + 1, 0, 16'h0001);
+      end
+      ring_settle();
+      cycles(300);
+    end
+    for (int vault = 0; vault < 8; vault++) begin
+      model.refresh_off[vault] = !enable;
+    end
+    if (enable) begin
+      for (int vault = 0; vault < 8; vault++) begin
+        ring_write(vault + 1, 0, 16'h0003);
+      end
+    end
+  endtask
+
+  // The sustained workload: reads, full writes, masked writes and dual adds on row hits, in random
+  // order on each link, two links into each vault of a pair, the pairs in turn through all eight.
+  // Then the rates that the response path must carry: writes of three kinds from all four links into
+  // one vault, and plain reads from two links into each of two vaults, which the four response credits
+  // of a lane hold to one flit in six cycles in columns 0 and 1 and in seven in columns 2 and 3.
   task automatic test_workload();
     int pairs [4][2];
+    int targets [4];
+    int first_bank [4];
+    real rate [8];
     real slowest;
+    int slowest_vault;
     real slowest_bitwrite;
-    logic [3:0] mix [4];
+    logic [3:0] mix [$];
+    logic [3:0] writes [$];
+    logic [3:0] reads [$];
     pairs = '{'{0, 4}, '{1, 5}, '{2, 6}, '{3, 7}};
     mix = '{CMD_READ, CMD_WRITE, CMD_MASKED, CMD_ADD};
+    writes = '{CMD_WRITE, CMD_MASKED, CMD_ADD};
+    reads = '{CMD_READ};
     set_traffic(100, 0);
+    refresh_all(0);
+
     slowest = 1.0e9;
+    slowest_vault = 0;
+    first_bank = '{0, 4, 0, 4};
     for (int pair = 0; pair < 4; pair++) begin
-      for (int vault = 0; vault < 8; vault++) begin
-        model.retired[vault] = 0;
-      end
-      model.measuring = 1;
-      for (int i = 0; i < 100; i++) begin
-        for (int link = 0; link < 4; link++) begin
-          void'(issue(link, mix[(i + link) % 4], block_address(pairs[pair][link / 2], link % 2, 'h700, i % 16)));
-        end
-      end
-      wait_quiet();
-      model.measuring = 0;
+      targets = '{pairs[pair][0], pairs[pair][0], pairs[pair][1], pairs[pair][1]};
+      measure(targets, first_bank, 4, mix, rate);
       for (int side = 0; side < 2; side++) begin
         int vault;
-        real rate;
         vault = pairs[pair][side];
-        rate = retire_rate(vault, "operations");
-        if (rate < slowest) begin
-          slowest = rate;
+        $display("vault %0d: %0d operations of the mix in %0d cycles, %0.1f per 1000 cycles", vault,
+                 model.retired[vault], WINDOW_CYCLES, rate[vault]);
+        if (rate[vault] < slowest) begin
+          slowest = rate[vault];
+          slowest_vault = vault;
         end
       end
     end
+    $display("FIGURE vault_ops_per_kcycle %0.1f", slowest);
+    if (slowest < 500.0) begin
+      model.fail($sformatf("vault %0d retired %0.1f operations of the mix per 1000 cycles, the target is 500",
+                           slowest_vault, slowest));
+    end
+
+    targets = '{6, 6, 6, 6};
+    first_bank = '{0, 2, 4, 6};
+    measure(targets, first_bank, 2, writes, rate);
+    $display("vault 6: %0d writes from four links in %0d cycles, %0.1f per 1000 cycles", model.retired[6],
+             WINDOW_CYCLES, rate[6]);
+    if (rate[6] < 500.0) begin
+      model.fail($sformatf("vault 6 retired %0.1f writes from four links per 1000 cycles, the target is 500", rate[6]));
+    end
+
+    targets = '{1, 1, 6, 6};
+    first_bank = '{0, 4, 0, 4};
+    measure(targets, first_bank, 4, reads, rate);
+    foreach (targets[link]) begin
+      int vault;
+      real floor;
+      vault = targets[link];
+      floor = (vault % 4 < 2) ? 440.0 : 377.0;
+      if (link % 2 == 0) begin
+        $display("vault %0d: %0d plain reads in %0d cycles, %0.1f per 1000 cycles", vault, model.retired[vault],
+                 WINDOW_CYCLES, rate[vault]);
+        if (rate[vault] < floor) begin
+          model.fail($sformatf("vault %0d retired %0.1f plain reads per 1000 cycles, the response credits allow %0.0f",
+                               vault, rate[vault], floor));
+        end
+      end
+    end
+    refresh_all(1);
 
     slowest_bitwrite = 1.0e9;
     for (int vault = 0; vault < 8; vault++) begin
@@ -1652,18 +1763,14 @@ module honeybee_tb;
     model.measuring = 0;
     for (int side = 0; side < 2; side++) begin
       int vault;
-      real rate;
+      real rate_bitwrite;
       vault = (side == 0) ? 3 : 7;
-      rate = retire_rate(vault, "bit-writes");
-      if (rate < slowest_bitwrite) begin
-        slowest_bitwrite = rate;
+      rate_bitwrite = retire_rate(vault, "bit-writes");
+      if (rate_bitwrite < slowest_bitwrite) begin
+        slowest_bitwrite = rate_bitwrite;
       end
     end
-    $display("FIGURE vault_ops_per_kcycle %0.1f", slowest);
     $display("FIGURE bitwrite_ops_per_kcycle %0.1f", slowest_bitwrite);
-    if (slowest < 500.0) begin
-      model.note($sformatf("slowest vault retired %0.1f operations per 1000 cycles, the target is 500", slowest));
-    end
     if (slowest_bitwrite < 250.0) begin
       model.note($sformatf("slowest vault retired %0.1f bit-writes per 1000 cycles, the target is 250",
                            slowest_bitwrite));
