@@ -269,9 +269,17 @@ module honeybee_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
+  // The link agents count transfers at the rising edge and choose flits at the falling one, so the
+  // runs read what the agents count a quarter cycle after the rising edge.
+  task automatic tick();
+    @(posedge clk_core);
+    #(0.25 * period_ns);
+  endtask
+
   task automatic set_traffic(input int ready_percent, input int gap_percent);
     for (int link = 0; link < 4; link++) begin
       model.tx_ready_percent[link] = ready_percent;
+      model.tx_pause_max[link] = 0;
       model.rx_gap_percent[link] = gap_percent;
       model.packet_gap[link] = 0;
       model.flit_gap[link] = 0;
@@ -285,7 +293,7 @@ module honeybee_tb;
     progress = -1;
     still = 0;
     while (model.outstanding_count() != 0) begin
-      @(posedge clk_core);
+      tick();
       if (model.sent_count + model.response_count != progress) begin
         progress = model.sent_count + model.response_count;
         still = 0;
@@ -340,7 +348,7 @@ module honeybee_tb;
     int start;
     start = model.link_headers[link];
     for (int waited = 0; waited < limit; waited++) begin
-      @(posedge clk_core);
+      tick();
       if (model.link_headers[link] != start) begin
         return;
       end
@@ -353,7 +361,7 @@ module honeybee_tb;
     int waited;
     waited = 0;
     while (!frame.done) begin
-      @(posedge clk_ring);
+      @(negedge clk_ring);
       waited++;
       if (waited > 200) begin
         model.fail($sformatf("ring frame %04h %04h never left the ring", frame.header(), frame.data));
@@ -780,14 +788,59 @@ module honeybee_tb;
     mixed[5] = block_address(1, 9, 'h1009, 0);
     set_traffic(70, 20);
     for (int i = 0; i < 300; i++) begin
-      void'(issue(model.rng.below(4), random_command(25), mixed[model.rng.below(6)]));
+      int link;
+      logic [3:0] command;
+      link = model.rng.below(4);
+      command = random_command(25);
+      void'(issue(link, command, mixed[model.rng.below(6)]));
     end
     wait_quiet();
+  endtask
+
+  // Operand entries under a busy port: links 0 and 1 into one vault, so both of its request lanes run
+  // nearly out of credits and most operation slots are held, with masked writes, bit-writes and dual
+  // adds among plain reads on row hits, and each response flit taken with tx_ready low for up to one
+  // cycle after it. Each operation must merge its own operands. A round starts from a core reset, so
+  // its timing depends on its seed alone; the seeds pick the vault and the traffic.
+  task automatic operand_stress(input int stress_seed, input int operations);
+    random_source choices;
+    int vault;
+    choices = new(64'(stress_seed) * 64'h9E37_79B9_7F4A_7C15 + 64'd7);
+    vault = choices.below(8);
+    @(posedge clk_core);
+    #(0.2 * period_ns);
+    core_reset(8.0 * period_ns);
+    wait_links_ready(300);
+    cycles(40);
+    set_traffic(100, 0);
+    for (int link = 0; link < 4; link++) begin
+      model.tx_pause_max[link] = 1;
+    end
+    for (int i = 0; i < operations; i++) begin
+      int pick;
+      int bank;
+      int link;
+      logic [3:0] command;
+      pick = choices.below(100);
+      command = (pick < 40) ? CMD_READ : (pick < 60) ? CMD_MASKED : (pick < 75) ? CMD_BITWRITE :
+                (pick < 90) ? CMD_ADD : CMD_WRITE;
+      bank = choices.below(16);
+      link = choices.below(2);
+      void'(issue(link, command, block_address(vault, bank, 'h3A0 + bank, choices.below(16))));
+    end
+    wait_quiet();
+    set_traffic(100, 0);
   endtask
 
   // A deep queue on one lock entry, every operation slot and operand entry taken, and every credit used.
   task automatic test_full();
     logic [27:0] address;
+    int stress_seeds [9];
+    stress_seeds = '{5, 38, 64, 88, 115, 135, 137, 157, 199};
+    foreach (stress_seeds[i]) begin
+      operand_stress(stress_seeds[i], 600);
+    end
+
     set_traffic(30, 0);
     address = block_address(2, 0, 'h10, 0);
     for (int link = 0; link < 4; link++) begin
@@ -839,8 +892,10 @@ module honeybee_tb;
     for (int link = 0; link < 4; link++) begin
       for (int i = 0; i < 160; i++) begin
         logic [3:0] command;
+        int vault;
         command = random_command(70);
-        void'(issue(link, command, block_address(model.rng.below(8), link, 'h300, model.rng.below(16))));
+        vault = model.rng.below(8);
+        void'(issue(link, command, block_address(vault, link, 'h300, model.rng.below(16))));
       end
     end
     done = 0;
@@ -1302,7 +1357,7 @@ module honeybee_tb;
   // background traffic for the reset runs: a few requests open at a time on every link
   task automatic background_traffic();
     while (!background_stop) begin
-      @(posedge clk_core);
+      tick();
       for (int link = 0; link < 4; link++) begin
         if (model.send_queue[link].size() < 2 && model.open_count[link] < 12) begin
           void'(issue(link, random_command(30), pool[model.rng.below(16)]));
@@ -1499,7 +1554,7 @@ module honeybee_tb;
             void'(ring_post(RING_READ, 4, 2 + i, 16'h0000));
           end
           while (model.ring_queue.size() != 0) begin
-            @(posedge clk_ring);
+            @(negedge clk_ring);
           end
           repeat (model.rng.below(8)) @(posedge clk_ring);
           #(real'(model.rng.below(1000)) / 100.0);
@@ -1565,7 +1620,7 @@ module honeybee_tb;
     for (int delay = 0; delay < 4; delay++) begin
       frame = ring_post(RING_WRITE, 2, 1, 16'(300 + delay));
       while (frame.input_edge == 0) begin
-        @(posedge clk_ring);
+        @(negedge clk_ring);
       end
       repeat (2 + delay) @(posedge clk_ring);
       core_reset(8.0 * period_ns);
@@ -1582,7 +1637,7 @@ module honeybee_tb;
     for (int delay = 0; delay < 3; delay++) begin
       frame = ring_post(RING_WRITE, 2, 1, 16'd150);
       while (frame.input_edge == 0) begin
-        @(posedge clk_ring);
+        @(negedge clk_ring);
       end
       repeat (1 + delay) @(posedge clk_ring);
       ring_reset(4.0 * 2.0 * RING_HALF_PERIOD);
@@ -1624,7 +1679,7 @@ module honeybee_tb;
                     block_address(vault, first_bank + next % banks, 'h700, (next / banks) % 16)));
         next++;
       end else begin
-        @(posedge clk_core);
+        tick();
       end
     end
   endtask
@@ -1641,11 +1696,13 @@ module honeybee_tb;
       feed(3, targets[3], first_bank[3], banks, kinds);
       begin
         cycles(WARM_UP_CYCLES);
+        tick();
         for (int vault = 0; vault < 8; vault++) begin
           model.retired[vault] = 0;
         end
         model.measuring = 1;
         cycles(WINDOW_CYCLES);
+        tick();
         model.measuring = 0;
         feed_stop = 1;
       end
@@ -1784,7 +1841,11 @@ module honeybee_tb;
     bit stop;
     for (int vault = 0; vault < 8; vault++) begin
       logic [27:0] base;
-      base = block_address(vault, model.rng.below(16), model.rng.below(131072), model.rng.below(16));
+      int bank;
+      int row;
+      bank = model.rng.below(16);
+      row = model.rng.below(131072);
+      base = block_address(vault, bank, row, model.rng.below(16));
       choices[6 * vault] = base;
       choices[6 * vault + 1] = {base[27:3] ^ 25'h000_0081, base[2:0]};
       choices[6 * vault + 2] = {base[27:3] ^ 25'h000_4001, base[2:0]};
@@ -1811,7 +1872,9 @@ module honeybee_tb;
       end
       begin
         while (!stop) begin
-          ring_read(model.rng.below(9), model.rng.below(7), value);
+          int hops;
+          hops = model.rng.below(9);
+          ring_read(hops, model.rng.below(7), value);
         end
       end
     join

@@ -326,9 +326,11 @@ package honeybee_tb_pkg;
     bit lost;
     logic [15:0] reply_header;
     logic [15:0] reply_data;
+    realtime posted;
 
     function new(input logic [1:0] kind_value, input int hops_value, input int register_value,
                  input logic [15:0] data_value);
+      posted = $realtime;
       kind = kind_value;
       hops = 4'(hops_value);
       register_address = 8'(register_value);

@@ -22,6 +22,12 @@ module link_agent #(
   request current = null;
   int flit_index = 0;
   int gap_left = 0;
+  int tx_pause_left = 0;
+  bit rx_taken = 0;
+  bit tx_taken = 0;
+
+  // pauses and tx_ready of this link alone, so the agents draw in no particular order
+  random_source rng = null;
   int edges_in_reset = 0;
   bit fallen_once = 0;
   bit released_once = 0;
@@ -50,11 +56,11 @@ module link_agent #(
     end
   end
 
+  // Transfers are taken at the rising edge and the next flit and tx_ready are chosen at the falling
+  // one, so what the runs do at a rising edge reaches the ports at the next one in every simulator.
   always @(posedge clk) begin
     bit rx_fire;
     bit tx_fire;
-    bit present;
-    logic [127:0] next_flit;
     cycle++;
     rx_fire = rx_valid === 1'b1 && rx_ready === 1'b1;
     tx_fire = tx_valid === 1'b1 && tx_ready === 1'b1;
@@ -132,12 +138,22 @@ module link_agent #(
     if (tx_fire) begin
       take_response_flit(tx_data);
     end
+    rx_taken = rx_fire;
+    tx_taken = tx_fire;
+  end
+
+  always @(negedge clk) begin
+    bit present;
+    logic [127:0] next_flit;
+    if (rng == null) begin
+      rng = new(model.seed ^ (64'(LINK + 1) * 64'h6A09_E667_F3BC_C909));
+    end
 
     // next request flit; a flit on offer stays until taken
-    present = rx_valid === 1'b1 && !rx_fire && current != null;
+    present = rx_valid === 1'b1 && !rx_taken && current != null;
     if (!present && gap_left > 0) begin
       gap_left--;
-    end else if (!present && model.rng.percent(100 - model.rx_gap_percent[LINK])) begin
+    end else if (!present && rng.percent(100 - model.rx_gap_percent[LINK])) begin
       if (current == null) begin
         current = model.next_packet(LINK);
         flit_index = 0;
@@ -151,7 +167,16 @@ module link_agent #(
     end
     rx_valid <= present;
     rx_data <= next_flit;
-    tx_ready <= model.rng.percent(model.tx_ready_percent[LINK]);
+    // a taken response flit may hold tx_ready low for a few cycles
+    if (tx_taken && model.tx_pause_max[LINK] > 0) begin
+      tx_pause_left = rng.below(model.tx_pause_max[LINK] + 1);
+    end
+    if (tx_pause_left > 0) begin
+      tx_pause_left--;
+      tx_ready <= 1'b0;
+    end else begin
+      tx_ready <= rng.percent(model.tx_ready_percent[LINK]);
+    end
   end
 
   task automatic take_response_flit(input logic [127:0] flit);

@@ -97,6 +97,7 @@ package reference_model_pkg;
 
   class reference_model;
     random_source rng;
+    logic [63:0] seed;
     int errors;
     int notes;
     bit verbose;
@@ -119,6 +120,7 @@ package reference_model_pkg;
     int dram_reads;
     int dram_writes;
     int tx_ready_percent [4];
+    int tx_pause_max [4];
     int rx_gap_percent [4];
 
     // DRAM image
@@ -148,8 +150,9 @@ package reference_model_pkg;
     longint first_retire [8];
     longint last_retire [8];
 
-    function new(input logic [63:0] seed);
-      rng = new(seed);
+    function new(input logic [63:0] seed_value);
+      seed = seed_value;
+      rng = new(seed_value);
       errors = 0;
       notes = 0;
       verbose = 0;
@@ -171,6 +174,7 @@ package reference_model_pkg;
         packet_gap[link] = 0;
         flit_gap[link] = 0;
         tx_ready_percent[link] = 100;
+        tx_pause_max[link] = 0;
         rx_gap_percent[link] = 0;
         for (int tag = 0; tag < 256; tag++) begin
           outstanding[link][tag] = null;

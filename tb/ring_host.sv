@@ -105,9 +105,11 @@ module ring_host (
     end
 
     // next word
+    // A frame posted at this very edge waits for the next one, whichever process the simulator runs
+    // first.
     drive = 0;
     if (rst_ring_n && edges_since_release >= FIRST_EDGE - 1) begin
-      if (sending == null && model.ring_queue.size() > 0) begin
+      if (sending == null && model.ring_queue.size() > 0 && model.ring_queue[0].posted < $realtime) begin
         sending = model.ring_queue.pop_front();
         word_index = 0;
       end
