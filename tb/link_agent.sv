@@ -70,7 +70,7 @@ module link_agent #(
       fallen_once = 1;
       edges_in_reset++;
       ready_seen = 0;
-      if (edges_in_reset > LINK_OPEN_EDGES && released_once) begin
+      if (edges_in_reset > PORT_OPEN_EDGES && released_once) begin
         if (rx_ready !== 1'b0) begin
           model.fail($sformatf("link%0d_rx_ready is %b at clk_core edge %0d of a core reset", LINK, rx_ready,
                                edges_in_reset));
@@ -82,11 +82,11 @@ module link_agent #(
       end
       // A transfer at the first edge of a reset counts, and the reset then
       // loses it.
-      if (edges_in_reset > LINK_OPEN_EDGES || !released_once) begin
+      if (edges_in_reset > PORT_OPEN_EDGES || !released_once) begin
         rx_fire = 0;
         tx_fire = 0;
       end
-      if (edges_in_reset == LINK_OPEN_EDGES + 1) begin
+      if (edges_in_reset == PORT_OPEN_EDGES + 1) begin
         if (current != null && flit_index > 0) begin
           current = null;
           flit_index = 0;

@@ -10,13 +10,9 @@ package reference_model_pkg;
   // one node per level adds one clk_ring cycle
   localparam int RING_LATENCY = 9;
 
-  // ring_out_valid may still be high at the first two clk_ring edges after rst_ring_n falls, while the
-  // asynchronous assertion reaches its synchronous reset.
-  localparam int RESET_ASSERT_EDGES = 2;
-
-  // A link port may still take a transfer at the first clk_core edge after rst_core_n falls, and is
-  // closed from the second one on until the reset ends.
-  localparam int LINK_OPEN_EDGES = 1;
+  // A port may still take or offer a transfer at the first edge of its clock after its reset pin falls,
+  // and is closed from the second edge on until the reset ends.
+  localparam int PORT_OPEN_EDGES = 1;
 
   // clk_core cycles from a DRAM read beat to the counter step it causes, at most
   localparam int COUNTER_DELAY_CYCLES = 40;

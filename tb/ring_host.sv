@@ -45,8 +45,9 @@ module ring_host (
     if (!rst_ring_n) begin
       edges_in_reset++;
       edges_since_release = 0;
-      if (edges_in_reset > RESET_ASSERT_EDGES && armed && ring_out_valid !== 1'b0) begin
-        model.fail($sformatf("ring_out_valid is %b during ring reset", ring_out_valid));
+      if (edges_in_reset > PORT_OPEN_EDGES && armed && ring_out_valid !== 1'b0) begin
+        model.fail($sformatf("ring_out_valid is %b at clk_ring edge %0d of a ring reset", ring_out_valid,
+                             edges_in_reset));
       end
       if (edges_in_reset == 1) begin
         foreach (in_flight[i]) begin
