@@ -1,9 +1,11 @@
-// Four-state run of the top netlist with eight vault netlists: control outputs known after reset
+// Four-state run of the top netlist from a random start: outputs known, TSV ports idle after reset
 `timescale 1ns / 1ps
 
 module tb;
 
   localparam int CORE_RESET_CYCLES = 8;
+  // shortest first core reset after power-up, in rising clk_core edges with rst_core_n low
+  localparam int FIRST_RESET_EDGES = 9;
   localparam time RING_RESET_TIME = 40ns;
   // A vault's core reset ends about 20 clk_core cycles after rst_core_n rises
   // (17 or 18 after the top's), so the outputs are checked from cycle 24 on.
@@ -133,6 +135,18 @@ module tb;
     .ring_out_data  ()
   );
 
+  for (genvar n = 0; n < 8; n++) begin : g_judge
+    tsv_judge #(
+      .VAULT(n)
+    ) u_judge (
+      .rst_core_n (rst_core_n),
+      .clk_d2     (tsv_clk_d2[n]),
+      .clk_d4     (tsv_clk_d4[n]),
+      .cmd        (tsv_cmd[n]),
+      .wr_valid   (tsv_wr_valid[n])
+    );
+  end
+
   // Data inputs change every cycle, valids stay low
   always @(negedge clk_core) begin
     for (int n = 0; n < 4; n++) begin
@@ -156,9 +170,15 @@ module tb;
 
   // Both pins fall together, just after a clk_core falling edge so that no
   // check or register samples them in the same step. The task returns when
-  // rst_core_n rises, before rst_ring_n does.
-  task automatic core_and_ring_reset();
-    @(negedge clk_core);
+  // rst_core_n rises, before rst_ring_n does. The first reset falls just
+  // after a rising edge instead and spans exactly its minimum of rising
+  // edges.
+  task automatic core_and_ring_reset(bit first);
+    if (first) begin
+      @(posedge clk_core);
+    end else begin
+      @(negedge clk_core);
+    end
     #0.1ns;
     fork
       begin
@@ -168,7 +188,11 @@ module tb;
       end
     join_none
     rst_core_n = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+    if (first) begin
+      repeat (FIRST_RESET_EDGES) @(posedge clk_core);
+    end else begin
+      repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+    end
     #0.1ns;
     rst_core_n = 1'b1;
     since_release = 0;
@@ -232,15 +256,15 @@ module tb;
   endtask
 
   initial begin
-    // Start from X with the clocks running and the resets idle
+    // Start from a random state with the clocks running and the resets idle
     repeat (4) @(negedge clk_core);
-    if (!$isunknown(tsv_cmd)) begin
-      $error("tsv_cmd is known before any reset, so the run did not start from X");
+    if ($isunknown(tsv_cmd)) begin
+      $error("tsv_cmd is unknown before any reset, so the run did not start from a random state");
       errors++;
     end
 
     // First reset at minimum length
-    core_and_ring_reset();
+    core_and_ring_reset(1'b1);
     wait (since_release == KNOWN_FROM);
     expect_clocks(0);
     checking = 1'b1;
@@ -248,11 +272,29 @@ module tb;
     // Later resets, one in each phase of the dividers
     for (int p = 0; p < LATER_RESETS; p++) begin
       wait (since_release == RESET_GAP + p);
-      core_and_ring_reset();
+      core_and_ring_reset(1'b0);
       wait (since_release == KNOWN_FROM);
       expect_clocks(p + 1);
     end
     wait (since_release == RESET_GAP);
+
+    // TSV ports from the first release
+    begin
+      int judged [3];
+      judged = '{g_judge[0].u_judge.words, g_judge[0].u_judge.precharges, g_judge[0].u_judge.errors};
+      judged[0] += g_judge[1].u_judge.words + g_judge[2].u_judge.words + g_judge[3].u_judge.words +
+                   g_judge[4].u_judge.words + g_judge[5].u_judge.words + g_judge[6].u_judge.words +
+                   g_judge[7].u_judge.words;
+      judged[1] += g_judge[1].u_judge.precharges + g_judge[2].u_judge.precharges + g_judge[3].u_judge.precharges +
+                   g_judge[4].u_judge.precharges + g_judge[5].u_judge.precharges + g_judge[6].u_judge.precharges +
+                   g_judge[7].u_judge.precharges;
+      judged[2] += g_judge[1].u_judge.errors + g_judge[2].u_judge.errors + g_judge[3].u_judge.errors +
+                   g_judge[4].u_judge.errors + g_judge[5].u_judge.errors + g_judge[6].u_judge.errors +
+                   g_judge[7].u_judge.errors;
+      $display("TSV ports from the first release: %0d command words, %0d precharge-all slots, %0d errors",
+               judged[0], judged[1], judged[2]);
+      errors += judged[2];
+    end
 
     // Summary by output
     $display("%16s %18s %16s", "output", "last X, 1st reset", "X samples later");

@@ -96,33 +96,37 @@ scan-shift-broken: $(NETLIST_BUILD)/broken/chains.svh $(NETLIST_BUILD)/vault/cel
 	test $$(grep -c -E '^scan chain [0-9]+: .*, 0 wrong$$' $(NETLIST_BUILD)/broken/scan.log) -eq 7
 
 # Four-state reset
+# The netlist starts from a random state drawn from the seed.
 four-state: four-state-vault four-state-honeybee
 
 four-state-vault: $(NETLIST_BUILD)/vault/cells.v
-	$(call bench_files,$(NETLIST_BUILD)/vault,$(NETLIST_BUILD)/vault/netlist.v,tb/netlist/vault_reset_tb.sv) \
+	$(call bench_files,$(NETLIST_BUILD)/vault,$(NETLIST_BUILD)/vault/netlist.v,tb/netlist/tsv_judge.sv tb/netlist/vault_reset_tb.sv) \
 	  > $(NETLIST_BUILD)/vault/reset.f
-	start=$$SECONDS; $(call simulate,$(NETLIST_BUILD)/vault/reset.f,$(NETLIST_SEED),$(NETLIST_BUILD)/vault/reset.log); \
+	start=$$SECONDS; $(call simulate_from_random,$(NETLIST_BUILD)/vault/reset.f,$(NETLIST_SEED),$(NETLIST_BUILD)/vault/reset.log,vault); \
 	  status=$$?; echo "vault four-state: $$((SECONDS - start)) s"; \
-	  sed -n '/last X, 1st reset/,/four-state check/p' $(NETLIST_BUILD)/vault/reset.log; \
+	  sed -n '/TSV port from the first release/,/four-state check/p' $(NETLIST_BUILD)/vault/reset.log; \
 	  test $$status -eq 0 && grep 'four-state check passed' $(NETLIST_BUILD)/vault/reset.log
 
 four-state-honeybee: $(NETLIST_BUILD)/honeybee/cells.v
 	$(call bench_files,$(NETLIST_BUILD)/honeybee,$(NETLIST_BUILD)/honeybee/vault.v $(NETLIST_BUILD)/honeybee/netlist.v,\
-	  tb/netlist/honeybee_reset_tb.sv) > $(NETLIST_BUILD)/honeybee/reset.f
-	start=$$SECONDS; $(call simulate,$(NETLIST_BUILD)/honeybee/reset.f,$(NETLIST_SEED),$(NETLIST_BUILD)/honeybee/reset.log); \
+	  tb/netlist/tsv_judge.sv tb/netlist/honeybee_reset_tb.sv) > $(NETLIST_BUILD)/honeybee/reset.f
+	start=$$SECONDS; $(call simulate_from_random,$(NETLIST_BUILD)/honeybee/reset.f,$(NETLIST_SEED),$(NETLIST_BUILD)/honeybee/reset.log,honeybee); \
 	  status=$$?; echo "top four-state: $$((SECONDS - start)) s"; \
-	  sed -n '/last X, 1st reset/,/four-state check/p' $(NETLIST_BUILD)/honeybee/reset.log; \
+	  sed -n '/TSV ports from the first release/,/four-state check/p' $(NETLIST_BUILD)/honeybee/reset.log; \
 	  test $$status -eq 0 && grep 'four-state check passed' $(NETLIST_BUILD)/honeybee/reset.log
 
-# A vault copy whose rst_core_n reaches no cell must leave outputs unknown
+# A vault copy whose rst_core_n reaches no cell must fail at its TSV port: it
+# shows its start state there, or, where the start state happens to run the
+# vault's own reset sequence, its divided clocks do not run after a release.
 $(NETLIST_BUILD)/bad/netlist.v: $(NETLIST_BUILD)/vault/netlist.v tb/netlist/netlist.py
 	@mkdir -p $(dir $@)
 	$(NETLIST_TOOL) cut-net --net rst_core_n --value "1'b1" --out $@ $<
 
 four-state-bad: $(NETLIST_BUILD)/bad/netlist.v $(NETLIST_BUILD)/vault/cells.v
 	cp $(NETLIST_BUILD)/vault/cells.v $(NETLIST_BUILD)/bad/cells.v
-	$(call bench_files,$(NETLIST_BUILD)/bad,$(NETLIST_BUILD)/bad/netlist.v,tb/netlist/vault_reset_tb.sv) \
+	$(call bench_files,$(NETLIST_BUILD)/bad,$(NETLIST_BUILD)/bad/netlist.v,tb/netlist/tsv_judge.sv tb/netlist/vault_reset_tb.sv) \
 	  > $(NETLIST_BUILD)/bad/reset.f
-	if $(call simulate,$(NETLIST_BUILD)/bad/reset.f,$(NETLIST_SEED),$(NETLIST_BUILD)/bad/reset.log); then \
+	if $(call simulate_from_random,$(NETLIST_BUILD)/bad/reset.f,$(NETLIST_SEED),$(NETLIST_BUILD)/bad/reset.log,vault); then \
 	  echo "the cut reset was not caught"; exit 1; fi
-	grep -m 1 -E 'tsv_cmd unknown at clk_core cycle [0-9]+ after reset' $(NETLIST_BUILD)/bad/reset.log
+	grep -m 1 -E 'tsv_(cmd slot [0-3] is [0-9a-f]+ at clk_d4|wr_valid is [01] at a clk_d2) edge.* after the first release|tsv_clk_d2 rose 0 times' \
+	  $(NETLIST_BUILD)/bad/reset.log

@@ -1,9 +1,11 @@
-// Four-state run of the vault netlist: control outputs known after reset
+// Four-state run of the vault netlist from a random start: outputs known, TSV port idle after reset
 `timescale 1ns / 1ps
 
 module tb;
 
   localparam int CORE_RESET_CYCLES = 8;
+  // shortest first core reset after power-up, in rising clk_core edges with rst_core_n low
+  localparam int FIRST_RESET_EDGES = 9;
   localparam time RING_RESET_TIME = 40ns;
   // A vault's core reset ends about 20 clk_core cycles after rst_core_n rises
   // (17 or 18 after the top's), so the outputs are checked from cycle 24 on.
@@ -71,6 +73,14 @@ module tb;
     .ring_out_data ()
   );
 
+  tsv_judge u_judge (
+    .rst_core_n (rst_core_n),
+    .clk_d2     (tsv_clk_d2),
+    .clk_d4     (tsv_clk_d4),
+    .cmd        (tsv_cmd),
+    .wr_valid   (tsv_wr_valid)
+  );
+
   // Data inputs change every cycle, valids stay low
   always @(negedge clk_core) begin
     req_data <= {8{$urandom}};
@@ -90,9 +100,15 @@ module tb;
 
   // Both pins fall together, just after a clk_core falling edge so that no
   // check or register samples them in the same step. The task returns when
-  // rst_core_n rises, before rst_ring_n does.
-  task automatic core_and_ring_reset();
-    @(negedge clk_core);
+  // rst_core_n rises, before rst_ring_n does. The first reset falls just
+  // after a rising edge instead and spans exactly its minimum of rising
+  // edges.
+  task automatic core_and_ring_reset(bit first);
+    if (first) begin
+      @(posedge clk_core);
+    end else begin
+      @(negedge clk_core);
+    end
     #0.1ns;
     fork
       begin
@@ -102,7 +118,11 @@ module tb;
       end
     join_none
     rst_core_n = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+    if (first) begin
+      repeat (FIRST_RESET_EDGES) @(posedge clk_core);
+    end else begin
+      repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+    end
     #0.1ns;
     rst_core_n = 1'b1;
     since_release = 0;
@@ -163,15 +183,15 @@ module tb;
   endtask
 
   initial begin
-    // Start from X with the clocks running and the resets idle
+    // Start from a random state with the clocks running and the resets idle
     repeat (4) @(negedge clk_core);
-    if (!$isunknown(tsv_cmd)) begin
-      $error("tsv_cmd is known before any reset, so the run did not start from X");
+    if ($isunknown(tsv_cmd)) begin
+      $error("tsv_cmd is unknown before any reset, so the run did not start from a random state");
       errors++;
     end
 
     // First reset at minimum length
-    core_and_ring_reset();
+    core_and_ring_reset(1'b1);
     wait (since_release == KNOWN_FROM);
     expect_clocks(0);
     checking = 1'b1;
@@ -179,11 +199,16 @@ module tb;
     // Later resets, one in each phase of the dividers
     for (int p = 0; p < LATER_RESETS; p++) begin
       wait (since_release == RESET_GAP + p);
-      core_and_ring_reset();
+      core_and_ring_reset(1'b0);
       wait (since_release == KNOWN_FROM);
       expect_clocks(p + 1);
     end
     wait (since_release == RESET_GAP);
+
+    // TSV port from the first release
+    $display("TSV port from the first release: %0d command words, %0d precharge-all slots, %0d errors",
+             u_judge.words, u_judge.precharges, u_judge.errors);
+    errors += u_judge.errors;
 
     // Summary by output
     $display("%16s %18s %16s", "output", "last X, 1st reset", "X samples later");
