@@ -43,6 +43,24 @@ edges sweep across ``clk_core``. ``+test=NAME`` selects the run and
 ``BENCH FAIL`` and calls ``$error``. ``+verbose`` prints resets, TSV commands
 and ring words.
 
+Every run starts the block from a random state. The runs in
+``design.json`` carry Verilator's random reset with a seed of their own
+(``+verilator+rand+reset+2 +verilator+seed+N``), and a direct run in the
+simulator starts module ``honeybee`` from a random two-state state. A
+four-state start from X does not work with this bench, because a vault's
+phase counter is loaded only after its reset and stays unknown through a
+short first reset. Both reset pins fall before the first ``clk_core`` edge.
+``rst_core_n`` rises after exactly 9 rising ``clk_core`` edges, the first
+reset's minimum, and ``rst_ring_n`` after 6 ``clk_ring`` edges.
+
+The link agents take transfers at the rising edge of ``clk_core`` and choose
+the next flit and ``linkN_tx_ready`` at the falling edge, each from a random
+source of its own. The ring host sends no frame in the time step in which
+it was queued, and the runs read the agents' counts a quarter cycle after
+the rising edge. A run therefore gives the same cycle count in the
+simulator and in Verilator (``reset_ring`` aside, whose ring waits still
+depend on the simulator's order).
+
 How results are checked
 -----------------------
 
@@ -76,12 +94,15 @@ The DRAM model checks, at every edge:
   ``clk_core`` cycles of the testbench's own clock while enabled, and never
   while ``VAULT_CONTROL`` disables it
 * precharge all before the first activate after every core reset
+* every command word and ``tsv_wr_valid`` from the first rise of
+  ``rst_core_n`` on; while the first core reset is applied the TSV outputs
+  are ignored
 * the write beat exactly at its sample edge and ``tsv_wr_valid`` low at
   every other edge
 * the write beat of a read-modify-write at most 6 ``clk_d2`` edges after
   its read beat (checked when the write is matched)
 * bits ``[24:17]`` of every slot zero, no opcode 7, no unknown command or
-  write valid after reset
+  write valid
 * no runt pulse on either exported clock, no low level longer than
   nominal (a vault stops both clocks just after a wrap edge, so only a high
   level is stretched), ``clk_d4`` rising only with ``clk_d2``, and
@@ -98,11 +119,13 @@ the top's constraints put on the TSV ports (2 cycles on read and write data,
 through the core reset that follows it.
 
 The link agents check that ``linkN_rx_ready`` and ``linkN_tx_valid`` are
-low from the third ``clk_core`` edge of a core reset on, that a response
-flit stays unchanged until taken, and that outputs are known after reset.
-The ring host checks the ring latency of 9 cycles, ``ring_out_valid`` low
-in reset, whole frames, and the first frame at the fifth ``clk_ring`` edge
-after release.
+low from the second ``clk_core`` edge after ``rst_core_n`` falls until the
+reset ends, that a response flit stays unchanged until taken, and that
+outputs are known after reset. A transfer at the first edge counts and is
+lost with the rest of the link's traffic. The ring host checks the ring
+latency of 9 cycles, ``ring_out_valid`` low from the second ``clk_ring``
+edge after ``rst_ring_n`` falls, whole frames, and the first frame at the
+fifth ``clk_ring`` edge after release.
 
 Runs
 ----
@@ -126,10 +149,10 @@ Runs
        lanes busy with bit-writes; 300 mixed operations on six addresses
      - R5
    * - ``+test=full``
-     - 96 adds queued on one lock entry; 160 operations into one vault
-       with responses held (operation slots, operand entries, credits);
-       128 addresses with distinct lock indexes; write floods with 20 %
-       transmit ready
+     - nine rounds of operand stress (below); 96 adds queued on one lock
+       entry; 160 operations into one vault with responses held (operation
+       slots, operand entries, credits); 128 addresses with distinct lock
+       indexes; write floods with 20 % transmit ready
      - R1, R12
    * - ``+test=backpressure``
      - read-heavy streams on all links while each link holds transmit ready
@@ -158,8 +181,10 @@ Runs
      - the core reset alone in mid-traffic, four times, once in each
        ``clk_d4`` phase, at exactly 8 cycles or a random length, with a
        header waiting in the first ready cycle; ring registers kept and
-       counters cleared; traffic to the same addresses after; scan test
-       mode with the divided clocks at the ``clk_core`` rate
+       counters cleared; traffic to the same addresses after; four resets
+       that fall just after an edge at which every link is ready and
+       offers a response flit; scan test mode with the divided clocks at
+       the ``clk_core`` rate
      - R6, R7
    * - ``+test=reset_ring``
      - the ring reset alone at 4 cycles and longer in mid-traffic with the
@@ -169,10 +194,9 @@ Runs
        reset in each cycle of a register write crossing to ``clk_core``
      - R6, R7
    * - ``+test=workload``
-     - row-hit mix of reads, full writes, masked writes and dual adds,
-       vaults in pairs (0,4), (1,5), (2,6), (3,7), each from two links;
-       ``FIGURE vault_ops_per_kcycle`` (target 500) and bit-writes into
-       vaults 3 and 7, ``FIGURE bitwrite_ops_per_kcycle`` (target 250)
+     - the sustained workload and the response-path rates (below);
+       bit-writes into vaults 3 and 7, ``FIGURE bitwrite_ops_per_kcycle``
+       (target 250)
      - R1, R4, R12
    * - ``+test=random +seed=1``
      - 1,200 random operations, 70 % on hash-colliding and row-neighbour
@@ -183,11 +207,63 @@ Runs
      - the same with other choices
      - R5
 
-The figures are measured from the first to the last response of each
-vault in the window: operations minus one, per 1000 cycles. The bench
-reports a figure under its target as a note, not a failure. Every run also
-prints ``FIGURE cycles``. All twelve runs take about 6 s of CPU time in
-Verilator on the RTL.
+Every run also prints ``FIGURE cycles``. All twelve runs take about 3 s of
+simulation in Verilator on the RTL, and the bench check about 45 s with
+its build.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The workload measures the steady state. Each link keeps four packets
+queued, of kinds drawn at random from reads, full writes, masked writes and
+dual adds, all row hits in one row per bank. Two links feed each vault of a
+pair, and the pairs (0,4), (1,5), (2,6) and (3,7) run in turn. Each link
+uses four banks of its own, so every block has a lock entry of its own and
+comes back only after the link's other 63. Refresh is off in all vaults
+while the rates are measured, since it closes the rows. Each vault's
+responses are counted in a window of 3,000 cycles that starts after 800
+cycles of warm-up, and the rate is that count per 1,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - traffic
+     - required
+     - output
+   * - the mix, two links into each vault of a pair, all eight vaults
+     - 500 in the slowest vault
+     - ``FIGURE vault_ops_per_kcycle``
+   * - full writes, masked writes and dual adds from all four links into
+       vault 6, two banks a link
+     - 500
+     - printed rate
+   * - plain reads from links 0 and 1 into vault 1 and from links 2 and 3
+       into vault 6
+     - 440 in vault 1, 377 in vault 6
+     - printed rates
+
+The read floors are 99 % of what the four response credits of a lane
+allow on the top's response loop: 444 a vault in columns 0 and 1, where
+the loop is six cycles, and 381 in columns 2 and 3, where it is seven. A
+rate under its floor fails the run. The bit-write figure is taken
+from the first to the last response of its 200 operations, and a figure
+under 250 is a note.
+
+Operand stress
+~~~~~~~~~~~~~~
+
+Each round of ``full`` starts with a core reset and then sends 600
+operations from links 0 and 1 into one vault: 40 % plain reads, 20 %
+masked writes, 15 % bit-writes, 15 % dual adds and 10 % full writes, at
+random banks and columns of one row per bank. ``linkN_tx_ready`` stays low
+for zero or one cycle after each response flit. Both request lanes of the
+vault then run nearly out of credits, most operation slots are held, and
+the single port of the operand memory is busy in almost every cycle. A
+seed picks the vault and the traffic, and the rounds use seeds 5, 38, 64, 88, 115, 135,
+137, 157 and 199. The scoreboard fails any block written from another
+operation's operands, and the vault's own assertion fails a scheduler read
+of an operand entry whose write is still waiting.
 
 Cases added for the lock-table models and the mutant runs
 ----------------------------------------------------------
@@ -264,11 +340,15 @@ from the kit's Liberty files.
   it at 100 MHz in the ``shift`` mode, and checks every bit that comes out
   against the chain's length and polarity. A copy with one chain cut must
   fail on that chain alone (``make scan-shift-broken``).
-* The four-state bench starts a netlist from X, applies both resets at
-  their minimum lengths, once in each divider phase, and checks that every
-  control output is known from cycle 24 after each release (``rsp_link``
-  whenever ``rsp_valid`` is high, since it goes with a flit). A copy without
-  a core reset must fail (``make four-state-bad``).
+* The four-state bench starts a netlist from a random state, applies the
+  first core reset at its minimum of 9 rising edges and four more resets of
+  both pins at their minimum lengths, one in each divider phase, and checks
+  that every control output is known from cycle 24 after each release
+  (``rsp_link`` whenever ``rsp_valid`` is high, since it goes with a flit).
+  From the first rise of ``rst_core_n`` on, every TSV command word must
+  hold only no-operation and precharge-all slots and ``tsv_wr_valid`` must
+  be low, since no request is sent. A copy without a core reset must fail
+  (``make four-state-bad``).
 
 The sign-off command's gate-level runs of the top-level bench start one
 level as a netlist from random states while the other stays RTL. The
@@ -295,8 +375,6 @@ takes them as follows.
 * A new ``REFRESH_INTERVAL`` may take effect only after the refresh that
   is already counting.
 * After a core reset the refresh deadline counts from the release.
-* A port may still take a transfer at the first two ``clk_core`` edges
-  after ``rst_core_n`` falls. Such a transfer is lost.
 * A completion that reached the link before a core reset lost its DRAM
   write is reported as a note.
 * The power-up checks (unknown values, clock shape) start 24 cycles after
