@@ -57,9 +57,9 @@ The link agents take transfers at the rising edge of ``clk_core`` and choose
 the next flit and ``linkN_tx_ready`` at the falling edge, each from a random
 source of its own. The ring host sends no frame in the time step in which
 it was queued, and the runs read the agents' counts a quarter cycle after
-the rising edge. A run therefore gives the same cycle count in the
-simulator and in Verilator (``reset_ring`` aside, whose ring waits still
-depend on the simulator's order).
+the rising edge. No call draws two random numbers in its arguments, whose
+order the language leaves open. A run therefore gives the same cycle count
+in the simulator and in Verilator.
 
 How results are checked
 -----------------------

@@ -1360,7 +1360,9 @@ module honeybee_tb;
       tick();
       for (int link = 0; link < 4; link++) begin
         if (model.send_queue[link].size() < 2 && model.open_count[link] < 12) begin
-          void'(issue(link, random_command(30), pool[model.rng.below(16)]));
+          logic [3:0] command;
+          command = random_command(30);
+          void'(issue(link, command, pool[model.rng.below(16)]));
         end
       end
     end
