@@ -222,7 +222,10 @@ uses four banks of its own, so every block has a lock entry of its own and
 comes back only after the link's other 63. Refresh is off in all vaults
 while the rates are measured, since it closes the rows. Each vault's
 responses are counted in a window of 3,000 cycles that starts after 800
-cycles of warm-up, and the rate is that count per 1,000 cycles.
+cycles of warm-up, and the rate is that count per 1,000 cycles, rounded to
+a whole operation. The rounding is there because a response that comes a
+cycle early or late can fall on either side of an edge of the window,
+which moves the count by one (a third of an operation per 1,000 cycles).
 
 .. list-table::
    :header-rows: 1
