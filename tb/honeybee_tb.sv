@@ -12,6 +12,9 @@ module honeybee_tb;
   localparam realtime WATCHDOG_NS = 400000.0;
   localparam int QUIET_TIMEOUT = 6000;
 
+  // shortest first core reset after power-up, in rising clk_core edges with rst_core_n low
+  localparam int FIRST_RESET_EDGES = 9;
+
   real period_ns = 1.0;
   string test_name = "directed";
   int seed = 1;
@@ -19,8 +22,8 @@ module honeybee_tb;
 
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_ring_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_ring_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = '0;
@@ -47,6 +50,7 @@ module honeybee_tb;
   logic [15:0]  ring_out_data;
 
   bit background_stop = 0;
+  bit core_released = 0;
   logic [27:0] pool [16];
   realtime last_d4 [8];
   longint d2_edges [8];
@@ -238,7 +242,7 @@ module honeybee_tb;
 
   // scan chains are stitched after synthesis, so the RTL drives scan_out low
   always @(posedge clk_core) begin
-    if (rst_core_n && model != null && model.cycle > 64 && scan_out !== 8'h00) begin
+    if (rst_core_n && core_released && model.cycle > 64 && scan_out !== 8'h00) begin
       model.fail($sformatf("scan_out is %b", scan_out));
     end
   end
@@ -265,9 +269,17 @@ module honeybee_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
+  // The link agents count transfers at the rising edge and choose flits at the falling one, so the
+  // runs read what the agents count a quarter cycle after the rising edge.
+  task automatic tick();
+    @(posedge clk_core);
+    #(0.25 * period_ns);
+  endtask
+
   task automatic set_traffic(input int ready_percent, input int gap_percent);
     for (int link = 0; link < 4; link++) begin
       model.tx_ready_percent[link] = ready_percent;
+      model.tx_pause_max[link] = 0;
       model.rx_gap_percent[link] = gap_percent;
       model.packet_gap[link] = 0;
       model.flit_gap[link] = 0;
@@ -281,7 +293,7 @@ module honeybee_tb;
     progress = -1;
     still = 0;
     while (model.outstanding_count() != 0) begin
-      @(posedge clk_core);
+      tick();
       if (model.sent_count + model.response_count != progress) begin
         progress = model.sent_count + model.response_count;
         still = 0;
@@ -336,7 +348,7 @@ module honeybee_tb;
     int start;
     start = model.link_headers[link];
     for (int waited = 0; waited < limit; waited++) begin
-      @(posedge clk_core);
+      tick();
       if (model.link_headers[link] != start) begin
         return;
       end
@@ -349,7 +361,7 @@ module honeybee_tb;
     int waited;
     waited = 0;
     while (!frame.done) begin
-      @(posedge clk_ring);
+      @(negedge clk_ring);
       waited++;
       if (waited > 200) begin
         model.fail($sformatf("ring frame %04h %04h never left the ring", frame.header(), frame.data));
@@ -425,14 +437,23 @@ module honeybee_tb;
     rst_ring_n = 1'b1;
   endtask
 
+  // Power-up: both pins fall before the first clk_core edge, so the asynchronous assertion sees a fall
+  // whatever state the block starts in. The first core reset lasts exactly its minimum and ends
+  // before the ring reset does.
   task automatic start_up();
+    #(0.1 * period_ns + real'(model.rng.below(300)) / 1000.0 * period_ns);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    model.core_reset_fall();
+    model.ring_reset();
+    repeat (FIRST_RESET_EDGES) @(posedge clk_core);
+    #(0.05 * period_ns + real'(model.rng.below(900)) / 1000.0 * period_ns);
+    rst_core_n = 1'b1;
+    model.core_reset_rise();
+    core_released = 1;
     repeat (6) @(posedge clk_ring);
     #(0.3 * period_ns);
     rst_ring_n = 1'b1;
-    cycles(4);
-    #(0.6 * period_ns);
-    rst_core_n = 1'b1;
-    model.core_reset_rise();
     wait_links_ready(400);
     repeat (4) @(posedge clk_ring);
   endtask
@@ -767,14 +788,59 @@ module honeybee_tb;
     mixed[5] = block_address(1, 9, 'h1009, 0);
     set_traffic(70, 20);
     for (int i = 0; i < 300; i++) begin
-      void'(issue(model.rng.below(4), random_command(25), mixed[model.rng.below(6)]));
+      int link;
+      logic [3:0] command;
+      link = model.rng.below(4);
+      command = random_command(25);
+      void'(issue(link, command, mixed[model.rng.below(6)]));
     end
     wait_quiet();
+  endtask
+
+  // Operand entries under a busy port: links 0 and 1 into one vault, so both of its request lanes run
+  // nearly out of credits and most operation slots are held, with masked writes, bit-writes and dual
+  // adds among plain reads on row hits, and each response flit taken with tx_ready low for up to one
+  // cycle after it. Each operation must merge its own operands. A round starts from a core reset, so
+  // its timing depends on its seed alone; the seeds pick the vault and the traffic.
+  task automatic operand_stress(input int stress_seed, input int operations);
+    random_source choices;
+    int vault;
+    choices = new(64'(stress_seed) * 64'h9E37_79B9_7F4A_7C15 + 64'd7);
+    vault = choices.below(8);
+    @(posedge clk_core);
+    #(0.2 * period_ns);
+    core_reset(8.0 * period_ns);
+    wait_links_ready(300);
+    cycles(40);
+    set_traffic(100, 0);
+    for (int link = 0; link < 4; link++) begin
+      model.tx_pause_max[link] = 1;
+    end
+    for (int i = 0; i < operations; i++) begin
+      int pick;
+      int bank;
+      int link;
+      logic [3:0] command;
+      pick = choices.below(100);
+      command = (pick < 40) ? CMD_READ : (pick < 60) ? CMD_MASKED : (pick < 75) ? CMD_BITWRITE :
+                (pick < 90) ? CMD_ADD : CMD_WRITE;
+      bank = choices.below(16);
+      link = choices.below(2);
+      void'(issue(link, command, block_address(vault, bank, 'h3A0 + bank, choices.below(16))));
+    end
+    wait_quiet();
+    set_traffic(100, 0);
   endtask
 
   // A deep queue on one lock entry, every operation slot and operand entry taken, and every credit used.
   task automatic test_full();
     logic [27:0] address;
+    int stress_seeds [9];
+    stress_seeds = '{5, 38, 64, 88, 115, 135, 137, 157, 199};
+    foreach (stress_seeds[i]) begin
+      operand_stress(stress_seeds[i], 600);
+    end
+
     set_traffic(30, 0);
     address = block_address(2, 0, 'h10, 0);
     for (int link = 0; link < 4; link++) begin
@@ -826,8 +892,10 @@ module honeybee_tb;
     for (int link = 0; link < 4; link++) begin
       for (int i = 0; i < 160; i++) begin
         logic [3:0] command;
+        int vault;
         command = random_command(70);
-        void'(issue(link, command, block_address(model.rng.below(8), link, 'h300, model.rng.below(16))));
+        vault = model.rng.below(8);
+        void'(issue(link, command, block_address(vault, link, 'h300, model.rng.below(16))));
       end
     end
     done = 0;
@@ -1289,10 +1357,12 @@ module honeybee_tb;
   // background traffic for the reset runs: a few requests open at a time on every link
   task automatic background_traffic();
     while (!background_stop) begin
-      @(posedge clk_core);
+      tick();
       for (int link = 0; link < 4; link++) begin
         if (model.send_queue[link].size() < 2 && model.open_count[link] < 12) begin
-          void'(issue(link, random_command(30), pool[model.rng.below(16)]));
+          logic [3:0] command;
+          command = random_command(30);
+          void'(issue(link, command, pool[model.rng.below(16)]));
         end
       end
     end
@@ -1384,7 +1454,47 @@ module honeybee_tb;
       void'(issue(3, CMD_READ, colliding));
       wait_quiet();
     end
+    reset_with_ports_open();
     test_mode_check();
+  endtask
+
+  // A core reset that falls just after an edge at which every link is ready for a request and offers a
+  // response flit. The link agents check that both are low from the second edge on.
+  task automatic reset_with_ports_open();
+    for (int round = 0; round < 4; round++) begin
+      bit open;
+      background_stop = 0;
+      set_traffic(100, 0);
+      for (int link = 0; link < 4; link++) begin
+        model.tx_ready_percent[link] = 0;
+      end
+      fork
+        background_traffic();
+        begin
+          cycles(20);
+          open = 0;
+          for (int waited = 0; waited < 300 && !open; waited++) begin
+            @(posedge clk_core);
+            #((0.05 + 0.1 * real'(round)) * period_ns);
+            open = 1;
+            for (int link = 0; link < 4; link++) begin
+              if (link_rx_ready[link] !== 1'b1 || link_tx_valid[link] !== 1'b1) begin
+                open = 0;
+              end
+            end
+          end
+          if (!open) begin
+            model.fail("no clk_core edge found with every link ready and offering a response");
+          end
+          core_reset(8.0 * period_ns + real'(round % 2) * real'(model.rng.below(4000)) / 1000.0 * period_ns);
+          set_traffic(100, 0);
+          wait_links_ready(300);
+          cycles(50);
+          background_stop = 1;
+        end
+      join
+      wait_quiet();
+    end
   endtask
 
   // Scan test mode runs the divided clocks at the clk_core rate; a core reset brings the block back.
@@ -1446,7 +1556,7 @@ module honeybee_tb;
             void'(ring_post(RING_READ, 4, 2 + i, 16'h0000));
           end
           while (model.ring_queue.size() != 0) begin
-            @(posedge clk_ring);
+            @(negedge clk_ring);
           end
           repeat (model.rng.below(8)) @(posedge clk_ring);
           #(real'(model.rng.below(1000)) / 100.0);
@@ -1512,7 +1622,7 @@ module honeybee_tb;
     for (int delay = 0; delay < 4; delay++) begin
       frame = ring_post(RING_WRITE, 2, 1, 16'(300 + delay));
       while (frame.input_edge == 0) begin
-        @(posedge clk_ring);
+        @(negedge clk_ring);
       end
       repeat (2 + delay) @(posedge clk_ring);
       core_reset(8.0 * period_ns);
@@ -1529,7 +1639,7 @@ module honeybee_tb;
     for (int delay = 0; delay < 3; delay++) begin
       frame = ring_post(RING_WRITE, 2, 1, 16'd150);
       while (frame.input_edge == 0) begin
-        @(posedge clk_ring);
+        @(negedge clk_ring);
       end
       repeat (1 + delay) @(posedge clk_ring);
       ring_reset(4.0 * 2.0 * RING_HALF_PERIOD);
@@ -1552,38 +1662,153 @@ module honeybee_tb;
     return rate;
   endfunction
 
-  // Row-hit mix into two vaults at a time, each from two links, and a bit-write measure.
+  // steady-state measure
+  localparam int WARM_UP_CYCLES = 800;
+  localparam int WINDOW_CYCLES = 3000;
+
+  bit feed_stop = 0;
+
+  // Keeps a link's queue topped up with row hits into one vault, kinds in random order. The link
+  // takes its own banks (from first_bank, banks of them) of one row, so every block it touches has a
+  // lock entry of its own and is revisited only after all the others.
+  task automatic feed(input int link, input int vault, input int first_bank, input int banks,
+                      input logic [3:0] kinds [$]);
+    int next;
+    next = 0;
+    while (!feed_stop) begin
+      if (model.send_queue[link].size() < 4) begin
+        void'(issue(link, kinds[model.rng.below(kinds.size())],
+                    block_address(vault, first_bank + next % banks, 'h700, (next / banks) % 16)));
+        next++;
+      end else begin
+        tick();
+      end
+    end
+  endtask
+
+  // Operations that each vault retires in a window after the warm-up, per 1000 cycles. Link l feeds
+  // vault targets[l] from banks first_bank[l] to first_bank[l] + banks - 1. A response that comes a
+  // cycle early or late can fall on either side of the window's edges, which moves the count by one
+  // (a third of an operation per 1000 cycles), so the rate is rounded to whole operations.
+  task automatic measure(input int targets [4], input int first_bank [4], input int banks, input logic [3:0] kinds [$],
+                         output int rate [8]);
+    feed_stop = 0;
+    fork
+      feed(0, targets[0], first_bank[0], banks, kinds);
+      feed(1, targets[1], first_bank[1], banks, kinds);
+      feed(2, targets[2], first_bank[2], banks, kinds);
+      feed(3, targets[3], first_bank[3], banks, kinds);
+      begin
+        cycles(WARM_UP_CYCLES);
+        tick();
+        for (int vault = 0; vault < 8; vault++) begin
+          model.retired[vault] = 0;
+        end
+        model.measuring = 1;
+        cycles(WINDOW_CYCLES);
+        tick();
+        model.measuring = 0;
+        feed_stop = 1;
+      end
+    join
+    wait_quiet();
+    for (int vault = 0; vault < 8; vault++) begin
+      rate[vault] = int'(1000.0 * real'(model.retired[vault]) / real'(WINDOW_CYCLES));
+    end
+  endtask
+
+  // Refresh closes every row, so it is off while the row-hit rates are measured.
+  task automatic refresh_all(input bit enable);
+    if (!enable) begin
+      for (int vault = 0; vault < 8; vault++) begin
+        ring_write(vault + 1, 0, 16'h0001);
+      end
+      ring_settle();
+      cycles(300);
+    end
+    for (int vault = 0; vault < 8; vault++) begin
+      model.refresh_off[vault] = !enable;
+    end
+    if (enable) begin
+      for (int vault = 0; vault < 8; vault++) begin
+        ring_write(vault + 1, 0, 16'h0003);
+      end
+    end
+  endtask
+
+  // The sustained workload: reads, full writes, masked writes and dual adds on row hits, in random
+  // order on each link, two links into each vault of a pair, the pairs in turn through all eight.
+  // Then the rates that the response path must carry: writes of three kinds from all four links into
+  // one vault, and plain reads from two links into each of two vaults, which the four response credits
+  // of a lane hold to one flit in six cycles in columns 0 and 1 and in seven in columns 2 and 3.
   task automatic test_workload();
     int pairs [4][2];
-    real slowest;
+    int targets [4];
+    int first_bank [4];
+    int rate [8];
+    int slowest;
+    int slowest_vault;
     real slowest_bitwrite;
-    logic [3:0] mix [4];
+    logic [3:0] mix [$];
+    logic [3:0] writes [$];
+    logic [3:0] reads [$];
     pairs = '{'{0, 4}, '{1, 5}, '{2, 6}, '{3, 7}};
     mix = '{CMD_READ, CMD_WRITE, CMD_MASKED, CMD_ADD};
+    writes = '{CMD_WRITE, CMD_MASKED, CMD_ADD};
+    reads = '{CMD_READ};
     set_traffic(100, 0);
-    slowest = 1.0e9;
+    refresh_all(0);
+
+    slowest = 1000;
+    slowest_vault = 0;
+    first_bank = '{0, 4, 0, 4};
     for (int pair = 0; pair < 4; pair++) begin
-      for (int vault = 0; vault < 8; vault++) begin
-        model.retired[vault] = 0;
-      end
-      model.measuring = 1;
-      for (int i = 0; i < 100; i++) begin
-        for (int link = 0; link < 4; link++) begin
-          void'(issue(link, mix[(i + link) % 4], block_address(pairs[pair][link / 2], link % 2, 'h700, i % 16)));
-        end
-      end
-      wait_quiet();
-      model.measuring = 0;
+      targets = '{pairs[pair][0], pairs[pair][0], pairs[pair][1], pairs[pair][1]};
+      measure(targets, first_bank, 4, mix, rate);
       for (int side = 0; side < 2; side++) begin
         int vault;
-        real rate;
         vault = pairs[pair][side];
-        rate = retire_rate(vault, "operations");
-        if (rate < slowest) begin
-          slowest = rate;
+        $display("vault %0d: %0d operations of the mix in %0d cycles, %0d per 1000 cycles", vault,
+                 model.retired[vault], WINDOW_CYCLES, rate[vault]);
+        if (rate[vault] < slowest) begin
+          slowest = rate[vault];
+          slowest_vault = vault;
         end
       end
     end
+    $display("FIGURE vault_ops_per_kcycle %0d", slowest);
+    if (slowest < 500) begin
+      model.fail($sformatf("vault %0d retired %0d operations of the mix per 1000 cycles, the target is 500",
+                           slowest_vault, slowest));
+    end
+
+    targets = '{6, 6, 6, 6};
+    first_bank = '{0, 2, 4, 6};
+    measure(targets, first_bank, 2, writes, rate);
+    $display("vault 6: %0d writes from four links in %0d cycles, %0d per 1000 cycles", model.retired[6],
+             WINDOW_CYCLES, rate[6]);
+    if (rate[6] < 500) begin
+      model.fail($sformatf("vault 6 retired %0d writes from four links per 1000 cycles, the target is 500", rate[6]));
+    end
+
+    targets = '{1, 1, 6, 6};
+    first_bank = '{0, 4, 0, 4};
+    measure(targets, first_bank, 4, reads, rate);
+    foreach (targets[link]) begin
+      int vault;
+      int floor;
+      vault = targets[link];
+      floor = (vault % 4 < 2) ? 440 : 377;
+      if (link % 2 == 0) begin
+        $display("vault %0d: %0d plain reads in %0d cycles, %0d per 1000 cycles", vault, model.retired[vault],
+                 WINDOW_CYCLES, rate[vault]);
+        if (rate[vault] < floor) begin
+          model.fail($sformatf("vault %0d retired %0d plain reads per 1000 cycles, the response credits allow %0d",
+                               vault, rate[vault], floor));
+        end
+      end
+    end
+    refresh_all(1);
 
     slowest_bitwrite = 1.0e9;
     for (int vault = 0; vault < 8; vault++) begin
@@ -1599,18 +1824,14 @@ module honeybee_tb;
     model.measuring = 0;
     for (int side = 0; side < 2; side++) begin
       int vault;
-      real rate;
+      real rate_bitwrite;
       vault = (side == 0) ? 3 : 7;
-      rate = retire_rate(vault, "bit-writes");
-      if (rate < slowest_bitwrite) begin
-        slowest_bitwrite = rate;
+      rate_bitwrite = retire_rate(vault, "bit-writes");
+      if (rate_bitwrite < slowest_bitwrite) begin
+        slowest_bitwrite = rate_bitwrite;
       end
     end
-    $display("FIGURE vault_ops_per_kcycle %0.1f", slowest);
     $display("FIGURE bitwrite_ops_per_kcycle %0.1f", slowest_bitwrite);
-    if (slowest < 500.0) begin
-      model.note($sformatf("slowest vault retired %0.1f operations per 1000 cycles, the target is 500", slowest));
-    end
     if (slowest_bitwrite < 250.0) begin
       model.note($sformatf("slowest vault retired %0.1f bit-writes per 1000 cycles, the target is 250",
                            slowest_bitwrite));
@@ -1624,7 +1845,11 @@ module honeybee_tb;
     bit stop;
     for (int vault = 0; vault < 8; vault++) begin
       logic [27:0] base;
-      base = block_address(vault, model.rng.below(16), model.rng.below(131072), model.rng.below(16));
+      int bank;
+      int row;
+      bank = model.rng.below(16);
+      row = model.rng.below(131072);
+      base = block_address(vault, bank, row, model.rng.below(16));
       choices[6 * vault] = base;
       choices[6 * vault + 1] = {base[27:3] ^ 25'h000_0081, base[2:0]};
       choices[6 * vault + 2] = {base[27:3] ^ 25'h000_4001, base[2:0]};
@@ -1651,7 +1876,9 @@ module honeybee_tb;
       end
       begin
         while (!stop) begin
-          ring_read(model.rng.below(9), model.rng.below(7), value);
+          int hops;
+          hops = model.rng.below(9);
+          ring_read(hops, model.rng.below(7), value);
         end
       end
     join

@@ -22,7 +22,14 @@ module link_agent #(
   request current = null;
   int flit_index = 0;
   int gap_left = 0;
+  int tx_pause_left = 0;
+  bit rx_taken = 0;
+  bit tx_taken = 0;
+
+  // pauses and tx_ready of this link alone, so the agents draw in no particular order
+  random_source rng = null;
   int edges_in_reset = 0;
+  bit fallen_once = 0;
   bit released_once = 0;
 
   // response assembly
@@ -49,33 +56,37 @@ module link_agent #(
     end
   end
 
+  // Transfers are taken at the rising edge and the next flit and tx_ready are chosen at the falling
+  // one, so what the runs do at a rising edge reaches the ports at the next one in every simulator.
   always @(posedge clk) begin
     bit rx_fire;
     bit tx_fire;
-    bit present;
-    logic [127:0] next_flit;
     cycle++;
     rx_fire = rx_valid === 1'b1 && rx_ready === 1'b1;
     tx_fire = tx_valid === 1'b1 && tx_ready === 1'b1;
 
     // reset: ports go quiet, and whatever is in flight is lost
     if (!rst_core_n) begin
+      fallen_once = 1;
       edges_in_reset++;
       ready_seen = 0;
-      if (edges_in_reset > RESET_ASSERT_EDGES && released_once) begin
+      if (edges_in_reset > PORT_OPEN_EDGES && released_once) begin
         if (rx_ready !== 1'b0) begin
-          model.fail($sformatf("link%0d_rx_ready is %b during core reset", LINK, rx_ready));
+          model.fail($sformatf("link%0d_rx_ready is %b at clk_core edge %0d of a core reset", LINK, rx_ready,
+                               edges_in_reset));
         end
         if (tx_valid !== 1'b0) begin
-          model.fail($sformatf("link%0d_tx_valid is %b during core reset", LINK, tx_valid));
+          model.fail($sformatf("link%0d_tx_valid is %b at clk_core edge %0d of a core reset", LINK, tx_valid,
+                               edges_in_reset));
         end
       end
-      // Nothing transfers while the core reset is low: in its first edges
-      // the ports still show whatever the logic held, or from the first
-      // reset on, any state a netlist starts from.
-      rx_fire = 0;
-      tx_fire = 0;
-      if (edges_in_reset == RESET_ASSERT_EDGES + 1) begin
+      // A transfer at the first edge of a reset counts, and the reset then
+      // loses it.
+      if (edges_in_reset > PORT_OPEN_EDGES || !released_once) begin
+        rx_fire = 0;
+        tx_fire = 0;
+      end
+      if (edges_in_reset == PORT_OPEN_EDGES + 1) begin
         if (current != null && flit_index > 0) begin
           current = null;
           flit_index = 0;
@@ -85,6 +96,10 @@ module link_agent #(
         response_have = 0;
         tx_stalled = 0;
       end
+    end else if (!fallen_once) begin
+      // before the first core reset the ports show whatever state the block started in
+      rx_fire = 0;
+      tx_fire = 0;
     end else begin
       edges_in_reset = 0;
       released_once = 1;
@@ -102,7 +117,7 @@ module link_agent #(
     if (tx_stalled && edges_in_reset == 0 && (tx_valid !== 1'b1 || tx_data !== tx_stalled_data)) begin
       model.fail($sformatf("link %0d dropped or changed a response flit before it was taken", LINK));
     end
-    tx_stalled = tx_valid === 1'b1 && !tx_fire && edges_in_reset == 0;
+    tx_stalled = released_once && tx_valid === 1'b1 && !tx_fire && edges_in_reset == 0;
     tx_stalled_data = tx_data;
 
     if (rx_fire) begin
@@ -123,12 +138,22 @@ module link_agent #(
     if (tx_fire) begin
       take_response_flit(tx_data);
     end
+    rx_taken = rx_fire;
+    tx_taken = tx_fire;
+  end
+
+  always @(negedge clk) begin
+    bit present;
+    logic [127:0] next_flit;
+    if (rng == null) begin
+      rng = new(model.seed ^ (64'(LINK + 1) * 64'h6A09_E667_F3BC_C909));
+    end
 
     // next request flit; a flit on offer stays until taken
-    present = rx_valid === 1'b1 && !rx_fire && current != null;
+    present = rx_valid === 1'b1 && !rx_taken && current != null;
     if (!present && gap_left > 0) begin
       gap_left--;
-    end else if (!present && model.rng.percent(100 - model.rx_gap_percent[LINK])) begin
+    end else if (!present && rng.percent(100 - model.rx_gap_percent[LINK])) begin
       if (current == null) begin
         current = model.next_packet(LINK);
         flit_index = 0;
@@ -142,7 +167,16 @@ module link_agent #(
     end
     rx_valid <= present;
     rx_data <= next_flit;
-    tx_ready <= model.rng.percent(model.tx_ready_percent[LINK]);
+    // a taken response flit may hold tx_ready low for a few cycles
+    if (tx_taken && model.tx_pause_max[LINK] > 0) begin
+      tx_pause_left = rng.below(model.tx_pause_max[LINK] + 1);
+    end
+    if (tx_pause_left > 0) begin
+      tx_pause_left--;
+      tx_ready <= 1'b0;
+    end else begin
+      tx_ready <= rng.percent(model.tx_ready_percent[LINK]);
+    end
   end
 
   task automatic take_response_flit(input logic [127:0] flit);

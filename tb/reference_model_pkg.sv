@@ -10,9 +10,9 @@ package reference_model_pkg;
   // one node per level adds one clk_ring cycle
   localparam int RING_LATENCY = 9;
 
-  // A port may still take a transfer at the first two clk_core edges after rst_core_n falls, while the
-  // asynchronous assertion reaches its synchronous reset.
-  localparam int RESET_ASSERT_EDGES = 2;
+  // A port may still take or offer a transfer at the first edge of its clock after its reset pin falls,
+  // and is closed from the second edge on until the reset ends.
+  localparam int PORT_OPEN_EDGES = 1;
 
   // clk_core cycles from a DRAM read beat to the counter step it causes, at most
   localparam int COUNTER_DELAY_CYCLES = 40;
@@ -93,6 +93,7 @@ package reference_model_pkg;
 
   class reference_model;
     random_source rng;
+    logic [63:0] seed;
     int errors;
     int notes;
     bit verbose;
@@ -115,6 +116,7 @@ package reference_model_pkg;
     int dram_reads;
     int dram_writes;
     int tx_ready_percent [4];
+    int tx_pause_max [4];
     int rx_gap_percent [4];
 
     // DRAM image
@@ -144,8 +146,9 @@ package reference_model_pkg;
     longint first_retire [8];
     longint last_retire [8];
 
-    function new(input logic [63:0] seed);
-      rng = new(seed);
+    function new(input logic [63:0] seed_value);
+      seed = seed_value;
+      rng = new(seed_value);
       errors = 0;
       notes = 0;
       verbose = 0;
@@ -167,6 +170,7 @@ package reference_model_pkg;
         packet_gap[link] = 0;
         flit_gap[link] = 0;
         tx_ready_percent[link] = 100;
+        tx_pause_max[link] = 0;
         rx_gap_percent[link] = 0;
         for (int tag = 0; tag < 256; tag++) begin
           outstanding[link][tag] = null;

@@ -45,8 +45,9 @@ module ring_host (
     if (!rst_ring_n) begin
       edges_in_reset++;
       edges_since_release = 0;
-      if (edges_in_reset > RESET_ASSERT_EDGES && armed && ring_out_valid !== 1'b0) begin
-        model.fail($sformatf("ring_out_valid is %b during ring reset", ring_out_valid));
+      if (edges_in_reset > PORT_OPEN_EDGES && armed && ring_out_valid !== 1'b0) begin
+        model.fail($sformatf("ring_out_valid is %b at clk_ring edge %0d of a ring reset", ring_out_valid,
+                             edges_in_reset));
       end
       if (edges_in_reset == 1) begin
         foreach (in_flight[i]) begin
@@ -105,9 +106,11 @@ module ring_host (
     end
 
     // next word
+    // A frame posted at this very edge waits for the next one, whichever process the simulator runs
+    // first.
     drive = 0;
     if (rst_ring_n && edges_since_release >= FIRST_EDGE - 1) begin
-      if (sending == null && model.ring_queue.size() > 0) begin
+      if (sending == null && model.ring_queue.size() > 0 && model.ring_queue[0].posted < $realtime) begin
         sending = model.ring_queue.pop_front();
         word_index = 0;
       end
