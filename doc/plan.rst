@@ -328,9 +328,13 @@ waits for its credits or for the operand port. With 16 entries a mix of
 reads and writes filled the queue and the scheduler lost issue cycles. Entries complete in issue order, a
 read when its second half leaves ``rmw_pipe`` (E+7), other kinds with the
 write-beat report (E+8). The lock release is sent when the entry completes,
-which is after the write beat has been launched. A free lane takes the
-oldest completed entry, whatever its link, and where both lanes are free
-the one with more credits after the cycle takes it. The lane sends the
+which is after the write beat has been launched. The eight oldest
+completed entries are staged with their tags and links. A free lane takes
+the oldest of them whose link differs from that of the other lane's latest
+packet, or the oldest where none does, because two lanes with packets for
+one link share that link's one flit a cycle at the head. Both lanes can
+take an entry in the same cycle, and where both are free and one entry is
+staged, the lane with more credits after the cycle takes it. The lane sends the
 header once it has a credit, and reads the block once it holds the credits
 for the flits ahead, from a last-read register that keeps the latest plain
 read's block beside its write-back if the block is still there, and from
@@ -530,8 +534,8 @@ need (three flits every two cycles). In columns 2 and 3 the loop is 7
 cycles and a lane carries 0.57 flits a cycle. The specification's mix
 needs about 0.75 flits a cycle a vault. The rate holds only if the vault
 spends a credit in the cycle after it registers it. A lane carries packets
-for any link, so the two lanes' oldest packets can name one link; with
-``linkN_tx_ready`` high that costs no rate in the sustained workload.
+for any link, so the two lanes' oldest packets can name one link, and the
+vault steers its responses to keep them apart where it can.
 
 Each link's landing buffer holds 7 flits. A slot is reserved at the pop
 decision and freed four cycles later when its flit moves into the port

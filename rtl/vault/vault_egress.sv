@@ -2,8 +2,8 @@
 // The scheduler reserves a queue entry as it issues each operation, so results that arrive at their
 // fixed latency always have a place. Read data is written back into the operation's own operand SRAM
 // entry and read out again when a lane sends it, unless the lane still finds it in the last-read
-// register. Each completed entry sends its lock release at once, goes out on whichever lane is free
-// first, and returns its slots when both have happened.
+// register. Each completed entry sends its lock release at once, goes out on a free lane, and
+// returns its slots when both have happened.
 module vault_egress (
   input  logic          clk_free,
   input  logic          clk_gated,
@@ -258,51 +258,138 @@ module vault_egress (
   end
 
   // dispatch stage
-  // The oldest completed entry is staged with its tag and link one cycle before it is steered, so the
-  // slot field lookup stays out of the lane enables.
-  logic       stage_valid;
-  logic [QUEUE_BITS-1:0] stage_entry;
-  logic [5:0] stage_slot;
-  logic [7:0] stage_tag;
-  logic [1:0] stage_link;
-  logic [1:0] stage_status;
-  logic       stage_read;
-  logic       stage_load;
-  logic       dispatch;
-  logic       dispatch_lane;
+  // The oldest unsent completed entries are staged with their tags and links one cycle before they
+  // are steered, so the slot field lookup stays out of the lane enables. Two lanes whose packets
+  // name one link share that link's one flit a cycle at the head, which holds a read stream below
+  // what the response credits allow. So a free lane takes the oldest staged entry whose link
+  // differs from that of the other lane's packet, or the oldest where none does, and both lanes
+  // can take one in the same cycle.
+  localparam int STAGE_DEPTH = 8;
+  localparam int STAGE_BITS = $clog2(STAGE_DEPTH);
 
-  // A response takes any free lane, whatever its link. Where both are free it takes the one with
-  // more credits after this cycle, so a read is not parked behind a lane whose credits are away.
+  typedef struct packed {
+    logic [QUEUE_BITS-1:0] entry;
+    logic [5:0]            slot;
+    logic [7:0]            tag;
+    logic [1:0]            link;
+    logic [1:0]            status;
+    logic                  read;
+  } staged_t;
+
+  logic [STAGE_DEPTH-1:0]     stage_valid;
+  staged_t                    stage [STAGE_DEPTH];
+  staged_t                    incoming;
+  staged_t                    left [STAGE_DEPTH];
+  logic [STAGE_DEPTH-1:0]     left_valid;
+  logic [STAGE_BITS-1:0]      first_pick;
+  logic [STAGE_BITS-1:0]      alone_pick;
+  logic [STAGE_BITS-1:0]      beside_pick;
+  logic                       beside_found;
+  logic                       prefer_second;
+  logic [1:0]                 take;
+  logic [1:0][STAGE_BITS-1:0] take_index;
+  logic [STAGE_DEPTH-1:0]     taken;
+  logic                       stage_load;
+
+  // picks, from registers only
+  // Lane 0 picks first. Lane 1 picks alone, or beside lane 0 from the rest, away from the link
+  // that lane 0 takes.
   always_comb begin
-    if (lane_free[0] && lane_free[1]) begin
-      dispatch_lane = usable[1] - 3'(send[1]) > usable[0] - 3'(send[0]);
-    end else begin
-      dispatch_lane = !lane_free[0];
+    first_pick = '0;
+    alone_pick = '0;
+    beside_pick = (STAGE_BITS)'(1);
+    beside_found = 1'b0;
+    for (int i = STAGE_DEPTH - 1; i >= 0; i--) begin
+      if (stage_valid[i] && stage[i].link != lane_link[1]) begin
+        first_pick = STAGE_BITS'(i);
+      end
+      if (stage_valid[i] && stage[i].link != lane_link[0]) begin
+        alone_pick = STAGE_BITS'(i);
+      end
     end
-    dispatch = stage_valid && (|lane_free);
+    for (int i = STAGE_DEPTH - 1; i >= 0; i--) begin
+      if (stage_valid[i] && STAGE_BITS'(i) != first_pick && stage[i].link != stage[first_pick].link) begin
+        beside_pick = STAGE_BITS'(i);
+        beside_found = 1'b1;
+      end
+    end
+    if (!beside_found) begin
+      beside_pick = (first_pick == '0) ? STAGE_BITS'(1) : '0;
+    end
   end
 
-  assign stage_load = unsent_count != '0 && (!stage_valid || dispatch);
+  // A response takes any free lane, whatever its link. Where both are free and one entry is
+  // staged it takes the lane with more credits after this cycle, so a read is not parked behind
+  // a lane whose credits are away.
+  always_comb begin
+    prefer_second = usable[1] - 3'(send[1]) > usable[0] - 3'(send[0]);
+    take[0] = lane_free[0] && stage_valid[0] && !(lane_free[1] && !stage_valid[1] && prefer_second);
+    take[1] = lane_free[1] && (take[0] ? stage_valid[1] : stage_valid[0]);
+    take_index[0] = first_pick;
+    take_index[1] = take[0] ? beside_pick : alone_pick;
+    taken = '0;
+    for (int l = 0; l < 2; l++) begin
+      if (take[l]) begin
+        taken[take_index[l]] = 1'b1;
+      end
+    end
+  end
+
+  // entries left after this cycle's dispatch, still oldest first
+  // With the taken places low and high, a place below low keeps its entry, one from low to
+  // high - 2 takes the next entry up, and the rest take the entry two up.
+  logic [STAGE_BITS-1:0] taken_low;
+  logic [STAGE_BITS:0]   taken_high;
+
+  always_comb begin
+    taken_low = take[0] ? take_index[0] : take_index[1];
+    taken_high = (STAGE_BITS+1)'(STAGE_DEPTH + 1);
+    if (&take) begin
+      if (take_index[0] < take_index[1]) begin
+        taken_low = take_index[0];
+        taken_high = (STAGE_BITS+1)'(take_index[1]);
+      end else begin
+        taken_low = take_index[1];
+        taken_high = (STAGE_BITS+1)'(take_index[0]);
+      end
+    end
+    for (int i = 0; i < STAGE_DEPTH; i++) begin
+      if (!(|take) || STAGE_BITS'(i) < taken_low) begin
+        left[i] = stage[i];
+        left_valid[i] = stage_valid[i];
+      end else if ((STAGE_BITS+1)'(i + 1) < taken_high) begin
+        left[i] = (i + 1 < STAGE_DEPTH) ? stage[(i + 1) % STAGE_DEPTH] : stage[i];
+        left_valid[i] = (i + 1 < STAGE_DEPTH) && stage_valid[(i + 1) % STAGE_DEPTH];
+      end else begin
+        left[i] = (i + 2 < STAGE_DEPTH) ? stage[(i + 2) % STAGE_DEPTH] : stage[i];
+        left_valid[i] = (i + 2 < STAGE_DEPTH) && stage_valid[(i + 2) % STAGE_DEPTH];
+      end
+    end
+  end
+
+  always_comb begin
+    incoming.entry = send_ptr;
+    incoming.slot = entry_slot[send_ptr];
+    incoming.tag = tag;
+    incoming.link = link;
+    incoming.status = entry_status[send_ptr];
+    incoming.read = entry_kind[send_ptr] == KIND_READ;
+  end
+
+  assign stage_load = unsent_count != '0 && (!stage_valid[STAGE_DEPTH-1] || (|take));
   assign tag_lookup_slot = entry_slot[send_ptr];
 
   always_ff @(posedge clk_gated) begin
     if (core_reset) begin
-      stage_valid <= 1'b0;
-    end else if (stage_load) begin
-      stage_valid <= 1'b1;
-    end else if (dispatch) begin
-      stage_valid <= 1'b0;
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= left_valid | ({STAGE_DEPTH{stage_load}} & {left_valid[STAGE_DEPTH-2:0], 1'b1});
     end
   end
 
   always_ff @(posedge clk_gated) begin
-    if (stage_load) begin
-      stage_entry <= send_ptr;
-      stage_slot <= entry_slot[send_ptr];
-      stage_tag <= tag;
-      stage_link <= link;
-      stage_status <= entry_status[send_ptr];
-      stage_read <= entry_kind[send_ptr] == KIND_READ;
+    for (int i = 0; i < STAGE_DEPTH; i++) begin
+      stage[i] <= left_valid[i] ? left[i] : incoming;
     end
   end
 
@@ -337,7 +424,7 @@ module vault_egress (
     end else begin
       for (int l = 0; l < 2; l++) begin
         credits[l] <= usable[l] - 3'(send[l]);
-        if (dispatch && dispatch_lane == l[0]) begin
+        if (take[l]) begin
           lane_state[l] <= LANE_HEADER;
           lane_fetched[l] <= 1'b0;
           lane_staged[l] <= 1'b0;
@@ -364,13 +451,13 @@ module vault_egress (
 
   always_ff @(posedge clk_gated) begin
     for (int l = 0; l < 2; l++) begin
-      if (dispatch && dispatch_lane == l[0]) begin
-        lane_entry[l] <= stage_entry;
-        lane_slot[l] <= stage_slot;
-        lane_tag[l] <= stage_tag;
-        lane_link[l] <= stage_link;
-        lane_status[l] <= stage_status;
-        lane_read[l] <= stage_read;
+      if (take[l]) begin
+        lane_entry[l] <= stage[take_index[l]].entry;
+        lane_slot[l] <= stage[take_index[l]].slot;
+        lane_tag[l] <= stage[take_index[l]].tag;
+        lane_link[l] <= stage[take_index[l]].link;
+        lane_status[l] <= stage[take_index[l]].status;
+        lane_read[l] <= stage[take_index[l]].read;
       end
       if (arriving[l]) begin
         lane_high[l] <= block[l][255:128];
