@@ -335,8 +335,9 @@ completed entries are staged with their tags and links. A free lane takes
 the oldest of them whose link differs from that of the other lane's latest
 packet, or the oldest where none does, because two lanes with packets for
 one link share that link's one flit a cycle at the head. Both lanes can
-take an entry in the same cycle, and where both are free and one entry is
-staged, the lane with more credits after the cycle takes it. The lane sends the
+take an entry in the same cycle, lane 0 the oldest and lane 1 the oldest
+for another link (or the next oldest), and where both are free and one
+entry is staged, the lane with more credits after the cycle takes it. The lane sends the
 header once it has a credit, and reads the block once it holds the credits
 for the flits ahead, from a last-read register that keeps the latest plain
 read's block beside its write-back if the block is still there, and from

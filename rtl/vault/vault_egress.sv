@@ -284,21 +284,21 @@ module vault_egress (
   logic [STAGE_BITS-1:0]      first_pick;
   logic [STAGE_BITS-1:0]      alone_pick;
   logic [STAGE_BITS-1:0]      beside_pick;
-  logic                       beside_found;
   logic                       prefer_second;
+  logic                       take_both;
   logic [1:0]                 take;
   logic [1:0][STAGE_BITS-1:0] take_index;
-  logic [STAGE_DEPTH-1:0]     taken;
+  logic [STAGE_BITS-1:0]      single_index;
   logic                       stage_load;
 
   // picks, from registers only
-  // Lane 0 picks first. Lane 1 picks alone, or beside lane 0 from the rest, away from the link
-  // that lane 0 takes.
+  // A lane alone takes the oldest entry whose link differs from that of the other lane's packet.
+  // Where both lanes take one, lane 0 takes the oldest and lane 1 the oldest after it whose link
+  // differs from that one's, so no pick waits for another.
   always_comb begin
     first_pick = '0;
     alone_pick = '0;
-    beside_pick = (STAGE_BITS)'(1);
-    beside_found = 1'b0;
+    beside_pick = STAGE_BITS'(1);
     for (int i = STAGE_DEPTH - 1; i >= 0; i--) begin
       if (stage_valid[i] && stage[i].link != lane_link[1]) begin
         first_pick = STAGE_BITS'(i);
@@ -307,14 +307,10 @@ module vault_egress (
         alone_pick = STAGE_BITS'(i);
       end
     end
-    for (int i = STAGE_DEPTH - 1; i >= 0; i--) begin
-      if (stage_valid[i] && STAGE_BITS'(i) != first_pick && stage[i].link != stage[first_pick].link) begin
+    for (int i = STAGE_DEPTH - 1; i >= 1; i--) begin
+      if (stage_valid[i] && stage[i].link != stage[0].link) begin
         beside_pick = STAGE_BITS'(i);
-        beside_found = 1'b1;
       end
-    end
-    if (!beside_found) begin
-      beside_pick = (first_pick == '0) ? STAGE_BITS'(1) : '0;
     end
   end
 
@@ -323,46 +319,30 @@ module vault_egress (
   // a lane whose credits are away.
   always_comb begin
     prefer_second = usable[1] - 3'(send[1]) > usable[0] - 3'(send[0]);
+    take_both = lane_free[0] && lane_free[1] && stage_valid[1];
     take[0] = lane_free[0] && stage_valid[0] && !(lane_free[1] && !stage_valid[1] && prefer_second);
     take[1] = lane_free[1] && (take[0] ? stage_valid[1] : stage_valid[0]);
-    take_index[0] = first_pick;
-    take_index[1] = take[0] ? beside_pick : alone_pick;
-    taken = '0;
-    for (int l = 0; l < 2; l++) begin
-      if (take[l]) begin
-        taken[take_index[l]] = 1'b1;
-      end
-    end
+    take_index[0] = take_both ? '0 : first_pick;
+    take_index[1] = take_both ? beside_pick : alone_pick;
+    single_index = take[0] ? first_pick : alone_pick;
   end
 
   // entries left after this cycle's dispatch, still oldest first
-  // With the taken places low and high, a place below low keeps its entry, one from low to
-  // high - 2 takes the next entry up, and the rest take the entry two up.
-  logic [STAGE_BITS-1:0] taken_low;
-  logic [STAGE_BITS:0]   taken_high;
-
   always_comb begin
-    taken_low = take[0] ? take_index[0] : take_index[1];
-    taken_high = (STAGE_BITS+1)'(STAGE_DEPTH + 1);
-    if (&take) begin
-      if (take_index[0] < take_index[1]) begin
-        taken_low = take_index[0];
-        taken_high = (STAGE_BITS+1)'(take_index[1]);
-      end else begin
-        taken_low = take_index[1];
-        taken_high = (STAGE_BITS+1)'(take_index[0]);
-      end
-    end
     for (int i = 0; i < STAGE_DEPTH; i++) begin
-      if (!(|take) || STAGE_BITS'(i) < taken_low) begin
-        left[i] = stage[i];
-        left_valid[i] = stage_valid[i];
-      end else if ((STAGE_BITS+1)'(i + 1) < taken_high) begin
-        left[i] = (i + 1 < STAGE_DEPTH) ? stage[(i + 1) % STAGE_DEPTH] : stage[i];
-        left_valid[i] = (i + 1 < STAGE_DEPTH) && stage_valid[(i + 1) % STAGE_DEPTH];
-      end else begin
-        left[i] = (i + 2 < STAGE_DEPTH) ? stage[(i + 2) % STAGE_DEPTH] : stage[i];
-        left_valid[i] = (i + 2 < STAGE_DEPTH) && stage_valid[(i + 2) % STAGE_DEPTH];
+      left[i] = stage[i];
+      left_valid[i] = stage_valid[i];
+      if (take_both) begin
+        if (i + 1 < int'(beside_pick)) begin
+          left[i] = stage[(i + 1) % STAGE_DEPTH];
+          left_valid[i] = stage_valid[(i + 1) % STAGE_DEPTH];
+        end else begin
+          left[i] = stage[(i + 2) % STAGE_DEPTH];
+          left_valid[i] = i + 2 < STAGE_DEPTH && stage_valid[(i + 2) % STAGE_DEPTH];
+        end
+      end else if ((|take) && STAGE_BITS'(i) >= single_index) begin
+        left[i] = stage[(i + 1) % STAGE_DEPTH];
+        left_valid[i] = i + 1 < STAGE_DEPTH && stage_valid[(i + 1) % STAGE_DEPTH];
       end
     end
   end
