@@ -257,9 +257,7 @@ linked like the lock queues through a next-slot array. The list is popped
 only while free chain entries remain for every grant already looked up, and
 one entry is kept spare for a direct grant, so placement never waits. A
 popped slot reads its header, then joins the chain of its bank and row or
-takes the first free chain entry after the one taken last, so the
-scheduler's round robin meets new chains about in the order of their
-arrival. A direct grant can be placed ahead of older
+takes a free chain entry. A direct grant can be placed ahead of older
 grants on the list, which always hold other lock entries, so the order per
 address is kept. With row chaining off in ``VAULT_CONTROL`` every operation gets
 a chain of its own, and a bank is precharged as soon as its chain is empty

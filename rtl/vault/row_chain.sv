@@ -1,10 +1,9 @@
 // Open-row chains: granted operations grouped by bank and row for the scheduler.
 // An acquire that finds its lock idle arrives with its address and kind and is placed at once. Other
 // grants queue in arrival order on a list linked through a next-slot array and are looked up in the
-// header SRAM. A placed operation joins the chain of its bank and row or takes the next free chain
-// entry; a chain is a list through the same array. Only as many grants are placed as there are free
-// chain entries, so placement never stalls. With chain_enable clear every operation gets a chain of
-// its own.
+// header SRAM. A placed operation joins the chain of its bank and row or takes a free chain entry; a
+// chain is a list through the same array. Only as many grants are placed as there are free chain
+// entries, so placement never stalls. With chain_enable clear every operation gets a chain of its own.
 module row_chain #(
   parameter int CHAIN_ENTRIES = 16
 ) (
@@ -178,29 +177,12 @@ module row_chain #(
     end
   end
 
-  // New chains are taken in turn from the entry after the last one taken, so the scheduler's round
-  // robin over chains meets them about in the order of their arrival.
-  logic [INDEX_BITS-1:0] free_start;
-
   always_comb begin
     free_index = '0;
     for (int c = CHAIN_ENTRIES - 1; c >= 0; c--) begin
       if (!chain_valid[c]) begin
         free_index = INDEX_BITS'(c);
       end
-    end
-    for (int c = CHAIN_ENTRIES - 1; c >= 0; c--) begin
-      if (!chain_valid[c] && INDEX_BITS'(c) >= free_start) begin
-        free_index = INDEX_BITS'(c);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      free_start <= '0;
-    end else if (place_new) begin
-      free_start <= free_index + INDEX_BITS'(1);
     end
   end
 
