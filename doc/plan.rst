@@ -325,21 +325,22 @@ reserved when the operation is issued, and the scheduler issues nothing
 while all are taken. From issue to dispatch takes about 25 cycles, so about
 13 entries are busy at the peak rate, and the rest cover reads whose lane
 waits for its credits or for the operand port. With 16 entries a mix of
-reads and writes filled the queue and the scheduler lost issue cycles. Entries complete in issue order, a
-read when its second half leaves ``rmw_pipe`` (E+7), other kinds with the
-write-beat report (E+8). The lock release is sent when the entry completes,
-which is after the write beat has been launched. The eight oldest
-completed entries are staged with their tags and links. A free lane takes
-the oldest of them whose link differs from that of the other lane's latest
-packet, or the oldest where none does, because two lanes with packets for
-one link share that link's one flit a cycle at the head. Both lanes can
-take an entry in the same cycle, lane 0 the oldest and lane 1 the oldest
-for another link (or the next oldest), and where both are free and one
-entry is staged, the lane with more credits after the cycle takes it. The lane sends the
-header once it has a credit, and reads the block once it holds the credits
-for the flits ahead, from a last-read register that keeps the latest plain
-read's block beside its write-back if the block is still there, and from
-the operand SRAM otherwise.
+reads and writes filled the queue and the scheduler lost issue cycles.
+Entries complete in issue order, a read when its second half leaves
+``rmw_pipe`` (E+7), other kinds with the write-beat report (E+8). The lock
+release is sent when the entry completes, which is after the write beat has
+been launched. The eight oldest completed entries that wait for a lane are
+staged with their tags and links. A free lane takes the oldest of them whose link differs
+from that of the other lane's latest packet, or the oldest where none does,
+because two lanes with packets for one link share that link's one flit a
+cycle at the head. The oldest entry is passed over once at most. Both lanes
+can take an entry in the same cycle, lane 0 the oldest and lane 1 the
+oldest for another link (or the next oldest), and where both are free and
+one entry is staged, the lane with more credits after the cycle takes it.
+The lane sends the header once it has a credit, and reads the block once it
+holds the credits for the flits ahead, from a last-read register that keeps
+the latest plain read's block beside its write-back if the block is still
+there, and from the operand SRAM otherwise.
 
 A stream of plain reads reaches 500 operations per 1,000 cycles only when a
 response credit comes back within about five cycles of its flit. The

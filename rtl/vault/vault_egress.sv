@@ -286,13 +286,15 @@ module vault_egress (
   logic [STAGE_BITS-1:0]      beside_pick;
   logic                       prefer_second;
   logic                       take_both;
+  logic                       oldest_passed;
   logic [1:0]                 take;
   logic [1:0][STAGE_BITS-1:0] take_index;
   logic [STAGE_BITS-1:0]      single_index;
   logic                       stage_load;
 
   // picks, from registers only
-  // A lane alone takes the oldest entry whose link differs from that of the other lane's packet.
+  // A lane alone takes the oldest entry whose link differs from that of the other lane's packet,
+  // or the oldest once that has been passed over.
   // Where both lanes take one, lane 0 takes the oldest and lane 1 the oldest after it whose link
   // differs from that one's, so no pick waits for another.
   always_comb begin
@@ -300,10 +302,10 @@ module vault_egress (
     alone_pick = '0;
     beside_pick = STAGE_BITS'(1);
     for (int i = STAGE_DEPTH - 1; i >= 0; i--) begin
-      if (stage_valid[i] && stage[i].link != lane_link[1]) begin
+      if (stage_valid[i] && (stage[i].link != lane_link[1] || oldest_passed)) begin
         first_pick = STAGE_BITS'(i);
       end
-      if (stage_valid[i] && stage[i].link != lane_link[0]) begin
+      if (stage_valid[i] && (stage[i].link != lane_link[0] || oldest_passed)) begin
         alone_pick = STAGE_BITS'(i);
       end
     end
@@ -325,6 +327,15 @@ module vault_egress (
     take_index[0] = take_both ? '0 : first_pick;
     take_index[1] = take_both ? beside_pick : alone_pick;
     single_index = take[0] ? first_pick : alone_pick;
+  end
+
+  // The oldest entry is passed over once at most, so no response waits long behind younger ones.
+  always_ff @(posedge clk_gated) begin
+    if (core_reset) begin
+      oldest_passed <= 1'b0;
+    end else if (|take) begin
+      oldest_passed <= !take_both && single_index != '0;
+    end
   end
 
   // entries left after this cycle's dispatch, still oldest first
