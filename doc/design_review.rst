@@ -73,7 +73,10 @@ R51 from the flat clock check of run 25.
      - Dividers follow the phase counter through reset. Core reset held
        for eight gated edges and released at phase zero.
      - Four-state simulation with no TSV output unknown after reset.
-       Resets at minimum length in each phase.
+       Resets at minimum length in each phase. The first core reset at
+       its minimum of 9 cycles from random start states, with every TSV
+       command and ``tsv_wr_valid`` judged from the pin's rise, in the
+       RTL bench and the four-state netlist runs.
    * - R7
      - Busy flags in an unreset register file stall the first add after
        reset. The DRAM keeps rows open that the scheduler thinks closed.
@@ -170,7 +173,8 @@ R51 from the flat clock check of run 25.
        asserts and releases on an edge. The extra edges are counted in
        the minimum lengths.
      - Four-state simulation after reset. Resets asserted at random
-       offsets with the DRAM model checking every command.
+       offsets with the DRAM model checking every command from the pin's
+       rise, the first reset included.
    * - R20
      - A bypass taken without comparing its index gives a release pass
        the entry of another index, whose owner is another slot.
@@ -192,9 +196,14 @@ R51 from the flat clock check of run 25.
        ``rst_core_n`` falls, because the reset passes a synchronizer and a
        flop.
      - minor
-     - The interface states that the port is closed from the second edge
-       after the fall.
-     - Link transfers offered at each edge around the fall of the reset.
+     - The synchronizer's output also clears the ready, valid and credit
+       registers of every link port, spine lane and ring output, so each
+       is closed from the second edge after the fall, the first at which
+       the logic behind it takes the reset. The interface states that
+       edge.
+     - Link transfers offered at each edge around the fall of the reset,
+       and resets that fall just after an edge at which every link is
+       ready and offers a response flit.
    * - R23
      - A ring frame sent at the third ``clk_ring`` edge after
        ``rst_ring_n`` rises reaches a node still in reset. The dropped
@@ -252,7 +261,8 @@ R51 from the flat clock check of run 25.
        cycle and a vault doing only plain reads at about 444 operations
        per 1,000 cycles; the specification's mix needs 0.75 flits a cycle
        a vault and is not limited by it. A fifth credit a lane would lift
-       plain reads to 500 for about 2,000 more flops at the top.
+       plain reads to 500 in columns 0 and 1 and to about 476 in columns
+       2 and 3, for about 2,000 more flops at the top.
      - Placed timing of the top; single-kind read streams in the smoke
        tests.
    * - R28

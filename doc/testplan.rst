@@ -372,5 +372,6 @@ takes them as follows.
 * After a core reset the refresh deadline counts from the release.
 * A completion that reached the link before a core reset lost its DRAM
   write is reported as a note.
-* The power-up checks (unknown values, clock shape) start 24 cycles after
-  the first release of ``rst_core_n``, when every vault is out of reset.
+* The checks of the exported clocks' shape start 24 cycles after each
+  release of ``rst_core_n``, when every vault is out of reset and its
+  divided clocks have restarted in phase.
