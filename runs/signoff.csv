@@ -17,18 +17,18 @@ honeybee,synth_cells,48656
 honeybee,timed_endpoints,91826
 honeybee,wire_length_um,2.97628e+06
 vault,bench_bitwrite_ops_per_kcycle,250
-vault,bench_cycles,2924
+vault,bench_cycles,29259
 vault,bench_vault_ops_per_kcycle,500
-vault,cell_area_um2,9124.63
+vault,cell_area_um2,9789.6
 vault,core_area_um2,20612.6
 vault,die_area_um2,21275.1
 vault,excepted_endpoints,352
 vault,exceptions,12
-vault,hold_slack_ns,0.007917
+vault,hold_slack_ns,0.009152
 vault,max_delays_ns,1
 vault,period_ns,1
-vault,power_mw,13.3416
-vault,setup_slack_ns,0.056066
-vault,synth_cells,37473
-vault,timed_endpoints,65524
-vault,wire_length_um,318794
+vault,power_mw,13.0608
+vault,setup_slack_ns,0.034225
+vault,synth_cells,41376
+vault,timed_endpoints,69646
+vault,wire_length_um,339106
