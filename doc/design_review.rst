@@ -14,8 +14,9 @@ first clock trees, routes and netlist runs, R35 to R40 from the top's
 first clean route, the gate-level runs and the top's sign-off run, R41
 and R42 from flat timing and the clock check of the routed levels, R43
 to R47 from the top's whole sign-off runs, R48 from a cycle trace of
-the sustained workload, R49 and R50 from the top's runs 22 to 24, and
-R51 from the flat clock check of run 25.
+the sustained workload, R49 and R50 from the top's runs 22 to 24,
+R51 from the flat clock check of run 25, and R52 to R54 from simulation
+through the ports after run 26.
 
 .. list-table::
    :header-rows: 1
@@ -219,9 +220,10 @@ R51 from the flat clock check of run 25.
        the same link, and the head's smoke test measured 1,348 response
        flits per 1,000 cycles, 449 reads against 500.
      - serious
-     - Egress steers responses so that the two lanes begin with different
-       links whenever two links have responses waiting, and spends a
-       response credit in the cycle after it registers it.
+     - Egress stages the eight oldest completed responses, and each lane
+       takes one for a link other than that of the other lane's latest
+       packet (R53). It spends a response credit in the cycle after it
+       registers it.
      - Sustained read workload on vaults 3 and 7 from links 0 and 1, and
        from links 0 and 2.
 
@@ -599,6 +601,48 @@ R51 from the flat clock check of run 25.
        the ``clk_d4`` registers, and the read converter's valid. The
        block's ``clk_core`` latency rises from 1,212.5 to 1,345.8 ps at
        SS.
+   * - R52
+     - At the peak rate a lane's operand write could wait on the operand
+       port longer than the 20 or so cycles from the acquire to the
+       scheduler's read of the entry, since the lanes' writes came last on
+       the port and the acquire did not wait for them. A dual add then
+       merged stale operands (about one random run in 700 of one vault
+       with both lanes nearly out of credits).
+     - serious
+     - An operation with an operand write is acquired only once that
+       write has landed, and each lane keeps two ready operations so that
+       it goes on taking packets. A plain read's write-back that meets an
+       egress read waits in a one-entry register.
+     - Operand stress rounds of the ``full`` run, nine seeds that each
+       tripped the assertion on the earlier RTL; assertions on both
+       write registers. Runs 28V and 28.
+   * - R53
+     - A lane held its link until all its response credits were home,
+       and completed responses were staged one at a time. Plain reads
+       reached 316 operations per 1,000 cycles in a vault with prompt
+       credits, writes from four links into one vault 320 to 336 in the
+       block, and the sustained mix 453 to 477. The workload measured a
+       short regular burst and did not show it.
+     - serious
+     - A response takes any free lane. The eight oldest completed
+       responses are staged and each lane takes one for another link than
+       the other lane's, the response queue holds 24 entries, and a
+       last-read register serves a plain read's block. The workload
+       measures the steady state and fails under its targets.
+     - The workload's rates: the mix at 500 in every vault, writes from
+       four links at 500, plain reads at 443 and 380 against the credit
+       loop's 444 and 381.
+   * - R54
+     - From a random power-up state a vault's ``clk_d4`` can first rise at
+       the ninth ``clk_core`` edge after ``rst_core_n`` falls. With a first
+       reset of 8 cycles the DRAM then takes the power-up contents of
+       ``tsv_cmd`` as a command (one power-up state in 85 of a vault).
+     - serious
+     - The first core reset after power-up lasts at least 9 cycles, and
+       the DRAM ignores the TSV outputs until the pin rises.
+     - The first core reset at 9 cycles from random start states, with
+       the TSV ports judged from the pin's rise, in the RTL bench and the
+       four-state netlist runs (at 8 cycles 2 of 40 starts fail).
 
 Review runs
 -----------

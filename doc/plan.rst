@@ -216,9 +216,10 @@ The four links together bring at most four flits a cycle, so no workload
 drives all eight vaults at their peak at once. The sustained workload of
 the testbench therefore drives each measured vault from two links, measures
 the vaults two at a time through all eight, and reports the slowest vault
-as ``FIGURE vault_ops_per_kcycle`` against the target of 500. Measured on
-the RTL, every vault runs the sustained mix at 500 operations per 1,000
-cycles (200 operations in 397 or 398 cycles), and bit-writes at 250.
+as ``FIGURE vault_ops_per_kcycle`` against the target of 500. It counts
+the operations retired in a window of 3,000 cycles after 800 of warm-up.
+Measured on the RTL, every vault runs the sustained mix at 500 operations
+per 1,000 cycles, and bit-writes at 250.
 
 Because the operand port is needed in every cycle at that rate, a cycle in
 which it idles is lost for good, and two such cycles cost an operation.
@@ -227,7 +228,8 @@ stood behind its posted write while egress reads took the free cycles, the
 port idled later while both lanes refilled, and the reads that followed
 came close together, so a read's block waited for the port and its
 response entry was still held when the queue was full (R48). Each lane
-therefore keeps two posted writes (see Operand SRAM port).
+therefore keeps two operand writes waiting and two ready operations (see
+Operand SRAM port).
 
 Vault control
 -------------
@@ -1184,7 +1186,8 @@ A 2:1 rectangle of that area is 203.0 x 101.5 um (376 rows of 0.27 um by
 3,760 sites of 0.054 um). Placed there, the vault reaches 47 to 49%
 before the clock tree, with the clock met within a few picoseconds. The
 first routed vault confirms the figure, and the outline is frozen at RTL
-freeze.
+freeze. The RTL repairs after freeze added about 2,500 cells, and the
+routed vault now fills 57.2% of this outline.
 
 Inside the vault the data flows from the spine edge to the TSV edge. The
 ingress logic, the lock-table SRAM and the header SRAM sit near the spine
