@@ -389,6 +389,49 @@ Area is the placed cell and macro area the tool reports.
      - 0
      - 191,962 (63%)
      - ``024_vault_crossing_balance.rst``
+   * - 27V
+     - vault
+     - routed, RTL of ``f3c5e6c`` in a 210.0 x 104.8 um core (trial, not
+       kept)
+     - +25.7
+     - 0
+     - +8.1
+     -
+     - 0
+     - 53.0% (target script)
+     - ``025_rtl_repairs.rst``
+   * - 27
+     - honeybee
+     - routed on run 27V's views, die 980.64 x 329.13 um (trial, not
+       kept)
+     - -8.4 (ECO, SS)
+     - -29.8
+     - +12.9 (ECO)
+     -
+     - 0
+     -
+     - ``025_rtl_repairs.rst``
+   * - 28V
+     - vault
+     - whole sign-off run on the repaired RTL of ``2b6b339``, SIGNOFF
+       PASS, recorded
+     - +34.2
+     - 0
+     - +9.2 (sign-off)
+     -
+     - 0
+     - 9,790 cells (57.2%)
+     - ``025_rtl_repairs.rst``
+   * - 28
+     - honeybee
+     - routed on run 28V's views
+     - +14.1 (ECO, SS)
+     - 0
+     - +17.5 (ECO)
+     -
+     - 0
+     - 190,566 (63%)
+     - ``025_rtl_repairs.rst``
 
 Function runs
 -------------
@@ -499,3 +542,9 @@ Function runs
        SS (fail); flat timing func SS -16.8 ps on 3 scan-only ends (fail),
        func FF and shift pass; idle power 14.3%, utilization 54.0%,
        aspect 1.979, channels 10.03 um, SLVT 4.3% at the top (pass)
+   * - F24
+     - testbench of ``2b6b339`` in the sign-off command, both levels
+     - 12 of 12 runs pass; steady-state workload 500 in every vault,
+       writes from four links 500, plain reads 443 and 380 against the
+       credit loop's 444 and 381, bit-writes 250 (on ``28e6270`` the new
+       runs fail: mix 461, four-link writes 294, reads 354 and 312)
