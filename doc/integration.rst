@@ -69,7 +69,9 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_ring_n`` may be asserted at any time and must be
-released while their clocks run. A vault leaves its core reset 17 or 18
+released while their clocks run. The first core reset after power-up lasts
+at least 9 ``clk_core`` cycles, and the DRAM side must ignore the TSV
+outputs until ``rst_core_n`` rises. A vault leaves its core reset 17 or 18
 ``clk_core`` cycles after the top, so link traffic may start as soon as
 ``linkN_rx_ready`` is high. The DRAM sees a precharge-all command before
 the first activate after each core reset.
