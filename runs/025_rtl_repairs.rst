@@ -116,3 +116,98 @@ The vault's whole sign-off run (28V), recorded in ``runs/signoff.csv``::
 Setup is +34.2 ps at SS (from +56.1 ps on run 26V), hold +9.2 ps at FF
 (from +7.9 ps), IR drop 0.27%, and mutants 26 of 30 with 75% of the
 control mutants.
+
+The top's run on run 28 left out DRC and the clocks, sdc, constrained and
+exceptions checks, and ran with 7 cores after the vault's run::
+
+    OPEN  size         1 of 2 items passed, 43 s
+    PASS  bench        16 of 16 items passed, 117 s
+    PASS  gatesim      24 of 24 items passed, 1153 s
+    OPEN  mutants      1 of 2 items passed, 1498 s
+    PASS  power        4 of 4 items passed, 1933 s
+    PASS  ir           2 of 2 items passed, 2865 s
+    PASS  electrical   13 of 13 items passed, 4499 s
+    PASS  slack        42 of 42 items passed, 4508 s
+    PASS  lvs          7 of 7 items passed, 4975 s
+    PASS  routing      6 of 6 items passed, 6058 s
+    SIGNOFF PARTIAL honeybee (not signed off): 21 passed; open: mutants, size; not applicable: record; not run: frozen, antenna, drc, clocks, sdc, constrained, exceptions, rebuilt, goals, faults
+
+.. list-table:: Run 28's top in the sign-off command's timing (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - func
+     - +10.2 / +119.0 / +175.2
+     - +9.8 / +10.5 / +6.9
+   * - shift
+     - +338.0 / +453.6 / +521.3
+     - +9.8 / +10.5 / +6.9
+
+IR drop reads 1.25% on VDD and 1.05% on VSS. Size stays open at 48,191
+cells, and mutants at 25 of 30 with the same five survivors as before and
+20 of 20 control mutants. The lock, design, coverage, structure,
+placement, RTL, equivalence, grid, crossings, macros, parasitics and
+corners checks pass too, as do routing, LVS and the hierarchy check. The
+target script adds the IR drops of both levels to 1.512%.
+
+Project checks on run 28
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 28
+     - run 26
+   * - crossing skew, func SS / TT / FF
+     - 55.2 / 40.5 / 31.7 ps (pass)
+     - 62.6 / 43.4 / 33.3 ps
+   * - crossing skew, shift SS / TT / FF
+     - 52.8 / 35.4 / 25.3 ps (pass)
+     - 55.8 / 42.8 / 35.8 ps
+   * - ``clk_core`` latency, SS
+     - 1,339.2 ps (fail)
+     - 1,345.8 ps
+   * - ``clk_core`` skew, SS
+     - 482.1 ps (fail)
+     - 456.5 ps
+   * - divided and exported clocks' latency, SS
+     - up to 1,362.0 ps (fail)
+     - up to 1,403.2 ps
+   * - flat timing, func SS
+     - setup -51.7 ps on 8 ends (fail), hold +17.5 ps
+     - setup -16.8 ps on 3 ends, hold +9.6 ps
+   * - flat timing, func FF and shift
+     - pass (hold +7.7 ps at FF)
+     - pass (hold +8.7 ps at FF)
+   * - vault utilization
+     - 57.2% (fail, band 50 to 54%)
+     - 54.0%
+   * - idle power
+     - 13.2% (12.27 of 92.88 mW)
+     - 14.3%
+   * - SLVT at the top
+     - 6.4%
+     - 4.3%
+   * - four-state runs, both levels
+     - pass from random starts, first reset at 9 cycles, TSV ports
+       judged from the pin's rise
+     - pass from X, TSV ports judged from cycle 24
+   * - scan shift, top and vault
+     - pass (top chains of 1,570 to 20,470 flops, 1,945 s)
+     - pass
+
+The eight failing flat ends are each vault's scan lockup latch into the
+scan input of ``u_clocks.divide2``, a half-cycle path that carries data
+only in shift; the vault alone passes it at +34.2 ps, and flat it reads
+the 5% of variation on the top's tree of about 900 ps to the vault pin.
+
+Not run
+-------
+
+The top's DRC, which takes over three hours at this size, and the top's
+clocks, sdc, constrained and exceptions checks.
+The early run on the synthesized top passes sdc, constrained and
+exceptions; the last top DRC that passed was run 22's.

@@ -548,3 +548,14 @@ Function runs
        writes from four links 500, plain reads 443 and 380 against the
        credit loop's 444 and 381, bit-writes 250 (on ``28e6270`` the new
        runs fail: mix 461, four-link writes 294, reads 354 and 312)
+   * - F25
+     - own checks on run 28's layouts
+     - scan shift through every chain of the top with its eight vaults
+       (8 chains of 1,570 to 20,470 flops, 0 wrong bits, 1,945 s) and of
+       the vault; four-state runs pass at both levels from random starts,
+       the first reset at 9 cycles, TSV ports judged from the pin's rise;
+       crossing skew 55.2 ps at SS (pass); clock latency 1,339.2 ps and
+       skew 482.1 ps at SS (fail); flat timing func SS -51.7 ps on 8
+       scan-only ends (fail), func FF and shift pass; idle power 13.2%,
+       aspect 1.979, channels 10.03 um, SLVT 6.4% at the top (pass);
+       vault utilization 57.2% (fail)

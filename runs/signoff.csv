@@ -1,21 +1,21 @@
 name,figure,value
 honeybee,bench_bitwrite_ops_per_kcycle,250
-honeybee,bench_cycles,2924
-honeybee,bench_vault_ops_per_kcycle,496.3
-honeybee,cell_area_um2,17322.1
-honeybee,core_area_um2,292409
-honeybee,die_area_um2,295132
+honeybee,bench_cycles,29259
+honeybee,bench_vault_ops_per_kcycle,500
+honeybee,cell_area_um2,17734.5
+honeybee,core_area_um2,304732
+honeybee,die_area_um2,307483
 honeybee,excepted_endpoints,19744
 honeybee,exceptions,23
-honeybee,hold_slack_ns,-0.001084
+honeybee,hold_slack_ns,0.006926
 honeybee,max_delays_ns,3
 honeybee,multicycles,10
 honeybee,period_ns,1
-honeybee,power_mw,80.6853
-honeybee,setup_slack_ns,-0.031715
-honeybee,synth_cells,48656
+honeybee,power_mw,196.989
+honeybee,setup_slack_ns,0.010221
+honeybee,synth_cells,48193
 honeybee,timed_endpoints,91826
-honeybee,wire_length_um,2.97628e+06
+honeybee,wire_length_um,2.98576e+06
 vault,bench_bitwrite_ops_per_kcycle,250
 vault,bench_cycles,29259
 vault,bench_vault_ops_per_kcycle,500
