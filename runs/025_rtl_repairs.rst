@@ -18,17 +18,17 @@ Changes
   operations, and a plain read's write-back that meets an egress read
   waits in a one-entry register, so a read's block fetch keeps its
   header cycle.
-* Vault egress (``5c85c46``, ``8647782``, ``3ba61ac``, ``ac33656``,
-  ``2b6b339``): a response takes any free lane, the response queue holds
+* Vault egress (``5c85c46``, ``9384030``, ``6938d2f``, ``a6c8315``,
+  ``823d7ae``): a response takes any free lane, the response queue holds
   24 entries, a last-read register serves a plain read's block, and the
   eight oldest completed responses are staged so that each lane takes
   one for a link other than the other lane's. Row chains were tried with a
-  rotating free pointer (``43d88ff``) and set back (``174cb6a``), since
+  rotating free pointer (``4e901db``) and set back (``a822e0e``), since
   the staging made it gain nothing.
 * Both levels (``5be1a06``): each synchronizer's output also clears the
   ready, valid and credit registers of the level's ports, which close from
   the second edge after the pin falls.
-* Testbench (merged in ``3c23089``): operand stress rounds in ``full``,
+* Testbench (merged in ``19fd317``): operand stress rounds in ``full``,
   port checks from the second edge of each reset, the first core reset at
   its 9-cycle minimum from random start states with the TSV ports judged
   from the pin's rise, and the workload measured in the steady state, with
@@ -65,7 +65,7 @@ Outline
 
 The repairs add about 2,500 cells to the vault (37,473 to 41,376 in the
 sign-off count). Run 27 tried the vault in a larger outline, 210.0 x
-104.8 um of core (3,888 sites by 388 rows), on the RTL of ``f3c5e6c``: the
+104.8 um of core (3,888 sites by 388 rows), on the RTL of ``574de4a``: the
 routed vault came to 53.0% and passed its flow at +25.7 ps, but the top,
 27.7 um wider and 6.5 um taller (980.64 x 329.13 um), ended its setup ECO
 at -8.4 ps on five ends, the link slices' clock-gate enables, transmit
@@ -77,7 +77,7 @@ specification's 52% and the project's band of 50 to 54%.
 Builds
 ------
 
-Run 28V is the vault of ``2b6b339``; run 28 is the top of the same commit on
+Run 28V is the vault of ``823d7ae``; run 28 is the top of the same commit on
 run 28V's views.
 
 .. list-table::

@@ -391,7 +391,7 @@ Area is the placed cell and macro area the tool reports.
      - ``024_vault_crossing_balance.rst``
    * - 27V
      - vault
-     - routed, RTL of ``f3c5e6c`` in a 210.0 x 104.8 um core (trial, not
+     - routed, RTL of ``574de4a`` in a 210.0 x 104.8 um core (trial, not
        kept)
      - +25.7
      - 0
@@ -413,7 +413,7 @@ Area is the placed cell and macro area the tool reports.
      - ``025_rtl_repairs.rst``
    * - 28V
      - vault
-     - whole sign-off run on the repaired RTL of ``2b6b339``, SIGNOFF
+     - whole sign-off run on the repaired RTL of ``823d7ae``, SIGNOFF
        PASS, recorded
      - +34.2
      - 0
@@ -543,7 +543,7 @@ Function runs
        func FF and shift pass; idle power 14.3%, utilization 54.0%,
        aspect 1.979, channels 10.03 um, SLVT 4.3% at the top (pass)
    * - F24
-     - testbench of ``2b6b339`` in the sign-off command, both levels
+     - testbench of ``823d7ae`` in the sign-off command, both levels
      - 12 of 12 runs pass; steady-state workload 500 in every vault,
        writes from four links 500, plain reads 443 and 380 against the
        credit loop's 444 and 381, bit-writes 250 (on ``28e6270`` the new
