@@ -135,6 +135,10 @@ module tb;
     .ring_out_data  ()
   );
 
+  int judged_words [8];
+  int judged_precharges [8];
+  int judged_errors [8];
+
   for (genvar n = 0; n < 8; n++) begin : g_judge
     tsv_judge #(
       .VAULT(n)
@@ -143,7 +147,10 @@ module tb;
       .clk_d2     (tsv_clk_d2[n]),
       .clk_d4     (tsv_clk_d4[n]),
       .cmd        (tsv_cmd[n]),
-      .wr_valid   (tsv_wr_valid[n])
+      .wr_valid   (tsv_wr_valid[n]),
+      .words      (judged_words[n]),
+      .precharges (judged_precharges[n]),
+      .errors     (judged_errors[n])
     );
   end
 
@@ -280,20 +287,15 @@ module tb;
 
     // TSV ports from the first release
     begin
-      int judged [3];
-      judged = '{g_judge[0].u_judge.words, g_judge[0].u_judge.precharges, g_judge[0].u_judge.errors};
-      judged[0] += g_judge[1].u_judge.words + g_judge[2].u_judge.words + g_judge[3].u_judge.words +
-                   g_judge[4].u_judge.words + g_judge[5].u_judge.words + g_judge[6].u_judge.words +
-                   g_judge[7].u_judge.words;
-      judged[1] += g_judge[1].u_judge.precharges + g_judge[2].u_judge.precharges + g_judge[3].u_judge.precharges +
-                   g_judge[4].u_judge.precharges + g_judge[5].u_judge.precharges + g_judge[6].u_judge.precharges +
-                   g_judge[7].u_judge.precharges;
-      judged[2] += g_judge[1].u_judge.errors + g_judge[2].u_judge.errors + g_judge[3].u_judge.errors +
-                   g_judge[4].u_judge.errors + g_judge[5].u_judge.errors + g_judge[6].u_judge.errors +
-                   g_judge[7].u_judge.errors;
+      int words;
+      int precharges;
+      int judge_errors;
+      words = judged_words.sum();
+      precharges = judged_precharges.sum();
+      judge_errors = judged_errors.sum();
       $display("TSV ports from the first release: %0d command words, %0d precharge-all slots, %0d errors",
-               judged[0], judged[1], judged[2]);
-      errors += judged[2];
+               words, precharges, judge_errors);
+      errors += judge_errors;
     end
 
     // Summary by output

@@ -8,7 +8,10 @@ module tsv_judge #(
   input logic         clk_d2,
   input logic         clk_d4,
   input logic [127:0] cmd,
-  input logic         wr_valid
+  input logic         wr_valid,
+  output int          words,
+  output int          precharges,
+  output int          errors
 );
 
   localparam int REPORTED_ERRORS = 5;
@@ -19,9 +22,12 @@ module tsv_judge #(
 
   bit fallen = 1'b0;
   bit judging = 1'b0;
-  int errors = 0;
-  int words = 0;
-  int precharges = 0;
+
+  initial begin
+    errors = 0;
+    words = 0;
+    precharges = 0;
+  end
 
   always @(negedge rst_core_n) fallen = 1'b1;
 
