@@ -353,7 +353,8 @@ reports. A vault's ``req_credit`` and ``rsp_valid``, and the top's
 ends.
 
 On the response side the vault starts with ``RSP_LANE_DEPTH`` (4) credits
-a lane and uses one a flit. The top pulses ``rsp_credit[l]`` once for each
+a lane and uses one a flit. The top takes a flit at each edge at which it
+samples ``rsp_valid[l]`` high, and pulses ``rsp_credit[l]`` once for each
 flit of lane l that leaves its buffer. ``rsp_link`` is valid with every
 flit of a packet.
 
@@ -406,13 +407,14 @@ read it for a plain read.
 
 A vault runs at most one operation every two ``clk_core`` cycles, and
 reaches that rate for reads, writes, masked writes and dual adds to open
-rows when each response credit comes back within five cycles of its flit.
-In the block a credit comes back six ``clk_core`` cycles after its flit
-(seven in vaults 2, 3, 6 and 7), so plain reads alone reach about 444
-operations per 1,000 cycles (381 in those vaults), while writes of every
-kind and the mix of reads, writes, masked writes and dual adds reach 500. A bit-write needs two entries of the operand memory and four
-accesses of its single port, so bit-writes run at most one every four
-cycles.
+rows when the vault samples ``rsp_credit`` for each flit at most three
+``clk_core`` edges after the edge at which the flit is taken. In the block
+``rsp_credit`` comes four edges after its flit (five in vaults 2, 3, 6 and
+7), so plain reads alone reach about 444 operations per 1,000 cycles (381
+in those vaults), while writes of every kind and the mix of reads, writes,
+masked writes and dual adds reach 500. A bit-write needs two entries of
+the operand memory and four accesses of its single port, so bit-writes run
+at most one every four cycles.
 
 Before a read is issued to the DRAM the vault reserves room for its
 response, so read data never waits for a link. A link that holds

@@ -344,12 +344,15 @@ holds the credits for the flits ahead, from a last-read register that keeps
 the latest plain read's block beside its write-back if the block is still
 there, and from the operand SRAM otherwise.
 
-A stream of plain reads reaches 500 operations per 1,000 cycles only when a
-response credit comes back within about five cycles of its flit. The
-spine's response loop is six cycles, since each column registers its flit
-before the bus, so four credits carry 0.67 flits a cycle on a lane and a
-vault doing only plain reads reaches about 444. In columns 2 and 3 the
-notice relay makes it seven cycles and about 381. The specification's mix
+A stream of plain reads reaches 500 operations per 1,000 cycles only when
+the vault samples ``rsp_credit`` for each flit at most three ``clk_core``
+edges after the edge at which the flit is taken. Each column registers its
+flit before the bus, so ``rsp_credit`` comes four edges after its flit and
+the spine's response loop, from the edge at which the vault registers a
+flit to its earliest next flit on that credit, is six cycles. Four credits
+then carry 0.67 flits a cycle on a lane, and a vault doing only plain reads
+reaches about 444. In columns 2 and 3 the notice relay makes it five edges,
+a loop of seven cycles and about 381. The specification's mix
 needs 0.75 flits a cycle a vault and is not held back by it. A fifth credit
 a lane would lift plain reads to 500 in columns 0 and 1 and to about 476
 in columns 2 and 3, for about 2,000 flops at the top.
