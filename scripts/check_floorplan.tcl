@@ -27,8 +27,8 @@ set die [$block getDieArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set aspect [expr {$core_width / $core_height}]
-judge outline [expr {abs($aspect - 2.0) <= 0.05 && abs($core_width - 203.0) <= 3.0}] \
-  [format "core %.2f x %.2f um, aspect %.3f (2:1, about 203 x 101.5)" $core_width $core_height $aspect]
+judge outline [expr {abs($aspect - 2.0) <= 0.05 && abs($core_width - 213.8) <= 3.0}] \
+  [format "core %.2f x %.2f um, aspect %.3f (2:1, about 213.8 x 106.9)" $core_width $core_height $aspect]
 
 # Utilization
 # Cells, taps and macros over the core. The target of 52% holds for the routed

@@ -9,8 +9,8 @@ read_sdc $::env(PROJECT)/constraints/honeybee.sdc
 # Outline
 # Two rows of four vaults with 10 um channels about a spine of 100 um, and a
 # head region of 100 um at the west end. The vault's size comes from its
-# abstract (203.0 x 101.5 um of core, 205.2 x 103.7 um in all), which gives a
-# die of about 953 x 326 um. The spine's height is set by its horizontal
+# abstract (213.84 x 106.92 um of core, 216.0 x 109.08 um in all), which gives
+# a die of about 996 x 333 um. The spine's height is set by its horizontal
 # tracks: about 2,500 nets cross it after repair, and M4 and M6 give about 29
 # tracks a micron once the M6 straps and the routing margin are taken off.
 # Between each vault row and its die edge a strip of 20 rows holds the TSV

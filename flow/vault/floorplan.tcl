@@ -13,13 +13,13 @@ set_dont_touch [get_cells {u_clocks.u_d2_mux.u_mux u_clocks.u_d4_mux.u_mux
   u_clocks.u_d2_export.u_buffer u_clocks.u_d4_export.u_buffer}]
 
 # Outline
-# 376 rows of 0.27 um by 3760 sites of 0.054 um give a 203.0 x 101.5 um core.
-# The first synthesis placed 7,860 um2 of cells after the scan swap; with
-# about 12% more for the clock tree and hold repair that is 8,800 um2 of
-# routed cells, and with 1,925 um2 of SRAM at 52% a core of 20,600 um2.
+# 396 rows of 0.27 um by 3960 sites of 0.054 um give a 213.8 x 106.9 um core.
+# The routed vault holds about 9,850 um2 of cells and taps beside 1,925 um2
+# of SRAM, which fill 52% of 22,650 um2. This core of 22,860 um2 leaves half
+# a point of that for later repair.
 # The margin of four rows holds the row ends and the supply straps' ends.
-set core_width [expr {3760 * 0.054}]
-set core_height [expr {376 * 0.27}]
+set core_width [expr {3960 * 0.054}]
+set core_height [expr {396 * 0.27}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -53,7 +53,13 @@ proc place_sram {master x y orientation} {
 }
 set core_x0 $margin
 set core_y0 $margin
-place_sram fakeregfile_128x64 [expr {$core_x0 + 0.26 * $core_width}] [expr {$core_y0 + 4.32}] R0
+
+# The lock table SRAM keeps the place against the supply straps and tracks
+# that it had in the first outline, in steps of the M6 strap pitch (4.32 um,
+# a whole number of sites and of M3 to M5 tracks). At 0.26 of this core's
+# width the router left 280 faults at its pins.
+set lock_x [expr {$core_x0 + 0.95 + 4.32 * round((0.26 * $core_width - 0.95) / 4.32)}]
+place_sram fakeregfile_128x64 $lock_x [expr {$core_y0 + 4.32}] R0
 place_sram fakeram7_64x28 [expr {$core_x0 + 0.70 * $core_width}] [expr {$core_y0 + 4.32}] R0
 place_sram fakeram7_64x256 [expr {$core_x0 + 0.42 * $core_width}] [expr {$core_y0 + 21.6}] R0
 
