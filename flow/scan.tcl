@@ -116,7 +116,10 @@ proc lockup_latch {name flop data} {
 # head: net that feeds the first scan input; tail: iterms moved to the last
 # flop's buffer, or a port net that the buffer drives in place of its tie cell.
 # The flops of each clock tree stay together in the order given, and every
-# change of tree and the end of the chain pass a lockup latch.
+# change of tree and the end of the chain pass a lockup latch. The dividers
+# take none: they are clocked ahead of the vault's other trees, so a bit
+# from the flop before them can't arrive early, and a latch would make that
+# a half-cycle path through the top's whole tree.
 proc stitch_chain {index flops head tail} {
   set block [ord::get_db_block]
   set trees {}
@@ -138,7 +141,8 @@ proc stitch_chain {index flops head tail} {
   set latches 0
   set previous ""
   foreach flop $flops {
-    if {$previous ne "" && [clock_tree $flop] ne [clock_tree $previous]} {
+    set tree [clock_tree $flop]
+    if {$previous ne "" && $tree ne [clock_tree $previous] && $tree ne "dividers"} {
       set source [lockup_latch scan_lockup${index}_$latches $previous $source]
       incr latches
     }
