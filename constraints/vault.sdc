@@ -92,9 +92,13 @@ set_load 2 [all_outputs]
 #
 # Spine lanes (clk_core). The column registers of the spine stand within about
 # 60 um of the inner edge: clock-to-output 60 ps, a buffered wire of 80 ps and
-# up to 100 ps of skew to the mean arrival, so the top needs about 250 ps. It
-# gets 500 ps each way, as the link ports do, which leaves 470 ps inside after
-# the uncertainty.
+# up to 100 ps of skew to the mean arrival, so the top needs about 250 ps. The
+# requests get 500 ps, as the link ports do, which leaves 470 ps inside after
+# the uncertainty. Each column counts its vaults' unanswered headers from
+# rsp_valid, rsp_sop and the header in rsp_data ahead of its registers, with
+# an adder and wire that take about 600 ps at the slow corner, so the vault's
+# outputs get 250 ps (an output delay of 750 ps), tighter than the block's
+# budget of 500 ps.
 #
 # TSV (clk_d2, clk_d4). The top passes the TSV ports straight over the outer
 # edge with a few um of wire, so the vault takes the block's budgets unchanged:
@@ -131,7 +135,7 @@ set tsv_read_early -60
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 500 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 500 $spine_outputs
+set_output_delay {*}$outside -max 750 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 if {$sdc_mode eq "func"} {
