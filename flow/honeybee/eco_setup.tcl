@@ -143,13 +143,41 @@ report_slack "after setup repair"
 # 30 ps more than the miss to spare, gets its clock later through a buffer
 # ahead of its clock pin, about 35 ps a round at SS. Run 26's pending counts of
 # the responses needed it, since a vault's clock to output (515 ps) and the
-# count's adder fill the cycle.
-proc worst_from {cell} {
-  set paths [find_timing_paths -from $cell -path_delay max -group_path_count 1 -endpoint_path_count 1]
+# count's adder fill the cycle. A clock gate whose enable misses is treated
+# alike, with the paths that its registers launch: the link slices' enables
+# come from the link ports, whose budgets count from the mean arrival of the
+# port registers, about 250 ps after the gate's own clock.
+proc worst_from {cells} {
+  set paths [find_timing_paths -from $cells -path_delay max -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} {
     return 1.0e6
   }
   return [get_property [lindex $paths 0] slack]
+}
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[[$::block findInst $gate] findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  return $registers
 }
 for {set round 1} {$round <= 3} {incr round} {
   set late {}
@@ -159,16 +187,23 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set cell [get_cells -of_objects $end]
-    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      set launching $cell
+    } elseif {[string match ICG* $master]} {
+      set launching [get_cells [gated_registers $name]]
+    } else {
       continue
     }
     set miss [expr {-[get_property $path slack]}]
-    set spare [worst_from $cell]
+    set spare [worst_from $launching]
     puts [format "late capture: %s misses by %.1f ps, launches with %.1f ps" [get_full_name $end] $miss $spare]
     if {$spare > $miss + 30.0} {
-      lappend late [get_pins [get_full_name $cell]/CLK]
+      lappend late $name/CLK
     }
   }
+  set late [get_pins [lsort -unique $late]]
   if {![llength $late]} {
     break
   }
