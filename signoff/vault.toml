@@ -40,8 +40,8 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.offset]]
-name = ["u_sched.word_q*"]
-reason = "the scheduler's command word registers feed the clk_d4 command registers and are clocked about 100 ps after the clk_core mean to meet them (crossing balance, design review R51); the one that heads a scan chain takes scan_in, the only port on its paths, and that only in shift"
+name = ["u_sched.word_q*", "u_rd_convert.beat_data*"]
+reason = "the scheduler's command word registers feed the clk_d4 command registers, and the read converter's beat registers take the clk_d2 read beat; both are clocked about 65 to 100 ps after the clk_core mean to meet the divided registers (crossing balance, design review R51); those that head a scan chain take scan_in, the only port on their paths, and that only in shift"
 
 # Port budgets of the vault, derived in constraints/vault.sdc from the block's
 [[timing.port]]
