@@ -47,7 +47,7 @@ of the whole block is written yet.
 Placement and pins
 ------------------
 
-The block is a rectangle of 952.99 x 322.65 um. The link ports, the ring,
+The block is a rectangle of 996.19 x 333.45 um. The link ports, the ring,
 the clock and reset pins and the test pins sit on the west edge. Each
 vault's TSV pins sit above its outer long edge: vaults 0 to 3 on the north
 edge from west to east, vaults 4 to 7 on the south edge. Each TSV port has

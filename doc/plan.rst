@@ -1186,11 +1186,18 @@ routed cells take about 8,800 um\ :sup:`2`, and
    (8,800 + 1,925) / 0.52 = 20,600 um\ :sup:`2`
 
 A 2:1 rectangle of that area is 203.0 x 101.5 um (376 rows of 0.27 um by
-3,760 sites of 0.054 um). Placed there, the vault reaches 47 to 49%
-before the clock tree, with the clock met within a few picoseconds. The
-first routed vault confirms the figure, and the outline is frozen at RTL
-freeze. The RTL repairs after freeze added about 2,500 cells, and the
-routed vault now fills 57.2% of this outline.
+3,760 sites of 0.054 um), the outline frozen at RTL freeze. The RTL
+repairs after freeze added about 2,500 cells, and the routed vault then
+holds about 9,850 um\ :sup:`2` of cells and taps, so the outline is
+derived once more:
+
+   (9,850 + 1,925) / 0.52 = 22,650 um\ :sup:`2`
+
+We take 213.84 x 106.92 um (396 rows by 3,960 sites, 22,864 um\ :sup:`2`),
+which leaves about half a point of utilization for later repair. The lock
+table SRAM keeps its place against the M5 straps and the tracks in steps
+of 4.32 um, since at 0.26 of the new width the router left 280 faults at
+its pins.
 
 Inside the vault the data flows from the spine edge to the TSV edge. The
 ingress logic, the lock-table SRAM and the header SRAM sit near the spine
@@ -1282,7 +1289,7 @@ buffering.
 
 About 800 um of buffered M6 takes roughly 400 ps at the slow corner, which
 would leave room in the cycle for the tap logic and the clock skew. The
-measured block was 926 um wide, though (953 um now), and after the clock tree the path
+measured block was 926 um wide, though (996 um now), and after the clock tree the path
 from a head register to vault 3's lane pins took 1,040 ps. The request
 buses therefore pass a relay register in column 2, midway, and columns 2
 and 3 tap the relay a cycle after columns 0 and 1 tap the bus. The extra
@@ -1306,16 +1313,16 @@ arbiters, ring node and the spine's head-end registers in the east strip.
 
 The outline adds up as follows:
 
-* width: four vaults of 205.2 um (203 um of core and the row margins) and
-  three channels of 10 um make 851 um, and with the head region of 100 um
-  and the edge margins the block is 953 um wide.
-* height: two vaults of 103.7 um and the 100 um spine make 307 um. Between
+* width: four vaults of 216.0 um (213.84 um of core and the row margins)
+  and three channels of 10 um make 894 um, and with the head region of
+  100 um and the edge margins the block is 996.19 um wide.
+* height: two vaults of 109.08 um and the 100 um spine make 318.2 um. Between
   each vault row and its die edge a strip of 6.48 um holds the TSV ports'
   buffers, 20 rows once the vault's keep-out of 1.08 um is taken off. The
   pins stand 96 nm apart in long runs, and a buffer is 270 or 378 nm wide,
   so every third or fourth pin needs a row of its own; dealt over 20 rows,
   each buffer stands under its pin with 1.9 um to the next in its row.
-  With the strips and the edge margins of 1.08 um the block is 322.65 um
+  With the strips and the edge margins of 1.08 um the block is 333.45 um
   high.
 
 The floorplan script reads the vault's size from its abstract, so these
@@ -1383,7 +1390,7 @@ buffers too, and the crossings line up in both modes (design review R51).
 At the top the tree builder balances the top's
 registers against the vaults' models, and the whole block's ``clk_core``
 latency comes to about 1 ns: the 600 ps target is missed, by the width of
-the block (953 um, its clock pin at the west edge) and the depth of the
+the block (996 um, its clock pin at the west edge) and the depth of the
 vault's gated tree. The project's clock tree check reports the figures on
 the routed layouts.
 
@@ -1471,8 +1478,11 @@ vault's own tree. Flat timing of the first routed levels read hold 48 to
 spine ports are registered at both ends. The top's column registers stand
 within about 60 um of the vault's inner edge, so a spine path needs about
 250 ps there (60 ps clock to output, 80 ps of buffered wire and up to
-100 ps of skew to the mean arrival). Each side gets 500 ps, as the link
-ports do.
+100 ps of skew to the mean arrival). The requests get 500 ps, as the link
+ports do. Each column also counts its vaults' unanswered headers from
+``rsp_valid``, ``rsp_sop`` and the header in ``rsp_data`` ahead of its
+registers, through an adder and wire that take about 600 ps at the slow
+corner, so the vault's outputs get 250 ps, an output delay of 750 ps.
 
 .. list-table:: Vault ports
    :header-rows: 1
@@ -1500,15 +1510,16 @@ ports do.
      - column register, wire and skew, about 250 ps
    * - ``rsp_*``, ``req_credit``
      - ``clk_core``
-     - 0.5 ns out
-     - wire to the column register and skew, about 250 ps
+     - 0.75 ns out
+     - the columns' count of unanswered headers, its adder and wire,
+       about 600 ps
    * - ``ring_*``
      - ``clk_ring``
      - 5 ns in, 5 ns out
      - the block's budget, since the wires between nodes are short
 
-The vault keeps 470 ps on each spine port for its pin buffer and port
-register after the uncertainty. The generated clocks at the vault boundary
+The vault keeps 470 ps on each spine input and 220 ps on each spine output
+for its pin buffer and port register after the uncertainty. The generated clocks at the vault boundary
 are ``clk_d2`` and ``clk_d4`` (the exported ``tsv_clk_d2`` and
 ``tsv_clk_d4``), so each TSV port gets its own clock or its phase there.
 
@@ -1572,7 +1583,9 @@ segment. A segment's last bit therefore leaves half a period late, which
 is what protects the next segment's first flop from a tree that runs
 early, whichever level it sits in. The vault's dividers take the entry
 gate's output ahead of the gated tree, so they count as a tree of their
-own. Each chain leaves its level through an AND with ``scan_en``, so a scan
+own, and a chain enters them without a latch: no flop before them is
+clocked earlier, and a latch there made a half-cycle path through the
+top's whole tree. Each chain leaves its level through an AND with ``scan_en``, so a scan
 output is low in use, as in the RTL, and the hops between levels carry
 nothing at the functional clock. The clock gates that synthesis infers
 take ``scan_en`` as their test enable, so their registers shift, while in
@@ -1631,7 +1644,11 @@ top, which the top's constraints had left to the vault (R34, R43), and found
 no buffer at any of the 5,664 TSV ports (R49). The vault's timing views now
 carry its exported clocks' latency, the top times its TSV ports from the
 forwarded clocks, and each TSV port has a buffer in a strip along its die
-edge, which makes the top 952.992 x 322.65 um (307,483 um2).
+edge, which made the top 952.992 x 322.65 um (307,483 um2). The RTL
+repairs of the operand writes, the response steering and the ports in
+reset added about 2,500 cells to the vault, whose outline was then derived
+again (see Floorplan): its die is now 216.0 x 109.08 um (23,561 um2), and
+the top's 996.192 x 333.45 um (332,180 um2).
 
 Verification
 ------------

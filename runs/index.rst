@@ -432,6 +432,49 @@ Area is the placed cell and macro area the tool reports.
      - 0
      - 190,566 (63%)
      - ``025_rtl_repairs.rst``
+   * - 29V
+     - vault
+     - routed in the 213.84 x 106.92 um core, spine budgets of 500 ps
+       (``e64b0a8``, ``7b1da06``)
+     - +31.4
+     - 0
+     - +9.3
+     -
+     - 0
+     - 51.4% (target script)
+     - ``026_vault_outline.rst``
+   * - 29
+     - honeybee
+     - routed on run 29V's views, die 996.19 x 333.45 um (not kept)
+     - -81.8 (ECO, SS)
+     - -533
+     - +11.9
+     -
+     -
+     -
+     - ``026_vault_outline.rst``
+   * - 30V
+     - vault
+     - spine outputs at 750 ps (``d2e199b``); whole sign-off run,
+       SIGNOFF FAIL (slack, clocks), recorded
+     - +31.1 (sign-off)
+     - 0
+     - -0.3 (sign-off, SS)
+     -
+     - 0
+     - 11,839 with macros (51.8%)
+     - ``026_vault_outline.rst``
+   * - 30
+     - honeybee
+     - routed on run 30V's views with the clock-gate ECO (``b8a3b4c``);
+       whole sign-off run
+     - -31.7 (sign-off, SS)
+     - -139
+     - -20.9 (sign-off, SS)
+     -
+     - 0
+     - 208,809 (63%)
+     - ``026_vault_outline.rst``
 
 Function runs
 -------------
@@ -559,3 +602,13 @@ Function runs
        scan-only ends (fail), func FF and shift pass; idle power 13.2%,
        aspect 1.979, channels 10.03 um, SLVT 6.4% at the top (pass);
        vault utilization 57.2% (fail)
+   * - F26
+     - own checks on run 30's layouts
+     - scan shift through every chain of the top with its eight vaults
+       (8 chains of 1,570 to 20,471 flops, 0 wrong bits, 1,694 s) and of
+       the vault; four-state runs pass at both levels; crossing skew
+       57.0 ps at SS (pass); clock latency 1,493.7 ps and skew 433.3 ps at
+       SS (fail); flat timing func SS -33.5 ps on 10 ends and hold
+       -25.6 ps, FF hold -10.0 ps (fail), setup inside every vault
+       +20.3 ps; idle power 14.3%, utilization 51.8%, aspect 1.980,
+       channels 10.03 um, SLVT 8.7% at the top (pass)
