@@ -1316,8 +1316,8 @@ The outline adds up as follows:
 * width: four vaults of 216.0 um (213.84 um of core and the row margins)
   and three channels of 10 um make 894 um, and with the head region of
   100 um and the edge margins the block is 996.19 um wide.
-* height: two vaults of 109.08 um and the 100 um spine make 318.2 um. Between
-  each vault row and its die edge a strip of 6.48 um holds the TSV ports'
+* height: two vaults of 109.08 um and the 100 um spine make 318.2 um.
+  Between each vault row and its die edge a strip of 6.48 um holds the TSV ports'
   buffers, 20 rows once the vault's keep-out of 1.08 um is taken off. The
   pins stand 96 nm apart in long runs, and a buffer is 270 or 378 nm wide,
   so every third or fourth pin needs a row of its own; dealt over 20 rows,
@@ -1518,10 +1518,11 @@ corner, so the vault's outputs get 250 ps, an output delay of 750 ps.
      - 5 ns in, 5 ns out
      - the block's budget, since the wires between nodes are short
 
-The vault keeps 470 ps on each spine input and 220 ps on each spine output
-for its pin buffer and port register after the uncertainty. The generated clocks at the vault boundary
-are ``clk_d2`` and ``clk_d4`` (the exported ``tsv_clk_d2`` and
-``tsv_clk_d4``), so each TSV port gets its own clock or its phase there.
+The vault keeps 470 ps on each spine input and 220 ps on each spine
+output for its pin buffer and port register after the uncertainty. The
+generated clocks at the vault boundary are ``clk_d2`` and ``clk_d4`` (the
+exported ``tsv_clk_d2`` and ``tsv_clk_d4``), so each TSV port gets its own
+clock or its phase there.
 
 Power and layers
 ----------------
@@ -1585,8 +1586,8 @@ early, whichever level it sits in. The vault's dividers take the entry
 gate's output ahead of the gated tree, so they count as a tree of their
 own, and a chain enters them without a latch: no flop before them is
 clocked earlier, and a latch there made a half-cycle path through the
-top's whole tree. Each chain leaves its level through an AND with ``scan_en``, so a scan
-output is low in use, as in the RTL, and the hops between levels carry
+top's whole tree. Each chain leaves its level through an AND with
+``scan_en``, so a scan output is low in use, as in the RTL, and the hops between levels carry
 nothing at the functional clock. The clock gates that synthesis infers
 take ``scan_en`` as their test enable, so their registers shift, while in
 capture and in use their own enables act. No chain ends on a
