@@ -152,9 +152,16 @@ first::
           fail hold/func/SS: -0.020865 ns (at least 0), scan_in[6] to u_vault0/scan_in[6]; 2 of 43626 endpoints miss
           fail hold/func/FF: -0.013087 ns (at least 0), link3_tx_ready to u_link_tx3.count[3]$_DFF_P_/D; 6 of 43626 endpoints miss
     PASS  ir           2 of 2 items passed, 5567 s
+    PASS  drc          3 of 3 items passed, 8012 s
+    PASS  lvs          7 of 7 items passed, 13721 s
+    PASS  routing      6 of 6 items passed, 13889 s
 
-The run's DRC, LVS, routing, clocks, sdc, constrained and exceptions
-checks had not ended when this record was written.
+The clocks, sdc, constrained and exceptions checks wait on the command's
+audit of the constraints, which traces every input port in each mode. The
+shift audit had ended and the functional one had written 2,088 of the 6,730
+port entries of its second pass after four hours, at some 40 a minute, so the
+run was stopped with no verdict on those four checks and no SIGNOFF
+line.
 
 IR drop reads 1.53% on VDD and 1.05% on VSS. Size passes at 47,992 cells,
 and its pending row is removed; mutants stay at 25 of 30 with the same five
@@ -220,5 +227,8 @@ and inside every vault setup reads +20.3 ps.
 Not run
 -------
 
-The IR target script, which adds the two levels' drops from both
-reports, waits for the top's whole run.
+The top's clocks, sdc, constrained and exceptions checks (see above). The
+early run of the CI test on the synthesized top, at ``d640742``, passes
+sdc, constrained and exceptions, with ideal clocks. The top's figures
+in ``runs/signoff.csv`` are still those of run 28, since run 30's run was
+stopped before it wrote its own.
