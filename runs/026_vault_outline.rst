@@ -163,7 +163,9 @@ port entries of its second pass after four hours, at some 40 a minute, so the
 run was stopped with no verdict on those four checks and no SIGNOFF
 line.
 
-IR drop reads 1.53% on VDD and 1.05% on VSS. Size passes at 47,992 cells,
+IR drop reads 1.53% on VDD and 1.05% on VSS, and a run of the IR check
+alone gave the same 1.53%, from whose report the IR target script adds the
+two levels to 1.800% (limit 3%). Size passes at 47,992 cells,
 and its pending row is removed; mutants stay at 25 of 30 with the same five
 survivors and 20 of 20 control mutants. A first start of this run was
 stopped after its size check failed on that stale row.
@@ -204,6 +206,9 @@ Project checks
    * - flat timing, FF and shift
      - hold -10.0 ps at FF on 6 ends, shift as func (fail)
      - pass
+   * - IR drop of both levels added
+     - 1.800% (pass)
+     - 1.512%
    * - idle power
      - 14.3% (13.30 of 92.87 mW)
      - 13.2%
