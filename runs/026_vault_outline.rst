@@ -136,7 +136,8 @@ chain 6 since the new outline's stitching, and is one of the read
 converter's beat registers, clocked late for the crossings like the
 scheduler's word registers, which the configuration already listed for
 the same reason. With the beat registers listed too (``d640742``) a run of
-the clocks check alone passes, 22 of 22. IR drop is 0.27%, mutants 26 of
+the clocks check alone passes, 22 of 22. The hold miss stands in
+``signoff/pending`` as ``vault:slack``. IR drop is 0.27%, mutants 26 of
 30 with 15 of 20 control mutants, coverage 100% of lines and branches.
 
 The top's whole run (30), with 7 cores and the vault's run beside it at
