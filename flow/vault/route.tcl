@@ -32,4 +32,11 @@ report_worst_slack -min -digits 1
 # Detailed route
 route_details $::env(RUN_DIR)/route_drc.rpt
 
+# Hold on extracted wires
+# The repair above holds 10 ps on global-route estimates, and the routed
+# vault of run 30V ended with +3.7 ps on its own extraction and 0.3 ps
+# short in sign-off. Ends under 10 ps on the extraction get delay cells,
+# 15 of them at FF on that layout.
+repair_routed_hold $platform/rcx_patterns.rules 10 20
+
 write_db $::env(RUN_DIR)/5_route.odb
