@@ -16,10 +16,13 @@ set_wire_rc -clock -layer M5
 # spine's centre, so that no vault is favoured, and balances the top's own
 # registers against each vault's insertion delay, which its timing model
 # gives at its clock pin. The link slices' gates are balanced against the
-# free branches, and the tree may size them.
+# free branches, and the tree may size them. The tree is built from its
+# sinks alone. Left to time the data paths as well, the builder put the
+# vault pins and every register about 180 ps later on the same placement
+# (latest top register 1,489.9 against 1,307.6 ps before the entry chains).
 unset_dont_use {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -root_buf BUFx12f_ASAP7_75t_R {*}[tree_targets 30 60] \
+  -root_buf BUFx12f_ASAP7_75t_R {*}[tree_targets 30 60] {*}[tree_untimed] \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60
 
 # Port budgets against the built tree
