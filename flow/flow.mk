@@ -170,14 +170,22 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.md5
 	PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
 	  $(call pnr_stage,flow/honeybee/eco.tcl,$(TOP_DIR)/5_eco.log)
 
-# Timing ECO: setup at SS, then hold at SS, TT and FF, one corner a session.
+# Timing ECO: a survey of hold at FF, setup at SS, then hold at SS, TT and
+# FF, one corner a session.
 # The link ports' hold missed at SS and TT where FF met it, since their
 # budgets count from the mean clock arrival, and the skew to it grows with
 # the corner's delays.
 ECO_SCRIPTS := flow/honeybee/eco_common.tcl $(KIT) constraints/honeybee.sdc
 
-$(TOP_DIR)/eco_setup.md5: $(TOP_DIR)/5_eco.odb FORCE
-	$(call sums,$< flow/honeybee/eco_setup.tcl $(ECO_SCRIPTS))
+$(TOP_DIR)/eco_survey.md5: $(TOP_DIR)/5_eco.odb FORCE
+	$(call sums,$< flow/honeybee/eco_survey.tcl $(ECO_SCRIPTS))
+
+$(TOP_DIR)/5_hold_survey.txt: $(TOP_DIR)/eco_survey.md5
+	ECO_INPUT=5_eco CORNER=FF PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
+	  $(call pnr_stage,flow/honeybee/eco_survey.tcl,$(TOP_DIR)/5_survey.log)
+
+$(TOP_DIR)/eco_setup.md5: $(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_hold_survey.txt FORCE
+	$(call sums,$< $(TOP_DIR)/5_hold_survey.txt flow/honeybee/eco_setup.tcl $(ECO_SCRIPTS))
 
 $(TOP_DIR)/5_setup.odb: $(TOP_DIR)/eco_setup.md5
 	ECO_INPUT=5_eco CORNER=SS PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \

@@ -111,3 +111,20 @@ proc route_again {names drc_report} {
 proc instance_names {} {
   lmap inst [[ord::get_db_block] getInsts] {$inst getName}
 }
+
+# A buffer's delay at the loaded corner: the larger of its rise and fall
+# delays on the early paths, or nothing where the buffer is not timed
+proc buffer_delay {name} {
+  set delay ""
+  foreach edge {rise fall} {
+    set in [get_property [get_pins $name/A] arrival_min_$edge]
+    set out [get_property [get_pins $name/Y] arrival_min_$edge]
+    if {![string is double -strict $in] || ![string is double -strict $out]} {
+      return ""
+    }
+    if {$delay eq "" || $out - $in > $delay} {
+      set delay [expr {$out - $in}]
+    }
+  }
+  return $delay
+}

@@ -15,7 +15,7 @@ report_slack "after the setup stage"
 # An endpoint under the margin gets a delay buffer at its pin, unless the
 # setup stage found it with under 40 ps of setup at the slow corner. A
 # buffer gives about 8 ps here, so the rounds go on while ends are left.
-set hold_margin 10.0
+set hold_margin 15.0
 set dbu [$block getDbUnitsPerMicron]
 set hold_count 0
 for {set round 1} {$round <= 4} {incr round} {

@@ -138,6 +138,107 @@ fill
 extract 5_setup
 report_slack "after setup repair"
 
+# Setup: hold buffers to spare
+# Hold repair on the placement and on global routes pads some late paths
+# for ends that share only part of them. Run 31's enables of link 1's slot
+# gates missed setup behind a hold buffer on link1_tx_ready's trunk, kept
+# for one response-steering register 70 ps late at FF. On a path that
+# misses, a repair hold buffer comes out where every end behind it that
+# would then fall under 15 ps of hold, at SS or at FF by the survey, can
+# take a delay cell of its own in the hold stages, which ports and the ends
+# with under 40 ps of setup can't.
+proc remove_buffer {name} {
+  set inst [$::block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {[llength [$output_net getBTerms]]} {
+    return ""
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  return [$input_net getName]
+}
+set survey [dict create]
+set file [open $::env(RUN_DIR)/5_hold_survey.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  dict set survey [lindex $line 0] [lrange $line 1 end]
+}
+close $file
+set tight_ends [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 40.0 -group_path_count 100000 -endpoint_path_count 1] {
+  dict set tight_ends [get_full_name [get_property $path endpoint]] 1
+}
+proc may_lose {ends used margin} {
+  foreach {end slack} $ends {
+    if {$slack - $used < $margin && ([dict exists $::tight_ends $end] || [string first / $end] < 0)} {
+      return 0
+    }
+  }
+  return 1
+}
+set spare_margin 15.0
+set spared {}
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
+  set used_ss 0.0
+  set used_ff 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $survey $name]} {
+      continue
+    }
+    set ends_ff [lassign [dict get $survey $name] slack_ff delay_ff]
+    set delay_ss [buffer_delay $name]
+    if {$delay_ss eq ""} {
+      continue
+    }
+    if {$name in $spared} {
+      set used_ss [expr {$used_ss + $delay_ss}]
+      set used_ff [expr {$used_ff + $delay_ff}]
+      continue
+    }
+    set next_ss [expr {$used_ss + $delay_ss}]
+    set next_ff [expr {$used_ff + $delay_ff}]
+    if {$slack_ff - $next_ff < $spare_margin && $next_ff + $spare_margin > $delay_ff + 30.0} {
+      continue
+    }
+    set ends_ss {}
+    foreach hold_path [find_timing_paths -path_delay min -through [get_pins $name/Y] \
+                         -slack_max [expr {$next_ss + $spare_margin}] -group_path_count 200 -endpoint_path_count 1] {
+      lappend ends_ss [get_full_name [get_property $hold_path endpoint]] [get_property $hold_path slack]
+    }
+    if {[may_lose $ends_ff $next_ff $spare_margin] && [may_lose $ends_ss $next_ss $spare_margin]} {
+      lappend spared $name
+      set used_ss $next_ss
+      set used_ff $next_ff
+    }
+  }
+}
+if {[llength $spared]} {
+  unfill
+  global_route -start_incremental
+  set names {}
+  foreach name $spared {
+    set net [remove_buffer $name]
+    if {$net ne ""} {
+      lappend names $net
+    }
+  }
+  route_again [lsort -unique $names] $::env(RUN_DIR)/timing_drc.rpt
+  fill
+  extract 5_setup_spared
+  report_slack "after [llength $names] hold buffers taken out"
+}
+
 # Setup: late capture
 # A register that still misses setup, while every path that it launches has
 # 30 ps more than the miss to spare, gets its clock later through a buffer
@@ -179,6 +280,30 @@ proc gated_registers {gate} {
   }
   return $registers
 }
+# Registers on the budgeted ports keep their clocks, since sign-off holds
+# them near the mean arrival that the budgets count from, and a later clock
+# there costs the hold of the port's other paths (run 30: the link slices'
+# transmit counts from linkN_tx_ready at TT and FF).
+set port_registers [dict create]
+foreach pin [get_fanout -from [get_ports {link* scan_in* tsv*_rd_*}] -endpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach pin [get_fanin -to [get_ports {link* scan_out* tsv*_wr_* tsv*_cmd*}] -startpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+puts "late capture: [dict size $port_registers] port registers keep their clocks"
+proc on_port {cells} {
+  foreach cell $cells {
+    if {[dict exists $::port_registers [get_full_name $cell]]} {
+      return 1
+    }
+  }
+  return 0
+}
 for {set round 1} {$round <= 3} {incr round} {
   set late {}
   foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
@@ -197,6 +322,10 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set miss [expr {-[get_property $path slack]}]
+    if {[on_port $launching]} {
+      puts [format "late capture: %s misses by %.1f ps, kept on a port register" [get_full_name $end] $miss]
+      continue
+    }
     set spare [worst_from $launching]
     puts [format "late capture: %s misses by %.1f ps, launches with %.1f ps" [get_full_name $end] $miss $spare]
     if {$spare > $miss + 30.0} {
