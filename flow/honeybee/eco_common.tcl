@@ -57,7 +57,7 @@ proc report_slack {label} {
 # legalized alone, with every other cell locked, and every signal or clock
 # net on their pins is routed again from the global route that the caller
 # started.
-proc place_and_route_new {before_names drc_report} {
+proc place_and_route_new {before_names drc_report {extra_nets {}}} {
   set block [ord::get_db_block]
   foreach name $before_names {
     set before($name) 1
@@ -88,7 +88,7 @@ proc place_and_route_new {before_names drc_report} {
       }
     }
   }
-  set names [lsort -unique $names]
+  set names [lsort -unique [concat $names $extra_nets]]
   route_again $names $drc_report
   return [list [llength $new_cells] [llength $names]]
 }

@@ -138,15 +138,15 @@ fill
 extract 5_setup
 report_slack "after setup repair"
 
-# Setup: hold buffers to spare
-# Hold repair on the placement and on global routes pads some late paths
-# for ends that share only part of them. Run 31's enables of link 1's slot
-# gates missed setup behind a hold buffer on link1_tx_ready's trunk, kept
-# for one response-steering register 70 ps late at FF. On a path that
-# misses, a repair hold buffer comes out where every end behind it that
-# would then fall under 15 ps of hold, at SS or at FF by the survey, can
-# take a delay cell of its own in the hold stages, which ports and the ends
-# with under 40 ps of setup can't.
+# Setup: hold buffers moved off late paths
+# Hold repair on the placement and on global routes pads a shared trunk for
+# one end behind it. Run 31's enables of the clock gates of link 1's tx_data
+# registers missed setup by 30 ps behind such a buffer on link1_tx_ready,
+# kept there for one response-steering register 70 ps late at FF. On a path
+# that misses, a repair hold buffer comes out, and every end behind it that
+# would then fall under 15 ps of hold, at SS or at FF by the survey, takes a
+# copy of it at its own pin. A port can't, nor an end whose setup slack is
+# under the buffer's delay and 10 ps, nor the late path's own end.
 proc remove_buffer {name} {
   set inst [$::block findInst $name]
   set input_net [[$inst findITerm A] getNet]
@@ -170,23 +170,36 @@ foreach line [split [string trim [read $file]] "\n"] {
   dict set survey [lindex $line 0] [lrange $line 1 end]
 }
 close $file
-set tight_ends [dict create]
-foreach path [find_timing_paths -path_delay max -slack_max 40.0 -group_path_count 100000 -endpoint_path_count 1] {
-  dict set tight_ends [get_full_name [get_property $path endpoint]] 1
-}
-proc may_lose {ends used margin} {
+# The ends behind a buffer that would need a copy of it, or -1 where one
+# of them can't take it
+proc ends_to_pad {ends used margin delay} {
+  set pads {}
   foreach {end slack} $ends {
-    if {$slack - $used < $margin && ([dict exists $::tight_ends $end] || [string first / $end] < 0)} {
-      return 0
+    if {$slack - $used >= $margin} {
+      continue
     }
+    if {[string first / $end] < 0} {
+      return -1
+    }
+    set pin [get_pins -quiet $end]
+    if {[llength $pin] != 1} {
+      return -1
+    }
+    set paths [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < $delay + 10.0} {
+      return -1
+    }
+    lappend pads $end
   }
-  return 1
+  return $pads
 }
 set spare_margin 15.0
 set spared {}
+set pads [dict create]
 foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
   set used_ss 0.0
   set used_ff 0.0
+  set end_name [get_full_name [get_property $path endpoint]]
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
@@ -216,16 +229,23 @@ foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count
                          -slack_max [expr {$next_ss + $spare_margin}] -group_path_count 200 -endpoint_path_count 1] {
       lappend ends_ss [get_full_name [get_property $hold_path endpoint]] [get_property $hold_path slack]
     }
-    if {[may_lose $ends_ff $next_ff $spare_margin] && [may_lose $ends_ss $next_ss $spare_margin]} {
-      lappend spared $name
-      set used_ss $next_ss
-      set used_ff $next_ff
+    set pads_ff [ends_to_pad $ends_ff $next_ff $spare_margin $delay_ss]
+    set pads_ss [ends_to_pad $ends_ss $next_ss $spare_margin $delay_ss]
+    if {$pads_ff eq "-1" || $pads_ss eq "-1" || $end_name in [concat $pads_ff $pads_ss]} {
+      continue
     }
+    lappend spared $name
+    foreach end [lsort -unique [concat $pads_ff $pads_ss]] {
+      dict set pads $end [[[$block findInst $name] getMaster] getName]
+    }
+    set used_ss $next_ss
+    set used_ff $next_ff
   }
 }
 if {[llength $spared]} {
   unfill
   global_route -start_incremental
+  set before [instance_names]
   set names {}
   foreach name $spared {
     set net [remove_buffer $name]
@@ -233,7 +253,14 @@ if {[llength $spared]} {
       lappend names $net
     }
   }
-  route_again [lsort -unique $names] $::env(RUN_DIR)/timing_drc.rpt
+  set count 0
+  dict for {end master} $pads {
+    set pin [get_pins $end]
+    set label spare_hold[incr count]
+    insert_buffer -buffer_cell $master -load_pins $pin -location [pin_xy $pin] -buffer_name $label -net_name $label
+  }
+  puts "spare: [llength $spared] hold buffers out, [dict size $pads] ends padded at their pins"
+  lassign [place_and_route_new $before $::env(RUN_DIR)/timing_drc.rpt $names] cells nets
   fill
   extract 5_setup_spared
   report_slack "after [llength $names] hold buffers taken out"
@@ -280,10 +307,12 @@ proc gated_registers {gate} {
   }
   return $registers
 }
-# Registers on the budgeted ports keep their clocks, since sign-off holds
-# them near the mean arrival that the budgets count from, and a later clock
-# there costs the hold of the port's other paths (run 30: the link slices'
-# transmit counts from linkN_tx_ready at TT and FF).
+# Registers on the budgeted ports, and gates in front of them, keep their
+# clocks within 40 ps of the mean arrival at SS that the budgets count from,
+# short of sign-off's 50 ps. Run 30 gave the link slices' transmit counts a
+# later clock outright, and their hold from linkN_tx_ready then missed at TT
+# and FF. A miss of up to 20 ps takes a BUFx2, about 20 ps at SS, and a
+# larger one a BUFx4, about 35 ps.
 set port_registers [dict create]
 foreach pin [get_fanout -from [get_ports {link* scan_in* tsv*_rd_*}] -endpoints_only -flat] {
   if {![$pin is_top_level_port]} {
@@ -295,18 +324,28 @@ foreach pin [get_fanin -to [get_ports {link* scan_out* tsv*_wr_* tsv*_cmd*}] -st
     dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
   }
 }
-puts "late capture: [dict size $port_registers] port registers keep their clocks"
-proc on_port {cells} {
+set core_mean [mean_clock_arrival clk_core]
+puts [format "late capture: %d port registers, mean arrival %.1f ps" [dict size $port_registers] $core_mean]
+proc port_room {cells} {
+  set room 1.0e6
   foreach cell $cells {
-    if {[dict exists $::port_registers [get_full_name $cell]]} {
-      return 1
+    set name [get_full_name $cell]
+    if {![dict exists $::port_registers $name]} {
+      continue
     }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      return 0.0
+    }
+    set room [expr {min($room, $::core_mean + 40.0 - $arrival)}]
   }
-  return 0
+  return $room
 }
+# Late capture aims at 5 ps, which sign-off's extraction may take.
+set late_margin 5.0
 for {set round 1} {$round <= 3} {incr round} {
-  set late {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+  set late [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $late_margin -group_path_count 100 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
     if {[$end is_top_level_port]} {
       continue
@@ -321,26 +360,25 @@ for {set round 1} {$round <= 3} {incr round} {
     } else {
       continue
     }
-    set miss [expr {-[get_property $path slack]}]
-    if {[on_port $launching]} {
-      puts [format "late capture: %s misses by %.1f ps, kept on a port register" [get_full_name $end] $miss]
-      continue
-    }
+    set miss [expr {$late_margin - [get_property $path slack]}]
+    lassign [expr {$miss <= 20.0 ? {BUFx2_ASAP7_75t_R 20.0} : {BUFx4_ASAP7_75t_R 35.0}}] buffer delay
+    set room [port_room $launching]
     set spare [worst_from $launching]
-    puts [format "late capture: %s misses by %.1f ps, launches with %.1f ps" [get_full_name $end] $miss $spare]
-    if {$spare > $miss + 30.0} {
-      lappend late $name/CLK
+    puts [format "late capture: %s misses by %.1f ps, launches with %.1f ps, %.1f ps to the port limit" \
+      [get_full_name $end] $miss $spare $room]
+    if {$spare > $delay + 10.0 && $room > $delay} {
+      dict set late $name/CLK $buffer
     }
   }
-  set late [get_pins [lsort -unique $late]]
-  if {![llength $late]} {
+  if {![dict size $late]} {
     break
   }
   unfill
   global_route -start_incremental
   set before [instance_names]
-  foreach pin $late {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location [pin_xy $pin] \
+  dict for {name buffer} $late {
+    set pin [get_pins $name]
+    insert_buffer -buffer_cell $buffer -load_pins $pin -location [pin_xy $pin] \
       -buffer_name late_capture_eco -net_name late_capture_eco
   }
   lassign [place_and_route_new $before $::env(RUN_DIR)/timing_drc.rpt] cells nets
