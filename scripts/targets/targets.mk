@@ -89,14 +89,14 @@ $(POWER_DIR)/idle/activity_top.txt: $(POWER_DIR)/$(IDLE_RUN).vcd $(TARGET_SCRIPT
 	python3 $(TARGET_SCRIPTS)/vcd_activity.py --vcd $< --mode idle --out $(dir $@) \
 	  --top-registers $(TOP_DIR)/registers.tsv --vault-registers $(VAULT_DIR)/registers.tsv
 
-$(POWER_DIR)/%/vault.txt: $(POWER_DIR)/%/activity_top.txt $(TARGET_SCRIPTS)/power.tcl
+$(POWER_DIR)/%/vault.txt: $(POWER_DIR)/%/activity_top.txt $(TARGET_SCRIPTS)/power.tcl $(VAULT_DATABASE) $(VAULT_PARASITICS)
 	CORNER=TT PROJECT=$(CURDIR) LEVEL=vault DESIGN=$(abspath $(VAULT_DATABASE)) RESULTS=$(abspath $@) \
 	  PARASITICS=$(if $(VAULT_PARASITICS),$(abspath $(VAULT_PARASITICS))) \
 	  ACTIVITY="$(foreach vault,$(VAULTS),$(abspath $(POWER_DIR)/$*/activity_vault$(vault).txt))" \
 	  $(call pnr_stage,$(TARGET_SCRIPTS)/power.tcl,$(POWER_DIR)/$*/vault.log) \
 	  || { tail -n 5 $(POWER_DIR)/$*/vault.log; rm -f $@; exit 1; }
 
-$(POWER_DIR)/%/honeybee.txt: $(POWER_DIR)/%/activity_top.txt $(TARGET_SCRIPTS)/power.tcl
+$(POWER_DIR)/%/honeybee.txt: $(POWER_DIR)/%/activity_top.txt $(TARGET_SCRIPTS)/power.tcl $(TOP_DATABASE) $(TOP_PARASITICS)
 	CORNER=TT PROJECT=$(CURDIR) LEVEL=honeybee DESIGN=$(abspath $(TOP_DATABASE)) RESULTS=$(abspath $@) \
 	  PARASITICS=$(if $(TOP_PARASITICS),$(abspath $(TOP_PARASITICS))) \
 	  VAULT_VIEWS=$(abspath $(VIEWS_DIR)) ACTIVITY="$(abspath $<)" \
