@@ -648,8 +648,8 @@ Review runs
 -----------
 
 The runs that the table names for R10 to R14 were made on the routed
-layouts of both levels (runs 17 to 19 and run 30V for R10, run 21 for R13,
-and runs 25, 26 and 30 for R14).
+layouts of both levels (runs 17 to 19 and run 31V for R10, run 21 for R13,
+and runs 25, 26 and 32 for R14).
 
 .. list-table::
    :header-rows: 1
@@ -660,9 +660,8 @@ and runs 25, 26 and 30 for R14).
      - result
    * - R10
      - utilization of the routed vault
-     - 51.8% by the target script on run 30V, in the outline derived again
-       after the RTL repairs (57.2% in the frozen outline, run 28V),
-       against 52%
+     - 51.8% by the target script on run 31V, in the 213.84 x 106.92 um
+       core (57.2% in the frozen outline, run 28V), against 52%
    * - R11
      - global route of the top
      - no edge over its tracks: 3,543 gcell edges are over their
@@ -687,7 +686,7 @@ and runs 25, 26 and 30 for R14).
      - 12.8 to 34.4 ps over the corners and modes on runs 17 to 19,
        within the 40 ps aim; 115.3 ps at SS on run 25 (R51); with the
        crossing balance, 57.0, 43.2 and 35.8 ps at SS, TT and FF in func
-       and 53.7 to 36.3 ps in shift on run 30, within the 100 ps limit and
+       and 53.7 to 36.3 ps in shift on run 32, within the 100 ps limit and
        over the aim at SS and TT
 
 The plan was found sound on pin counts of every edge, the port budgets at

@@ -386,7 +386,7 @@ cells.
 
 Without clock-gate inference the same RTL came to 57,201 cells, because
 every register enable became a multiplexer; the flow infers clock gates
-since. The vault as it stands, after the throughput changes, counts:
+since. The vault as it stands (run 31V) counts:
 
 .. list-table::
    :header-rows: 1
@@ -395,13 +395,14 @@ since. The vault as it stands, after the throughput changes, counts:
    * - figure
      - value
    * - cells
-     - 37,476 (planned 24,000; the sign-off bound is 1.5 times 48,000)
+     - 41,508 in the sign-off count (planned 24,000; the sign-off bound is
+       1.5 times 48,000)
    * - registers
-     - 14,908
+     - 15,862
    * - placed standard-cell area after scan
-     - about 8,200 um\ :sup:`2`, against 3,300 planned
-   * - placement in the 203.0 x 101.5 um outline
-     - 49% with the SRAMs, clock met (+0.2 ps with ideal clocks)
+     - about 9,070 um\ :sup:`2`, against 3,300 planned
+   * - placement in the 213.84 x 106.92 um outline
+     - 48.5% with the SRAMs, setup +24.6 ps with ideal clocks
 
 .. list-table:: Largest register groups
    :header-rows: 1
@@ -1160,44 +1161,20 @@ after the first synthesis to bring the vault nearest 24,000 cells, within
      -
 
 On this kit timing repair, hold buffers and the clock tree add 10 to 25% to
-the synthesized area, and well taps come on top. We size the core from the
-routed cell area, about 4,300 um\ :sup:`2` (3,300 plus 25%, plus taps).
-Utilization counts cells, taps and macros over the core area on the routed
-layout, so at 52%:
-
-   (4,300 + 1,925) / 0.52 = 11,970 um\ :sup:`2`
-
-A 2:1 rectangle of that area is 154.7 x 77.4 um. We take 154 x 77 um
-(11,858 um\ :sup:`2`, 52.5%), with the long side east-west. An outline
-sized at 52% from the synthesized area would end at 55 to 62% once
-routed. This is the planned figure. The first routed vault confirms it,
-and the outline is frozen at RTL freeze.
-
-The first synthesis of the vault RTL does not fit this figure (see Size of
-the vault). With clock gates inferred, the vault comes to about 34,600
-cells, and after the scan swap its placed standard cells take about
-7,860 um\ :sup:`2`, 2.4 times the planned 3,300. In the 154 x 77 um outline
-that is 82% before the clock tree and hold repair. A scan flop of the kit
-(``SDFHx1``) takes 0.36 um\ :sup:`2`, so the 13,800 registers alone need
-about 5,000 um\ :sup:`2`. We therefore derive the outline again from the
-measured area. With about 12% more for the clock tree and hold repair the
-routed cells take about 8,800 um\ :sup:`2`, and
-
-   (8,800 + 1,925) / 0.52 = 20,600 um\ :sup:`2`
-
-A 2:1 rectangle of that area is 203.0 x 101.5 um (376 rows of 0.27 um by
-3,760 sites of 0.054 um), the outline frozen at RTL freeze. The RTL
-repairs after freeze added about 2,500 cells, and the routed vault then
-holds about 9,850 um\ :sup:`2` of cells and taps, so the outline is
-derived once more:
+the synthesized area, and well taps come on top, so we size the core from
+the routed cell area. With clock gates inferred the vault comes to about
+41,500 cells (see Size of the vault), and the routed vault holds about
+9,850 um\ :sup:`2` of cells and taps, of which the 15,900 scan flops
+(``SDFHx1``, 0.36 um\ :sup:`2` each) take well over half. Utilization counts
+cells, taps and macros over the core area on the routed layout, so at 52%:
 
    (9,850 + 1,925) / 0.52 = 22,650 um\ :sup:`2`
 
-We take 213.84 x 106.92 um (396 rows by 3,960 sites, 22,864 um\ :sup:`2`),
-which leaves about half a point of utilization for later repair. The lock
-table SRAM keeps its place against the M5 straps and the tracks in steps
-of 4.32 um, since at 0.26 of the new width the router left 280 faults at
-its pins.
+We take 213.84 x 106.92 um (396 rows of 0.27 um by 3,960 sites of
+0.054 um, 22,864 um\ :sup:`2`), a 2:1 rectangle with the long side
+east-west, which leaves about half a point of utilization for repair. The
+lock table SRAM stands at x = 58.19 um, on the 4.32 um grid of the M5
+straps and the tracks, where the router reaches each of its pins.
 
 Inside the vault the data flows from the spine edge to the TSV edge. The
 ingress logic, the lock-table SRAM and the header SRAM sit near the spine
@@ -1388,9 +1365,11 @@ bypass muxes would hand the divided trees their clock without the
 dividers' delay, so each mux's bypass input gets that delay through
 buffers too, and the crossings line up in both modes (design review R51).
 At the top the tree builder balances the top's
-registers against the vaults' models, and the whole block's ``clk_core``
-latency comes to about 1 ns: the 600 ps target is missed, by the width of
-the block (996 um, its clock pin at the west edge) and the depth of the
+registers against the vaults' models. It builds the tree from the sinks
+alone: left to time the data paths as well, it put the vault pins and
+every register about 180 ps later. The whole block's ``clk_core`` latency
+comes to about 1.3 ns: the 600 ps target is missed, by the width of the
+block (996 um, its clock pin at the west edge) and the depth of the
 vault's gated tree. The project's clock tree check reports the figures on
 the routed layouts.
 
@@ -1645,11 +1624,10 @@ top, which the top's constraints had left to the vault (R34, R43), and found
 no buffer at any of the 5,664 TSV ports (R49). The vault's timing views now
 carry its exported clocks' latency, the top times its TSV ports from the
 forwarded clocks, and each TSV port has a buffer in a strip along its die
-edge, which made the top 952.992 x 322.65 um (307,483 um2). The RTL
-repairs of the operand writes, the response steering and the ports in
-reset added about 2,500 cells to the vault, whose outline was then derived
-again (see Floorplan): its die is now 216.0 x 109.08 um (23,561 um2), and
-the top's 996.192 x 333.45 um (332,180 um2).
+edge. The RTL repairs of the operand writes, the response steering and the
+ports in reset added about 2,500 cells to the vault. The outlines that the
+layouts use are those of the Floorplan section: a vault die of 216.0 x
+109.08 um (23,561 um2) and a top of 996.192 x 333.45 um (332,180 um2).
 
 Verification
 ------------

@@ -19,16 +19,16 @@ honeybee,wire_length_um,2.98576e+06
 vault,bench_bitwrite_ops_per_kcycle,250
 vault,bench_cycles,29259
 vault,bench_vault_ops_per_kcycle,500
-vault,cell_area_um2,9831.15
+vault,cell_area_um2,9831.83
 vault,core_area_um2,22863.8
 vault,die_area_um2,23561.3
 vault,excepted_endpoints,352
 vault,exceptions,12
-vault,hold_slack_ns,-0.000323
+vault,hold_slack_ns,0.003554
 vault,max_delays_ns,1
 vault,period_ns,1
-vault,power_mw,13.1022
+vault,power_mw,13.104
 vault,setup_slack_ns,0.031102
 vault,synth_cells,41508
 vault,timed_endpoints,69644
-vault,wire_length_um,380672
+vault,wire_length_um,380677
