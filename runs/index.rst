@@ -475,6 +475,38 @@ Area is the placed cell and macro area the tool reports.
      - 0
      - 208,809 (63%)
      - ``026_vault_outline.rst``
+   * - 31V
+     - vault
+     - hold repaired again on the routed extraction (``b57af26``); whole
+       sign-off run, SIGNOFF PASS, recorded
+     - +31.1 (sign-off)
+     - 0
+     - +3.6 (sign-off, SS)
+     -
+     - 0
+     - 11,840 with macros (51.8%)
+     - ``027_tree_and_hold.rst``
+   * - 31
+     - honeybee
+     - routed, tree built from its sinks (``6be8a94``)
+     - -30.4 (ECO, SS)
+     - -334
+     - +0.1
+     -
+     - 0
+     -
+     - ``027_tree_and_hold.rst``
+   * - 32
+     - honeybee
+     - run 31 with the hold-buffer moves and port late capture
+       (``83595fb``); whole sign-off run, stopped in its constraint audit
+     - -1.6 (sign-off, SS); +6.2 (ECO)
+     - -1.6
+     - +4.7 (sign-off, SS)
+     -
+     - 0
+     - 209,647 (64%)
+     - ``027_tree_and_hold.rst``
 
 Function runs
 -------------
