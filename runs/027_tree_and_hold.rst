@@ -201,7 +201,9 @@ passed. It passed 19 checks, left mutants open and failed two::
             fail setup/func/SS: -0.001589 ns (at least 0), scan_in[4] to u_vault0/scan_in[4]
 
 Hold passes at SS, TT and FF in both modes (+4.7, +5.5 and +6.0 ps), and
-IR drop reads 1.54% on VDD and 1.05% on VSS. The setup miss is a path
+IR drop reads 1.54% on VDD and 1.05% on VSS. A run of the IR check alone
+(``--only ir``) gave the report from which the IR target script adds the
+two levels to 1.804%, within 3%. The setup miss is a path
 that the flow's own extraction read at +7.2 ps: sign-off puts the bit at
 vault 0's pin 5.2 ps later, asks 3.3 ps more of it by the vault model's
 table at the sharper slews of its extraction, and counts from a reference
