@@ -37,6 +37,11 @@ read_sdc $::env(PROJECT)/constraints/honeybee.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# Nets are taken from 85% of the cells' 320 ps slew limit, since sign-off's
+# extraction read 337 ps on clock-gate enables that this one read at 292 ps
+# (run 32). The limit holds in this session only.
+set_max_transition 272 [current_design]
+
 # Two rounds, since the rerouted nets move their neighbours too.
 for {set round 1} {$round <= 2} {incr round} {
   unset_case_analysis [get_ports test_mode]
