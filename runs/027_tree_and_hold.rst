@@ -224,3 +224,27 @@ the vaults' scan-output multicycles in the constraints or without them,
 so the functional mode alone needs about four hours. DRC, clocks, sdc,
 constrained and exceptions therefore have no verdict on run 32, and the
 top's rows in ``runs/signoff.csv`` are still run 28's.
+
+Run 33
+------
+
+Run 33 is run 32 with the routing ECO taking nets for slew repair from
+85% of the cells' 320 ps limit (``a7a627d``): within the ECO's session the
+design's limit is 272 ps. It repaired 48 nets in its first round and none
+in its second, and the flow ends at setup +5.3 ps and hold +3.3 ps at SS.
+The sign-off command's slack and electrical checks alone were run on it::
+
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/SS: -9.5e-05 ns (at least 0), scan_in[4] to u_vault0/scan_in[4]
+
+Hold reads +6.2, +5.5 and +5.1 ps at SS, TT and FF in both modes. Flat
+timing passes (setup +5.3 ps, hold +3.3 ps at SS and +6.3 ps at FF), and
+the clock check, SLVT (4.3%) and idle power (12.9%) read as on run 32.
+The other checks of the sign-off command, scan shift and the four-state
+runs were run on run 32 only. The ECO also carried a step that would give
+a vault a later pin where its inputs come within 10 ps of missing; on
+vault 0 the hold of its inputs had 6.4 ps, under the 30 ps that it asks,
+so it changed nothing and was left out of the flow. The setup stage was
+run again on the committed script, without that step, and wrote the same
+database.

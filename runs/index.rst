@@ -507,6 +507,17 @@ Area is the placed cell and macro area the tool reports.
      - 0
      - 209,647 (64%)
      - ``027_tree_and_hold.rst``
+   * - 33
+     - honeybee
+     - run 32 with slew repair from 85% of the limit (``a7a627d``); the
+       slack and electrical checks of the sign-off command
+     - -0.1 (sign-off, SS); +5.3 (ECO)
+     - -0.1
+     - +5.1 (sign-off, FF)
+     -
+     - 0
+     -
+     - ``027_tree_and_hold.rst``
 
 Function runs
 -------------
