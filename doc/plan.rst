@@ -1388,6 +1388,16 @@ about 100 ps late, through a chain of buffers at each of their clock
 gates or clock pins, since what they feed in the head has over 200 ps to
 spare (design review R50).
 
+The port budgets count from the mean arrival over the top's registers,
+and the sign-off command holds the registers on the link and scan ports
+within 5% of the period (50 ps) of that mean at every corner. The head
+lies near the clock pin, so the tree clocks its port registers 15 to 85 ps
+ahead of the mean at SS, while the spine's registers come later. Once the
+head's late registers have their buffers, each clock net that feeds early
+port registers, directly or through a clock gate, gets BUFx4 cells ahead
+of them until its earliest port register lies within 20 ps of the mean at
+SS. The other registers behind those clock gates move with them.
+
 The crossing registers set the skew aim. About 700 paths in each vault go
 from ``clk_core`` registers to ``clk_d2`` or ``clk_d4`` registers (the 288
 bits of the write beat, the 128-bit command word) or back (the read beat).
@@ -1399,7 +1409,7 @@ register.
 Port budgets
 ~~~~~~~~~~~~
 
-Port delays count from the mean clock arrival at the port registers,
+Port delays count from the mean clock arrival over the level's registers,
 except at the TSV ports. In the project's flat timing the vaults'
 registers would join that mean and move it about 100 ps later than the
 top level sees it, although none of them meets a link, scan or ring port,

@@ -150,7 +150,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.md5
 flow-honeybee: $(TOP_DIR)/3_place.odb
 
 $(TOP_DIR)/cts.md5: $(TOP_DIR)/3_place.odb FORCE
-	$(call sums,$< flow/honeybee/cts.tcl flow/clock_balance.tcl $(KIT) constraints/honeybee.sdc)
+	$(call sums,$< flow/honeybee/cts.tcl flow/clock_balance.tcl flow/register_clock.tcl $(KIT) constraints/honeybee.sdc)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.md5
 	CORNERS="SS FF" PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \
@@ -175,7 +175,7 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.md5
 # The link ports' hold missed at SS and TT where FF met it, since their
 # budgets count from the mean clock arrival, and the skew to it grows with
 # the corner's delays.
-ECO_SCRIPTS := flow/honeybee/eco_common.tcl $(KIT) constraints/honeybee.sdc
+ECO_SCRIPTS := flow/honeybee/eco_common.tcl flow/register_clock.tcl $(KIT) constraints/honeybee.sdc
 
 $(TOP_DIR)/eco_survey.md5: $(TOP_DIR)/5_eco.odb FORCE
 	$(call sums,$< flow/honeybee/eco_survey.tcl $(ECO_SCRIPTS))

@@ -95,6 +95,34 @@ dict for {net names} $late_loads {
 set late_count [delay_clock_loads $late_loads $late_target late_capture]
 puts "late capture: [dict size $late_loads] clock nets, $late_count buffers"
 
+# Port registers to the mean
+# The port budgets count from the mean clock arrival over the top's
+# registers, and sign-off holds the registers on link and scan ports within
+# 50 ps of it at every corner. The tree clocks the head's port registers 15
+# to 85 ps ahead of the mean, since the spine's registers come later. Each
+# group of them that arrives early takes buffers ahead of its clock pins, or
+# of the gate before it, until it comes within 20 ps of the mean at SS,
+# which leaves room for the routed wires.
+source $::env(PROJECT)/flow/register_clock.tcl
+set arrivals [register_arrivals clk_core $corner]
+set port_names {}
+foreach name [port_registers] {
+  if {[dict exists $arrivals $name/CLK]} {
+    lappend port_names $name
+  }
+}
+foreach scene $corners {
+  set port_mean($scene) [mean_clock_arrival clk_core $scene]
+  puts [format "port registers at %s before: %d, from %+.1f to %+.1f ps of the mean, %d over 50 ps; mean %.1f ps" \
+    $scene {*}[port_spread $port_names $port_mean($scene) $scene 50.0] $port_mean($scene)]
+}
+set port_count [delay_port_groups [port_groups $port_names] [expr {$port_mean($corner) - 20.0}] $corner port_clock]
+puts "port registers: $port_count buffers"
+foreach scene $corners {
+  puts [format "port registers at %s after: %d, from %+.1f to %+.1f ps of the mean, %d over 50 ps" \
+    $scene {*}[port_spread $port_names [mean_clock_arrival clk_core $scene] $scene 50.0]]
+}
+
 detailed_placement
 estimate_parasitics -placement
 read_sdc $::env(PROJECT)/constraints/honeybee.sdc

@@ -324,6 +324,7 @@ foreach pin [get_fanin -to [get_ports {link* scan_out* tsv*_wr_* tsv*_cmd*}] -st
     dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
   }
 }
+source $::env(PROJECT)/flow/register_clock.tcl
 set core_mean [mean_clock_arrival clk_core]
 puts [format "late capture: %d port registers, mean arrival %.1f ps" [dict size $port_registers] $core_mean]
 proc port_room {cells} {
@@ -333,8 +334,7 @@ proc port_room {cells} {
     if {![dict exists $::port_registers $name]} {
       continue
     }
-    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-    if {![string is double -strict $arrival]} {
+    if {[catch {mid_arrival [get_pins $name/CLK] $::corner} arrival]} {
       return 0.0
     }
     set room [expr {min($room, $::core_mean + 40.0 - $arrival)}]
