@@ -518,6 +518,18 @@ Area is the placed cell and macro area the tool reports.
      - 0
      -
      - ``027_tree_and_hold.rst``
+   * - 34
+     - honeybee
+     - run 33 with the port registers brought to the mean clock arrival
+       (``900d760``); placement, routing, slack, electrical and clocks
+       checks of the sign-off command (clocks without a verdict)
+     - -8.2 (sign-off, SS); +4.2 (flow)
+     - -11.4
+     - +11.4 (sign-off, FF)
+     -
+     - 0
+     - 209,213 (64%)
+     - ``028_port_register_clocks.rst``
 
 Function runs
 -------------

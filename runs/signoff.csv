@@ -2,9 +2,9 @@ name,figure,value
 honeybee,bench_bitwrite_ops_per_kcycle,250
 honeybee,bench_cycles,29259
 honeybee,bench_vault_ops_per_kcycle,500
-honeybee,cell_area_um2,17734.5
-honeybee,core_area_um2,304732
-honeybee,die_area_um2,307483
+honeybee,cell_area_um2,18079.7
+honeybee,core_area_um2,329313
+honeybee,die_area_um2,332180
 honeybee,excepted_endpoints,19744
 honeybee,exceptions,23
 honeybee,hold_slack_ns,0.006926
