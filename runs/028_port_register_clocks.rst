@@ -128,39 +128,37 @@ port registers, which lie later. ``scan_in[6]`` into vault 0 misses by
 on the pending row for slack.
 
 The clocks check waits for the constraint audit, which traces every port
-of the top alone in each mode, and had not ended when these documents were
-written, so it has no verdict on run 34. Read from the clock arrivals that
-the same run's timing sessions wrote for it (``timing/func/CORNER/sta.tsv``,
-the sinks of ``clk_core``), the 1,064 port registers lie as follows against
-the mean over the top's 17,676 registers (ps):
+of the top alone in each mode, and ended 4 hours 22 minutes into the run.
+It passes, with every port register within 50 ps of the mean at every
+corner::
+
+    PASS  clocks       16 of 16 items passed, 15729 s
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - mean
-     - earliest
-     - latest
+     - furthest port register
      - over 50 ps
    * - SS
      - 1,061.4
-     - -24.9
-     - +38.9
-     - 0
+     - +38.9, ``u_link_tx1.tx_data[37]``
+     - 0 of 1,064
    * - TT
      - 774.1
-     - -21.1
-     - +21.5
-     - 0
+     - +21.5, ``u_link_tx1.tx_data[37]``
+     - 0 of 1,064
    * - FF
      - 607.4
-     - -19.6
-     - +11.7
-     - 0
+     - -19.6, ``u_link_tx3.tx_data[66]``
+     - 0 of 1,064
 
 A run of the placement check alone (``--only placement --record``) wrote
 the top's areas to ``runs/signoff.csv``: cell area 18,079.7 um2, core
-329,313 um2 and die 332,180 um2, in place of run 28's.
+329,313 um2 and die 332,180 um2, in place of run 28's. The run of the five
+checks, also with ``--record``, then wrote those areas again with setup
+slack -8.2 ps, hold slack +11.4 ps and 3,006,470 um of wire.
 
 The project's clock check on run 34 reads a ``clk_core`` latency of
 1,335.6 ps, and skew of 471.7 ps over the block, at SS (971.2 and
@@ -173,6 +171,5 @@ run 33 (57.0, 43.2 and 35.8 ps at SS, TT and FF in func, 53.7, 42.0 and
 Not run on run 34: the whole sign-off command, and of its checks DRC,
 LVS, IR drop, power, the constraint checks, the gate-level runs and the
 rest of the logic and function checks; the project's scan shift,
-four-state, flat timing and target scripts. The slack figures in
-``runs/signoff.csv`` are still run 28's (setup +10.2 ps, hold +6.9 ps),
-which run 34's -8.2 ps and +11.4 ps lie within 20 ps of.
+four-state, flat timing and target scripts. The power figure in
+``runs/signoff.csv`` is still run 28's.

@@ -522,7 +522,7 @@ Area is the placed cell and macro area the tool reports.
      - honeybee
      - run 33 with the port registers brought to the mean clock arrival
        (``900d760``); placement, routing, slack, electrical and clocks
-       checks of the sign-off command (clocks without a verdict)
+       checks of the sign-off command, figures recorded
      - -8.2 (sign-off, SS); +4.2 (flow)
      - -11.4
      - +11.4 (sign-off, FF)
