@@ -132,8 +132,13 @@ proc top_reference {clock} {
   }
   list -clock $clock -reference_pin $nearest
 }
+# The layout's timing ECO names the register itself in port_reference (see
+# the flow's ECO scripts), so that its repairs do not follow the pick from
+# one round to the next.
 if {$sdc_flat} {
   set core_outside [top_reference clk_core]
+} elseif {[info exists ::port_reference]} {
+  set core_outside [list -clock clk_core -reference_pin [get_pins $::port_reference]]
 } else {
   set core_outside [at_mean_arrival clk_core]
 }

@@ -1,5 +1,6 @@
 # Top timing ECO, setup at SS: SLVT twins, then the routed repair
 source $::env(PROJECT)/flow/honeybee/eco_common.tcl
+set open_extraction 1
 
 proc path_cells {path} {
   set cells {}
@@ -35,6 +36,71 @@ fill
 extract 5_setup_before
 report_slack "after routing"
 
+# Setup: vault clock pins
+# A vault's inputs come from the head over the spine or from the scan ports
+# over about 150 ps of buffered wire, which the repairs below can't make
+# much faster (run 34's scan input into vault 0 ran through five SLVT
+# BUFx12f and missed by 8.2 ps at sign-off). A vault whose inputs have under
+# 40 ps while its outputs have 10 takes a later pin, a BUFx2 ahead of its
+# entry chain (about 31 ps at SS), and the late capture below mends what its
+# outputs then miss: they end at the spine's registers, which have time to
+# spare after them. So does a pin that lies more than 90 ps ahead of the
+# latest vault's, since the earliest registers of that vault set the
+# clk_core skew over the block. No pin passes the latest, which sets the
+# clk_core latency.
+proc vault_pin_delay {v} {
+  set ins [get_pins "u_vault$v/req_* u_vault$v/rsp_credit* u_vault$v/scan_in*"]
+  set outs [get_pins "u_vault$v/rsp_* u_vault$v/req_credit* u_vault$v/scan_out*"]
+  list [worst_setup -to $ins] [worst_setup -through $outs] \
+    [get_property [get_pins u_vault$v/clk_core] arrival_max_rise]
+}
+proc worst_setup {args} {
+  set worst 1.0e6
+  foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set dbu [$block getDbUnitsPerMicron]
+set vault_input_margin 40.0
+set vault_pin_spread 90.0
+for {set round 1} {$round <= 2} {incr round} {
+  set latest 0.0
+  for {set v 0} {$v < 8} {incr v} {
+    set sides($v) [vault_pin_delay $v]
+    set latest [expr {max($latest, [lindex $sides($v) 2])}]
+  }
+  set entries [dict create]
+  for {set v 0} {$v < 8} {incr v} {
+    lassign $sides($v) taken sent pin
+    set early [expr {$latest - $pin > $vault_pin_spread}]
+    if {$taken >= $vault_input_margin && !$early} {
+      continue
+    }
+    if {$sent >= 10.0 && $pin + 35.0 <= $latest} {
+      dict set entries $v BUFx2_ASAP7_75t_R
+    }
+    puts [format "vault %d: inputs %.1f ps, outputs %.1f ps, pin %.1f ps (latest %.1f), %s" \
+      $v $taken $sent $pin $latest [expr {[dict exists $entries $v] ? [dict get $entries $v] : "left"}]]
+  }
+  if {![dict size $entries]} {
+    break
+  }
+  unfill
+  global_route -start_incremental
+  set before [instance_names]
+  dict for {v buffer} $entries {
+    set pin [get_pins u_vault$v/clk_core]
+    insert_buffer -buffer_cell $buffer -load_pins $pin -location [pin_xy $pin] \
+      -buffer_name vault${v}_clock_entry_eco -net_name vault${v}_clock_entry_eco
+  }
+  lassign [place_and_route_new $before $::env(RUN_DIR)/timing_drc.rpt] cells nets
+  puts "vault pins round $round: $cells buffers, $nets nets routed again"
+  fill
+  extract 5_setup_vaults
+  report_slack "after vault pins round $round"
+}
+
 # Setup: loads at the end of a detour
 # Repair can string a net's buffers out towards its far loads and back, and
 # leave a near load at the end of the string (run 26: a vault's response bit
@@ -42,7 +108,6 @@ report_slack "after routing"
 # pin). On a late path, a load within 60 um of the string's start, whose
 # string is over 100 um longer than that, takes the start's net instead.
 set setup_margin 20.0
-set dbu [$block getDbUnitsPerMicron]
 set moves {}
 foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
   set start ""
@@ -373,6 +438,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {![dict size $late]} {
     break
   }
+  set worst_before [worst_setup]
   unfill
   global_route -start_incremental
   set before [instance_names]
@@ -386,6 +452,38 @@ for {set round 1} {$round <= 3} {incr round} {
   fill
   extract 5_setup_late
   report_slack "after late capture round $round"
+
+  # A round that loses is taken back. A later clock on a port register's
+  # gate moves the mean arrival, and with it the register that the port
+  # budgets count from: run 35's second round took the link outputs from
+  # +3.5 to -29.2 ps so.
+  if {[worst_setup] >= min($worst_before, $late_margin)} {
+    continue
+  }
+  foreach name $before {
+    set old($name) 1
+  }
+  set added {}
+  foreach name [instance_names] {
+    if {![info exists old($name)] && ![regexp {^(FILLER|DECAP)} [[[$block findInst $name] getMaster] getName]]} {
+      lappend added $name
+    }
+  }
+  unset old
+  unfill
+  global_route -start_incremental
+  set names {}
+  foreach name $added {
+    set net [remove_buffer $name]
+    if {$net ne ""} {
+      lappend names $net
+    }
+  }
+  route_again $names $::env(RUN_DIR)/timing_drc.rpt
+  fill
+  extract 5_setup_late
+  report_slack "after late capture round $round taken back, [llength $added] buffers"
+  break
 }
 
 # Ends that the hold stage may not slow down

@@ -72,12 +72,15 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_cells $::env(RUN_DIR)/6_final.v
 
 # Timing on extracted wires, slow corner
+# The parasitics come from OpenROAD's extraction of the DEF, as sign-off's
+# do, and serve the project's flat timing and clock checks and the
+# hand-off.
 set sdc_mode func
 set ::clock_tree_built 1
-# The top's route does not close yet, and its shorts would stop the
-# extraction; the figures below then rest on a layout with faults.
-extract_wires $platform/rcx_patterns.rules
-write_spef $::env(RUN_DIR)/6_final.spef
+set ::env(EXTRACT_DEF) $::env(RUN_DIR)/6_final.def
+set ::env(EXTRACT_SPEF) $::env(RUN_DIR)/6_final.spef
+exec openroad -no_splash -threads 1 -exit $::env(PROJECT)/flow/open_extraction.tcl \
+  > $::env(RUN_DIR)/6_final.extraction.log 2>@1
 read_spef $::env(RUN_DIR)/6_final.spef
 read_sdc $::env(PROJECT)/constraints/honeybee.sdc
 set_propagated_clock [all_clocks]
