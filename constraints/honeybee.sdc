@@ -132,9 +132,11 @@ proc top_reference {clock} {
   }
   list -clock $clock -reference_pin $nearest
 }
-# The layout's timing ECO names the register itself in port_reference (see
-# the flow's ECO scripts), so that its repairs do not follow the pick from
-# one round to the next.
+# The layout's timing ECO and finish name in port_reference the register
+# that the helper below picks in OpenROAD on the layout's extraction (see
+# the flow's ECO scripts), since the place-and-route tool runs another
+# branch of the helper, which picks another register. Without it, as at
+# sign-off and in the hand-off, the helper picks.
 if {$sdc_flat} {
   set core_outside [top_reference clk_core]
 } elseif {[info exists ::port_reference]} {

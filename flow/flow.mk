@@ -175,7 +175,7 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.md5
 # The link ports' hold missed at SS and TT where FF met it, since their
 # budgets count from the mean clock arrival, and the skew to it grows with
 # the corner's delays.
-ECO_SCRIPTS := flow/honeybee/eco_common.tcl flow/open_extraction.tcl flow/register_clock.tcl $(KIT) constraints/honeybee.sdc
+ECO_SCRIPTS := flow/honeybee/eco_common.tcl flow/open_extraction.tcl flow/port_reference.tcl flow/register_clock.tcl $(KIT) constraints/honeybee.sdc constraints/honeybee_func.sdc
 
 $(TOP_DIR)/eco_survey.md5: $(TOP_DIR)/5_eco.odb FORCE
 	$(call sums,$< flow/honeybee/eco_survey.tcl $(ECO_SCRIPTS))
@@ -213,7 +213,7 @@ $(TOP_DIR)/5_timing.odb: $(TOP_DIR)/eco_hold_ff.md5
 	  VAULT_VIEWS=$(abspath $(VIEWS_DIR)) $(call pnr_stage,flow/honeybee/eco_hold.tcl,$(TOP_DIR)/5_hold_ff.log)
 
 $(TOP_DIR)/finish.md5: $(TOP_DIR)/5_timing.odb FORCE
-	$(call sums,$< flow/honeybee/finish.tcl flow/open_extraction.tcl $(KIT) constraints/honeybee.sdc)
+	$(call sums,$< flow/honeybee/finish.tcl flow/open_extraction.tcl flow/port_reference.tcl $(KIT) constraints/honeybee.sdc constraints/honeybee_func.sdc)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/finish.md5
 	PROJECT=$(CURDIR) RUN_DIR=$(abspath $(TOP_DIR)) VAULT_VIEWS=$(abspath $(VIEWS_DIR)) \

@@ -17,76 +17,65 @@ set db [ord::get_db]
 
 # Port budgets
 # The budgets count from the register nearest the mean clock arrival, which
-# the SDC picks as it is read. Many registers lie within a picosecond of the
-# mean, and the pick decides how much of its clock path a port register
-# shares with it, whose pessimism the timer removes: on run 35 one hold
-# buffer moved the pick from a head register to one in the spine, and the
-# link outputs went from +3.4 to -29.2 ps. The sign-off command, on its own
-# extraction, may pick any of them. The ECO therefore counts the budgets
-# from the register furthest east among those within 3 ps of the mean,
-# which shares the least of the tree with the head's port registers, and
-# names it to the SDC in port_reference.
-proc pick_port_reference {} {
-  unset -nocomplain ::port_reference
-  read_sdc $::env(PROJECT)/constraints/honeybee.sdc
-  set_propagated_clock [all_clocks]
-  set mean [mean_clock_arrival clk_core]
-  set block [ord::get_db_block]
-  set east ""
-  foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} {
-      continue
-    }
-    set drives_clock 0
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $output]} {
-        set drives_clock 1
-      }
-    }
-    if {$drives_clock} {
-      continue
-    }
-    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-    if {abs($arrival - $mean) > 3.0} {
-      continue
-    }
-    set name [get_full_name $pin]
-    set x [lindex [[$block findITerm $name] getAvgXY] 1]
-    if {$east eq "" || $x > $east_x} {
-      set east $name
-      set east_x $x
-    }
+# the SDC's helper picks as the SDC is read. Many registers lie within a
+# picosecond of the mean, and the pick decides how much of its clock path a
+# port register shares with it, whose pessimism the timer removes: on run
+# 35 one hold buffer moved the pick from a head register to one in the
+# spine, and the link outputs went from +3.4 to -29.2 ps. The place-and-route
+# tool's branch of the helper picks from another set of registers than the
+# sign-off command's (run 34: a register 6.1 ps later), and its timing puts
+# the registers' arrivals up to 0.09 ps from OpenROAD's. Each extraction
+# therefore has OpenROAD read the layout's DEF, its extraction and the SDC
+# at the stage's corner, as sign-off reads them, and find the register that
+# the helper picks there (flow/open_extraction.tcl), which is named to the
+# SDC in port_reference, so that every round counts each port budget from
+# the register that sign-off counts from on the same layout.
+proc pick_port_reference {file} {
+  set channel [open $file]
+  set name [string trim [read $channel]]
+  close $channel
+  if {[llength [get_pins -quiet $name]] != 1} {
+    error "port reference: no clock pin $name in the session"
   }
-  puts [format "port budgets count from %s, mean arrival %.1f ps" $east $mean]
-  set ::port_reference $east
+  set ::port_reference $name
   read_sdc $::env(PROJECT)/constraints/honeybee.sdc
   set_propagated_clock [all_clocks]
+  puts [format "port budgets count from %s, arrival %.1f ps" $name \
+    [expr {([get_property [get_pins $name] arrival_min_rise] + [get_property [get_pins $name] arrival_max_rise]) / 2.0}]]
 }
 
 # Extraction
 # The router's own extraction read the wires of run 34's scan input into
 # vault 0 7 ps faster than the sign-off command's, and their edges at the
 # vault's pin sharper, so the flow found +8.0 ps where sign-off found a
-# miss. The setup stage therefore extracts in OpenROAD from the layout's
-# DEF, as sign-off does, at about two minutes a round. The hold stages keep
-# the router's extraction, on which hold read 4 ps worse than sign-off's.
+# miss. Each round therefore extracts in OpenROAD from the layout's DEF, as
+# sign-off does, at about two minutes a round, and takes the reference
+# register from that session. The setup stage times on that extraction;
+# the hold stages keep the router's, on which hold read 4 ps worse than
+# sign-off's.
 set open_extraction 0
 proc extract {name} {
   set spef $::env(RUN_DIR)/$name.spef
+  set open_spef $::env(RUN_DIR)/$name.open.spef
+  set reference $::env(RUN_DIR)/$name.reference
+  write_def $::env(RUN_DIR)/$name.def
+  set ::env(EXTRACT_DEF) $::env(RUN_DIR)/$name.def
+  set ::env(EXTRACT_SPEF) $open_spef
+  set ::env(REFERENCE_CORNER) $::corner
+  set ::env(REFERENCE_FILE) $reference
+  exec openroad -no_splash -threads 1 -exit $::env(PROJECT)/flow/open_extraction.tcl \
+    > $::env(RUN_DIR)/$name.extraction.log 2>@1
+  unset ::env(REFERENCE_CORNER) ::env(REFERENCE_FILE)
+  file delete $::env(RUN_DIR)/$name.def
   if {$::open_extraction} {
-    write_def $::env(RUN_DIR)/$name.def
-    set ::env(EXTRACT_DEF) $::env(RUN_DIR)/$name.def
-    set ::env(EXTRACT_SPEF) $spef
-    exec openroad -no_splash -threads 1 -exit $::env(PROJECT)/flow/open_extraction.tcl \
-      > $::env(RUN_DIR)/$name.extraction.log 2>@1
-    file delete $::env(RUN_DIR)/$name.def
+    file rename -force $open_spef $spef
   } else {
+    file delete $open_spef
     extract_wires $::platform/rcx_patterns.rules
     write_spef $spef
   }
   read_spef $spef
-  pick_port_reference
+  pick_port_reference $reference
 }
 
 # Fill as the finish stage lays it. Slack is judged with the fill in, as

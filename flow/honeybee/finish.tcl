@@ -74,14 +74,23 @@ write_verilog -remove_cells $physical_cells $::env(RUN_DIR)/6_final.v
 # Timing on extracted wires, slow corner
 # The parasitics come from OpenROAD's extraction of the DEF, as sign-off's
 # do, and serve the project's flat timing and clock checks and the
-# hand-off.
+# hand-off. The port budgets count from the register that the SDC's helper
+# picks in that OpenROAD session, as in the timing ECO; here the helper's
+# own pick is taken as well, and the stage stops unless the two agree.
 set sdc_mode func
 set ::clock_tree_built 1
 set ::env(EXTRACT_DEF) $::env(RUN_DIR)/6_final.def
 set ::env(EXTRACT_SPEF) $::env(RUN_DIR)/6_final.spef
+set ::env(REFERENCE_CORNER) SS
+set ::env(REFERENCE_FILE) $::env(RUN_DIR)/6_final.reference
+set ::env(REFERENCE_CHECK) 1
 exec openroad -no_splash -threads 1 -exit $::env(PROJECT)/flow/open_extraction.tcl \
   > $::env(RUN_DIR)/6_final.extraction.log 2>@1
 read_spef $::env(RUN_DIR)/6_final.spef
+set file [open $::env(RUN_DIR)/6_final.reference]
+set ::port_reference [string trim [read $file]]
+close $file
+puts "port budgets count from $::port_reference"
 read_sdc $::env(PROJECT)/constraints/honeybee.sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
