@@ -1417,6 +1417,21 @@ so there the mean is taken over the top's own registers. The PHY takes
 its data with the exported clocks, so the TSV budgets count from the
 forwarded clocks at ``tsvN_clk_d2`` and ``tsvN_clk_d4``.
 
+The link and scan budgets count from one register, the one nearest the
+mean at every corner, and the timer removes the pessimism of the clock
+path that it shares with the port's own register. Many registers lie
+within a picosecond of the mean, in the head and along the spine, so the
+pick follows small changes of the layout and of the extraction: on run 35
+one hold buffer moved it from a head register to one in the spine, and
+the link outputs of link 1 went from +3.4 to -29.2 ps. The SDC's helper
+picks the register; the place-and-route tool runs another branch of it,
+which counts other registers into the mean. The top's timing ECO and its
+finish stage therefore extract each layout in OpenROAD from its DEF,
+read the SDC there at the stage's corner as sign-off does, and count the
+budgets from the register that the helper picks in that session, named
+to the SDC in ``port_reference``. The hand-off SDC names none and lets
+the helper pick.
+
 .. list-table:: Block ports
    :header-rows: 1
    :widths: 30 18 16 36
