@@ -1,5 +1,5 @@
 Port budgets from a fixed register, and the vault pins evened out
-================================================================
+=================================================================
 
 Run 34 passed the sign-off command's clocks check, but its slack check
 found setup 8.2 ps short at SS on the scan input into vault 0, where the

@@ -530,6 +530,43 @@ Area is the placed cell and macro area the tool reports.
      - 0
      - 209,213 (64%)
      - ``028_port_register_clocks.rst``
+   * - 35
+     - honeybee
+     - ECO on run 34: vault pins evened out, late capture, hold; the pick
+       of the budgets' reference register moved twice
+     - -29.1 (flow)
+     - -133.9
+     - +12.5
+     -
+     - 0
+     - 209,213 (64%)
+     - ``029_port_reference_and_vault_pins.rst``
+   * - 36
+     - honeybee
+     - whole top rebuilt with the ECO of ``c77f55c`` (budgets from the
+       furthest-east register near the mean); no sign-off check reports
+       on it
+     - +4.6 (flow)
+     - 0
+     - +17.3
+     -
+     - 0
+     - 209,220 (64%)
+     - ``029_port_reference_and_vault_pins.rst``
+   * - 37
+     - honeybee
+     - whole top rebuilt with the ECO of ``d06086b`` (budgets from the
+       register that the SDC's helper picks, found in OpenROAD each
+       round); whole sign-off run: 24 checks pass, mutants open, the
+       constraint audit stopped (no verdict on clocks, sdc, constrained,
+       exceptions)
+     - +4.7 (sign-off, SS); +4.7 (flow)
+     - 0
+     - +8.1 (sign-off, SS)
+     -
+     - 0
+     - 209,213 (64%)
+     - ``030_port_reference_from_signoff.rst``
 
 Function runs
 -------------
@@ -667,3 +704,14 @@ Function runs
        -25.6 ps, FF hold -10.0 ps (fail), setup inside every vault
        +20.3 ps; idle power 14.3%, utilization 51.8%, aspect 1.980,
        channels 10.03 um, SLVT 8.7% at the top (pass)
+   * - F27
+     - own checks on runs 31V and 37 (the layouts of ``d06086b``)
+     - scan shift through every chain of the top with its eight vaults
+       (8 chains of 1,570 to 20,470 flops, 0 wrong bits, 2,086 s) and of
+       the vault (pass); four-state runs pass at both levels; flat timing
+       passes in both modes at SS and FF (func SS setup +4.5 ps, hold
+       +8.1 ps; FF hold +7.3 ps); crossing skew 57.0 / 43.2 / 35.8 ps at
+       SS / TT / FF in func (pass); clock latency 1,338.8 ps and skew
+       443.2 ps at SS (fail, pending); utilization 51.8%, aspect 1.980,
+       channels 10.03 um, SLVT 0% in the vault and 6.2% at the top, idle
+       power 13.0%, IR drop of the two levels added 1.801% (pass)

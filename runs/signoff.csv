@@ -2,20 +2,15 @@ name,figure,value
 honeybee,bench_bitwrite_ops_per_kcycle,250
 honeybee,bench_cycles,29259
 honeybee,bench_vault_ops_per_kcycle,500
-honeybee,cell_area_um2,18079.7
+honeybee,cell_area_um2,18079.9
 honeybee,core_area_um2,329313
 honeybee,die_area_um2,332180
-honeybee,excepted_endpoints,19744
-honeybee,exceptions,23
-honeybee,hold_slack_ns,0.011398
-honeybee,max_delays_ns,3
-honeybee,multicycles,10
+honeybee,hold_slack_ns,0.008064
 honeybee,period_ns,1
-honeybee,power_mw,196.989
-honeybee,setup_slack_ns,-0.00818
-honeybee,synth_cells,48193
-honeybee,timed_endpoints,91826
-honeybee,wire_length_um,3.00647e+06
+honeybee,power_mw,196.18
+honeybee,setup_slack_ns,0.004694
+honeybee,synth_cells,47994
+honeybee,wire_length_um,3.00643e+06
 vault,bench_bitwrite_ops_per_kcycle,250
 vault,bench_cycles,29259
 vault,bench_vault_ops_per_kcycle,500
